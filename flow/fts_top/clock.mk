@@ -10,4 +10,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export FTS_SRAM_CLOCK_LEAD = 1.0
-export HOLD_SLACK_MARGIN = 0.05
+
+# Timing repair
+# With 0.05 ns of hold margin, 45 endpoints missed by up to 0.06 ns at the
+# fast corner once extracted, so the margin is 0.12 ns, and setup keeps
+# 0.2 ns for the same reason.
+export HOLD_SLACK_MARGIN = 0.12
+export SETUP_SLACK_MARGIN = 0.2

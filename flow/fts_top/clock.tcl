@@ -76,6 +76,42 @@ foreach {kind pattern} {delay RM_IHPSG13_2P_* coefficient RM_IHPSG13_1P_*} {
 }
 global_connect
 
+# Registers far from their tree buffer
+# The tree builder's branch points over the memory column end up legalized
+# into the hub, so some registers hang on a net that runs over 250 um from
+# its buffer, with clock slews of 0.6 ns. Each gets a buffer of its own beside
+# its clock pin.
+set far [expr {round(250.0 * $units)}]
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {_(buf|inv)_} [$master getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+      lappend far_pins [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
+    }
+  }
+}
+set count 0
+estimate_parasitics -placement
+foreach entry $far_pins {
+  lassign $entry inst pin x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/$pin] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name clock_repeater_$count -net_name clock_repeater_${count}_net
+  incr count
+}
+global_connect
+puts "Clock repeaters beside far registers: $count"
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FTS_SDC_FILE)

@@ -35,6 +35,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Every session
 export PLATFORM_TCL = $(TOP_FLOW)/setup.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # Synthesis
 # The tile is read as its ports alone, written from its Liberty view by
@@ -57,6 +58,7 @@ export VERILOG_FILES = rtl/fts_pkg.sv \
                        rtl/fts_top.sv \
                        $(WORK_HOME)/fts_tile_ports.v
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
@@ -77,7 +79,11 @@ export POST_FLOORPLAN_TCL = flow/lib/scan_replace.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
+# Repair keeps a fifth of every slew and load limit in hand, because the
+# top's long nets come out of detailed routing longer than estimated.
 export PLACE_DENSITY = 0.55
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_registers.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/check_design.tcl

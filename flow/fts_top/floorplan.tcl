@@ -11,6 +11,7 @@ set hub 240.0
 set bist_strip 90.0
 set strip_channel_min 110.0
 set pair_gap 4.0
+set back_gap 4.0
 set east_min 200.0
 
 # The core edges of the L lie on the site and row grid.
@@ -26,6 +27,7 @@ set edge_y [grid_up $edge $row_h]
 set tile_channel [grid_up $tile_channel $site_w]
 set bist_strip [grid_up $bist_strip $site_w]
 set pair_gap [grid_up $pair_gap $site_w]
+set back_gap [grid_up $back_gap $row_h]
 
 # Masters
 set tile_master [$db findMaster fts_tile]
@@ -58,7 +60,9 @@ set rows {
   {north u_cmem3}
 }
 set column_w [expr {max(2 * $delay_w + $pair_gap, $coef_w)}]
-set memories_h [expr {2 * $delay_h + 4 * $coef_h}]
+# Rows that stand back to back keep a gap, because the memories' Metal4
+# supply bars run to their edges, VDD of one against VSS of the next.
+set memories_h [expr {2 * $delay_h + 4 * $coef_h + 2 * $back_gap}]
 
 # Outline. The upper half holds the tile row above the hub, the southwest
 # quarter the BIST strip along the west edge, the memory column and the
@@ -211,13 +215,23 @@ foreach index {0 1 2 3} {
 # Memory strips
 
 # The column's north edge meets the hub, and each macro keeps a wider margin
-# on its pin side for the router's access to the pins.
+# on its pin side for the router's access to the pins. Elsewhere the margin
+# is 3 um: at 2 um a cell's n-well stood 1.79 um from a delay memory's
+# (NW.b1 wants 1.8 um). A coefficient memory
+# has about 330 pins along its edge, which all leave on Metal2 and Metal3
+# through that margin. At 6 um the router left shorts along the busiest
+# edges, so the margin is 15 um.
 set column_x [expr {$edge_x + $bist_strip}]
-set memory_keepout 2.0
-set pin_keepout 6.0
+set memory_keepout 3.0
+set pin_keepout 15.0
 set y [expr {$half_h - $strips_h}]
+set previous_face ""
 foreach row $rows {
   set face [lindex $row 0]
+  if {$previous_face eq "south" && $face eq "north"} {
+    set y [expr {$y + $back_gap}]
+  }
+  set previous_face $face
   set x $column_x
   set height 0.0
   foreach wrapper [lrange $row 1 end] {

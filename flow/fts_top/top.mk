@@ -17,13 +17,14 @@ $(TOP_TILE_VIEWS) &:
 # or the tile's views. A change to the settings of one stage starts the top
 # again from that stage, and one to the rest or to the tile's views starts it
 # again from synthesis.
-TOP_SETTINGS := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl floorplan.tcl io.tcl pdn.tcl \
+TOP_SETTINGS := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl synth_keep.tcl floorplan.tcl io.tcl pdn.tcl \
                   scan_stitch.tcl port_registers.tcl tracks.tcl) \
                 $(addprefix flow/lib/,checks.tcl fanout.tcl pins.tcl scan.tcl scan_replace.tcl \
                   place_repair.tcl check_design.tcl)
 TOP_CLOCK_SETTINGS := flow/fts_top/clock.mk flow/fts_top/clock_prepare.tcl flow/fts_top/clock.tcl \
                       flow/fts_top/hold_mend.tcl
-TOP_ROUTE_SETTINGS := flow/fts_top/route.mk flow/fts_top/route.tcl flow/fts_top/route_repair.tcl
+TOP_ROUTE_SETTINGS := flow/fts_top/route.mk flow/fts_top/route.tcl flow/fts_top/route_repair.tcl \
+                      flow/fts_top/route_done.tcl flow/fts_top/final.tcl
 
 $(TOP_WORK)/settings.stamp: $(TOP_SETTINGS) $(TOP_TILE_VIEWS)
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
@@ -78,3 +79,9 @@ final-top: route-top
 
 signoff-top: final-top
 	signoff run signoff/fts_top.toml -j 6
+
+# Feed points of the grid check, where the chip's straps cross the routed
+# top's TopMetal1 straps
+.PHONY: power-sources-top
+power-sources-top: $(TOP_RESULTS)/6_final.def
+	scripts/power_sources.py $<

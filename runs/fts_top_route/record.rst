@@ -1,0 +1,137 @@
+Top routing runs
+================
+
+The top was taken from placement to GDS on the routed 476 x 835 um tile
+(views and GDS as the tile's own sign-off passed them). Each run is a flow
+variant under ``build/fts_top``; ``make final-top`` builds the same flow in
+``base``. Timing is sign-off's: slow corner setup, worst hold over the
+corners, extracted parasitics, 5% OCV.
+
+=======================================  =============  ========  ======  ========  ========  =====  ===========
+Run                                      Stage reached  WNS (ns)  TNS     Hold      Overflow  DRC    Cell area
+=======================================  =============  ========  ======  ========  ========  =====  ===========
+v2: routing free over the memories      detailed rte   -         -       -         0         416    -
+v3a: Metal4 and TopMetal1 blocked        global route   -         -       -         48        -      -
+v3b: 15 um pin keep-out                  detailed rte   -         -       -         0         154    -
+v3c: Metal5 kept off pin edges           GDS, sign-off  -2.388    -14.1   -0.173    0         0      349,611
+v5: Metal5 fitted, row gaps, 3 um sides  GDS, sign-off  -0.396    -0.45   +0.028    0         0      376,043
+=======================================  =============  ========  ======  ========  ========  =====  ===========
+
+DRC counts the router's markers at the end of detailed routing. Cell area
+is sign-off's (cells without fill, the tiles and memories aside). The die
+is 2,240.64 x 2,517.48 um in v3c and 2,240.64 x 2,547.72 um in v5, whose
+back-to-back memory rows keep a gap. Detailed routing of v5 took 12 minutes
+on 8 threads, the whole flow about 45.
+
+Routing over the memories
+-------------------------
+
+The first runs left 150 to 420 markers, every one of them over a memory or
+at its pin edge. A memory's Metal4 obstructions leave gaps that its
+``VDDARRAY!`` bars fill, and the router took them for free tracks. Its
+TopMetal1 crossings lie between the block's straps with room for three
+wires in 15 um, and the platform's TopMetal1 pitch (2.28 um) is below the
+layer's width plus spacing (3.28 um). Metal4 and TopMetal1 are now blocked
+over every memory for the router alone, TopMetal1 gets a 3.28 um track
+pitch, and the northern coefficient memory faces the hub. With TopMetal1
+gone, the BIST strip on the west edge overflowed (48), so it went from 50
+to 90 um. The remaining markers sat on the pin edges of the two busiest
+coefficient memories, where nets that the global router had run along
+Metal5 just inside the memory had to drop to Metal4 inside it. A pin
+keep-out of 15 um in place of 6 um halved them, and keeping Metal5 off the
+10 um next to each pin edge cleared them::
+
+    [INFO DRT-0199]   Number of violations = 43.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Sign-off of v3c
+---------------
+
+Routing by itself then passed, apart from one short that detailed routing
+does not see: the delay and coefficient memories stood back to back, and
+their Metal4 supply bars met at the shared edge, VDD against VSS (routing
+and LVS both report it). DRC found 60 ``NW.b1`` markers along the east
+side of ``u_dmem3``, where a cell's n-well stood 1.79 um from the memory's
+(1.8 um wanted) at the 2 um keep-out.
+
+Slew, load and setup failed on the long nets of the memory column::
+
+    fail slew/func/slow_1p08V_125C: 439 pins over; worst g_delay[2].u_delay_ctrl/_656_/B1 4.577 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 116 pins over; worst u_sequencer/capture[161]$_DFF_P_/Q 553.9 fF (at most 300)
+    fail setup/func/slow_1p08V_125C: -2.3878 ns (at least 0), u_bist/sel_delay[0][4]$_DFF_P_/Q to u_bist/bist_dout[12]$_SDFF_PN0_/D
+
+The flow had repaired these nets against estimates that were far too low.
+A fit of the extracted capacitance of 2,274 nets longer than 300 um against
+their routed length on each layer gave 0.15 to 0.17 fF/um on Metal2 to
+Metal4, within 10% of the platform's figures, but 0.196 fF/um on Metal5
+against the platform's 0.086. The top runs its long nets on Metal5 (665 mm
+of its 2.6 m of wire), so a 2 mm net read 0.26 pF at global route and 0.44
+pF extracted. The gated BIST clock had the same cause (551 ps of clock slew
+at the typical corner).
+
+Hold missed by up to 0.06 ns on 45 endpoints at the fast corner with the
+flow's 0.05 ns margin, and the ring chain's last flop missed its output hold
+to ``scan_out[5]`` by 0.17 ns.
+
+Changes for v5: the flow takes the fitted Metal5 and TopMetal1 capacitance
+(``parasitics.tcl``), repair keeps 20% of the slew and load limits, 0.2 ns
+of setup and 0.12 ns of hold in hand, back-to-back memory rows keep a gap,
+and the memories' side keep-outs are 3 um.
+
+Sign-off of v5
+--------------
+
+``signoff run signoff/fts_top.toml -j 6 -D run=v5`` passed 26 checks, DRC
+and LVS among them, with no router marker, no antenna and 0.08% of static
+drop on either rail (feed points where the chip's TopMetal2 straps are
+taken to cross). Hold holds at every corner (+0.028 ns at the fast one).
+Three checks still fail, all on the long nets of the memory column::
+
+    fail setup/func/slow_1p08V_125C: -0.39609 ns, g_delay[2].u_delay_ctrl/delay_active[7]$_SDFFE_PP0P_/Q to g_delay[2].u_delay_ctrl/ram_a_addr[8]$_DFF_P_/D; 2 of 5968 endpoints miss
+    fail slew/func/typ_1p20V_25C: 597.32 ps (at most 150), g_delay[2].u_delay_ctrl/slot_odd[1]$_DFF_P_/CLK; 47 of 2105 pins over
+    fail slew/func/slow_1p08V_125C: 25 pins over; worst tile_antenna_13/A 2.834 ns (at most 2.507)
+
+The clock slews come from the register tree. Its branch points over the
+memory column are legalized into the hub, so ``clknet_6_37_0_clk_regs``
+(0.64 pF) runs from (496, 1499) um down to leaf buffers and registers at
+y = 323 to 758 um, and 71 register clock pins hang more than 250 um from
+their buffer. The setup miss is on a path that carries eight hold delay
+cells, which repair added against the late clock of those same registers.
+The tree step now gives each such register a buffer beside its clock pin;
+that run (v6) was still routing when this record was written.
+
+Clock plan as built (v5, extracted)
+-----------------------------------
+
+The tree starts at the clock pin at the elbow. The tree builder puts the
+four tile clock pins on a macro tree and balances the registers against
+them plus the tiles' insertion delay from their Liberty views (1.020 ns
+slow, 0.443 ns fast). The memories' 24 clock pins come off the net before
+the tree is built and hang on a branch of their own from the clock port.
+
+=============================================  ==============  ==============
+Figure                                         slow            fast
+=============================================  ==============  ==============
+mean register clock arrival                    2.149 ns        0.966 ns
+register arrivals, least to most               1.880 to 2.726  0.824 to 1.322
+tile clock pins                                0.872 to 1.057  0.393 to 0.447
+tile registers (pin plus insertion), vs mean   -0.26 to -0.07  -0.13 to -0.08
+memory clock pins                              0.772 to 0.993  0.355 to 0.453
+memory lead over the mean register arrival     1.16 to 1.38    0.51 to 0.61
+=============================================  ==============  ==============
+
+The planned memory lead is 1.0 ns at the slow corner (``FTS_SRAM_CLOCK_LEAD``);
+the branch gave 1.09 ns at the tree step with no delay cells. It covers the
+memories' input hold (up to 1.05 ns at the slow corner) and moves the read
+capture by the same amount.
+
+Open items
+----------
+
+The rtl check fails on names in v3c and v5 alike: synthesis turns the
+sequencer's unpacked array ``feed_word[3]`` into one 9-bit register and
+leaves no register named ``sample_hold``, 47 RTL registers have no partner,
+and 80 registers and ``bist_ready`` stay unmatched. Equivalence with the
+synthesised netlist and every gate-level simulation pass. No row of
+``runs/signoff.csv`` is recorded for the top yet.
