@@ -256,9 +256,16 @@ module fts_regs
     .gated_clk(rdata_clk)
   );
 
+  // The register file's results (OK, BUSY, BAD_ADDRESS, REFUSED) differ only
+  // in their two low bits, so only those are registered and the upper six
+  // are constant.
+  logic [1:0] result_low;
+
   always_ff @(posedge rdata_clk) begin
-    cmd_result <= result_next;
+    result_low <= result_next[1:0];
     cmd_rdata <= rdata_next;
   end
+
+  assign cmd_result = {RES_OK[7:2], result_low};
 
 endmodule

@@ -56,7 +56,8 @@ module fts_sequencer
   logic [3:0]        men_reg;
   logic              din_clk;
   logic [2:0]        feed_valid;
-  logic [WORD_W-1:0] feed_word [3];
+  // packed, so that the netlist's flops and the RTL's bits share their names
+  logic [2:0][WORD_W-1:0] feed_word;
 
   // chirp pin register and edge
   always_ff @(posedge clk or negedge rst_n) begin
