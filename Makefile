@@ -158,5 +158,30 @@ signoff:
 -include flow/fts_top/top.mk
 -include flow/checks.mk
 
+# Scan chain description for chip integration, from the final top. Chains 0
+# to 3 pass through the tiles, which the tile's own description stands for.
+# The rule reads the top's final results folder from its targets, so it
+# comes after them.
+TOP_SCAN_CHAINS := $(foreach chain,0 1 2 3 4,'scan_in[$(chain)]:scan_out[$(chain)]:clk') \
+                   'scan_in[5]:scan_out[5]:ring_clk'
+
+views/fts_top_scan_chains.txt: $(TOP_ECO_RESULTS)/6_final.odb scripts/scan_chains.py views/fts_tile_scan_chains.txt
+	mkdir -p views
+	scripts/scan_chains.py $< $@ --block fts_tile=views/fts_tile_scan_chains.txt $(TOP_SCAN_CHAINS)
+
+.PHONY: scan-chains-top
+scan-chains-top: views/fts_top_scan_chains.txt
+
+# Layout pictures of both routed levels for the run records
+runs/fts_tile_route/fts_tile_route.png: $(TILE_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py
+runs/fts_top_route/fts_top_route.png: $(TOP_ECO_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py
+runs/%.png:
+	mkdir -p $(@D) build
+	ODB=$< DUMP=build/$(*F).dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl > build/$(*F).dump.log 2>&1
+	python3 scripts/layout_picture.py build/$(*F).dump $@ 900
+
+.PHONY: pictures
+pictures: runs/fts_tile_route/fts_tile_route.png runs/fts_top_route/fts_top_route.png
+
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -14,7 +14,7 @@ FLAT_CORNERS := slow fast
 # Newest database of a level: routed, with its clock tree, or placed
 newest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 TILE_DB := $(call newest_db,$(TILE_RESULTS))
-TOP_DB := $(call newest_db,$(TOP_RESULTS))
+TOP_DB := $(or $(call newest_db,$(TOP_ECO_RESULTS)),$(call newest_db,$(TOP_RESULTS)))
 
 # Netlists and parasitics of the newest databases, which the checks read
 # where sign-off has not written its own
@@ -63,7 +63,7 @@ xsim:
 
 # The hop comes from the flat timing logs, so flat-timing runs first.
 check-targets:
-	python3 scripts/check_targets.py --tile-db "$(TILE_DB)" --top-db "$(TOP_DB)" --top-gds $(TOP_RESULTS)/6_final.gds \
+	python3 scripts/check_targets.py --tile-db "$(TILE_DB)" --top-db "$(TOP_DB)" --top-gds $(dir $(TOP_DB))6_final.gds \
 	  --flat-timing $(CHECKS)/flat_timing
 
 # Both levels' newest databases, as they stand: nothing is built here.

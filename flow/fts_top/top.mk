@@ -77,11 +77,33 @@ route-top: cts-top $(TOP_WORK)/route.stamp
 final-top: route-top
 	$(TOP_FLOW) finish
 
-signoff-top: final-top
+# Sign-off ECO
+# The routed top is repaired once more on the sign-off's own extraction, as
+# the flow variant eco, which sign-off reads.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/eco
+TOP_ECO_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/eco
+TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
+
+.PHONY: eco-top
+eco-top: final-top
+	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl
+	signoff run signoff/fts_top.toml -D run=base --only parasitics -j 4 --out $(TOP_ECO_PARASITICS)
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_WORK)/reports/$(PLATFORM)/fts_top/eco
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
+	FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics $(TOP_FLOW) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=flow/fts_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+signoff-top: eco-top
 	signoff run signoff/fts_top.toml -j 6
 
 # Feed points of the grid check, where the chip's straps cross the routed
 # top's TopMetal1 straps
 .PHONY: power-sources-top
-power-sources-top: $(TOP_RESULTS)/6_final.def
+power-sources-top: $(TOP_ECO_RESULTS)/6_final.def
 	scripts/power_sources.py $<

@@ -1,0 +1,187 @@
+# Sign-off ECO on the routed top
+# The flow repairs against estimated wires. Once extracted, a few long nets
+# of the memory column and the crossbar still break a slew, load or timing
+# limit. This stage reads the sign-off's own parasitics, repairs on them and
+# routes only the nets that changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Extracted parasitics
+# The files name their divider (|). Left at the reader's default, it finds
+# every net, the clock nets with a / in their names too.
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(FTS_ECO_PARASITICS)/$name.spef
+}
+
+# Misses on the extracted nets
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# Cells, their masters and places before a change
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Cells that a change left where they were stand still while the placer
+# legalizes the rest.
+proc lock_unchanged {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets on every new, resized or moved cell
+proc changed_nets {places} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc unroute {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO nets to route again: [llength $nets]"
+}
+
+remove_fillers
+set places [cell_places]
+
+# Routing setup as in the flow's global route
+set_routing_layers -signal Metal1-TopMetal1
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+set edge_band [expr {round(10.0 * $units)}]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach layer {Metal4 TopMetal1} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {[$inst getOrient] eq "MX"} {
+    set band_south [expr {[$box yMax] - $edge_band}]
+    set band_north [$box yMax]
+  } else {
+    set band_south [$box yMin]
+    set band_north [expr {[$box yMin] + $edge_band}]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
+    [$box xMin] $band_south [$box xMax] $band_north
+}
+
+global_route -start_incremental
+
+# Clock pins with slow edges
+# A register at the far end of a long gated leaf net can miss the clock-pin
+# slew limit (150 ps at the typical corner, about 180 ps at the slow one).
+# The registers of such a net get a buffer of their own at their centre.
+set clock_slew_max 0.17
+set slow_pins {}
+foreach inst [$block getInsts] {
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_property $pin slew_max] > $clock_slew_max} {
+    dict lappend slow_pins [[$clock_term getNet] getName] $pin
+  }
+}
+set count 0
+dict for {net pins} $slow_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set n [llength $pins]
+  puts "ECO clock net $net: $n register clock pins over $clock_slew_max ns"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -location [list [expr {$x / $n / double($units)}] [expr {$y / $n / double($units)}]] \
+    -buffer_name eco_clock_$count -net_name eco_clock_${count}_net
+  incr count
+}
+
+# Repair on the extracted nets
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+
+set locked [lock_unchanged $places]
+detailed_placement
+unlock $locked
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_eco_placement.rpt
+unroute [changed_nets $places]
+global_route -end_incremental
+
+# Detailed route
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# The repair's diodes are legalized with every other cell standing still,
+# and the nets that get one are routed again.
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log] == 0} break
+  set places [cell_places]
+  set locked [lock_unchanged $places]
+  repair_antennas
+  detailed_placement
+  unlock $locked
+  check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_eco_placement.rpt
+  global_route -start_incremental
+  unroute [changed_nets $places]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log] > 0} {
+  error "antenna violations left after the ECO"
+}
+
+# Fill
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved]} continue
+  odb::dbObstruction_destroy $obstruction
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
