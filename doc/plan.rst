@@ -19,8 +19,8 @@ top never overrides it.
 
 This plan is the specification. The model and the RTL must agree with it bit for
 bit. The ports, the registers and the ring frame are specified in the interface
-document (Graffias-FTS interface). Figures that a later run will supply are
-marked where they stand, for example *(from the tile clock tree run)*.
+document (Graffias-FTS interface). Figures that come from a flow run name the
+run record that gave them.
 
 We number clock edges and cycles together. Edge n begins cycle n, and a register
 loaded at edge n holds its new value throughout cycle n.
@@ -779,7 +779,7 @@ There are six chains, and none crosses a clock domain.
    * - 4
      - top compute domain
      - ``clk``
-     - 1,867 flops
+     - 1,907 flops
    * - 5
      - top ring domain
      - ``ring_clk``
@@ -787,8 +787,10 @@ There are six chains, and none crosses a clock domain.
 
 In the RTL the tiles' ``scan_out`` and the top's ``scan_out[5:4]`` are tied to
 0, and the flow stitches the chains after global placement, in placement order.
-The lengths are those of the four-bin placement runs. A shift through the
-longest chain takes 1,867 cycles of the 25 MHz shift clock, about 75 us.
+The lengths are those of the routed databases, and the order of every chain
+is in ``views/fts_tile_scan_chains.txt`` and ``views/fts_top_scan_chains.txt``
+(``make scan-chains-tile scan-chains-top``). A shift through the longest chain
+takes 1,907 cycles of the 25 MHz shift clock, about 76 us.
 
 
 Clock plan
@@ -797,8 +799,9 @@ Clock plan
 ``clk`` enters at the elbow, the notch's inner corner, next to the converter
 front end that sends it. The top's tree starts there. It is balanced to the
 tiles' internal sinks, which are reached through each tile's own tree, so the
-top treats each tile clock pin as a sink with the tile's insertion delay
-*(from the tile clock tree run)*. Clock gates are the kit's integrated gate
+top treats each tile clock pin as a sink with the tile's insertion delay from
+its timing views, 1.09 ns at the slow corner and 0.47 ns at the fast corner for
+the routed tile. Clock gates are the kit's integrated gate
 ``sg13g2_slgcp_1`` behind the wrapper ``fts_clock_gate``, with ``test_mode`` on
 ``SCE``. The shadow and active setting banks are gated by their load enables.
 
@@ -809,39 +812,41 @@ The SRAM read ports are the tightest paths. At the slow corner the 512x16 delive
 its data about 6.5 ns after the clock and the 256x64 about 5.3 ns. Each read
 port is therefore captured by a register placed beside its output pins with no
 logic in between, and the macro clock may lead the capture registers by a
-planned amount, the SRAM clock lead of *(from the clock tree run)* ns. The
-lead costs the same amount on the paths from the SRAM pin registers into the
-macro, which are short because those registers also sit at the pins. Flat timing
-checks both sides.
+planned amount, the SRAM clock lead of 1.0 ns at the slow corner. The
+memories' clock pins are taken off the net before the tree is built and hang on
+a branch of their own from the clock port, and the tree as built gives a lead
+of 1.10 ns (``runs/fts_top_route/record.rst``). The lead costs the same amount
+on the paths from the SRAM pin registers into the macro, which are short
+because those registers also sit at the pins. Flat timing checks both sides.
 
 
 Floorplan
 =========
 
-The outline is an L, a polygon die of 2,160.96 x 2,336.04 um whose southeast
-quarter, 1,080.48 x 1,168.02 um, is notched out for the converter macros. The
-elbow, the notch's inner corner, is at (1,080.48, 1,168.02). The four tiles
+The outline is an L, a polygon die of 2,240.64 x 2,547.72 um whose southeast
+quarter, 1,120.32 x 1,273.86 um, is notched out for the converter macros. The
+elbow, the notch's inner corner, is at (1,120.32, 1,273.86). The four tiles
 stand in one row along the north edge with their chain, feed and coefficient
 pins on their south edges. The hub runs below them and holds the top's feed
 registers beside the tile pins, the crossbar near the elbow and the reduction
 above the DAC pins. The southwest quarter holds the BIST registers along the
 west edge, the eight memories in one column, and the memory control and phase
-input registers east of the column. The placed top is shown in
-``runs/fts_top_place.png``.
+input registers east of the column. The routed top is shown in
+``runs/fts_top_route/fts_top_route.png``.
 
 ::
 
-    2336.04 +--------+-+--------+-----+--------+-+--------+
-            | tile 0 | | tile 1 |spine| tile 2 | | tile 3 |
-            |   R0   | |   R0   |     |   MY   | |   MY   |
-    1489.32 +--------+-+--------+-----+--------+-+--------+
-            |  hub: feed registers, crossbar, reduction   |
-    1168.02 +-+---------+----------+----------------------+
+    2547.72 +--------+-+--------+-------+--------+-+--------+
+            | tile 0 | | tile 1 | spine | tile 2 | | tile 3 |
+            |   R0   | |   R0   |       |   MY   | |   MY   |
+    1701.00 +--------+-+--------+-------+--------+-+--------+
+            |  hub: feed registers, crossbar, reduction     |
+    1273.86 +-+---------+----------+------------------------+
             |B| memory  | control  |  clk, rst_n and DAC pins above
             |I| column  |          |  ph0 and ph1 pins to the west
             |S|         |          |
           0 +-+---------+----------+         notch
-            0                   1080.48                2160.96
+            0                   1120.32                2240.64
 
 The floorplan script derives every dimension from the tile and memory views, so
 it follows any change of the tile. Each half of the outline is as wide and as
@@ -858,20 +863,20 @@ a margin of 10.08 um at the sides and 11.34 um at the top and bottom.
      - Southwest quarter needs (um)
      - Result (um)
    * - width
-     - 10.08 + 2 x 476.16 (tiles) + 20.16 (channel) + 40 (half of the 80 um
-       minimum spine) = 1,022.56
-     - 10.08 + 50.40 (BIST strip) + 809.54 (memory column) + 200 (control east
-       of it) + 10.08 = 1,080.10
-     - 1,080.48
+     - 10.08 + 2 x 476.16 (tiles) + 20.16 (channel) + 80 (half of the 160 um
+       minimum spine) = 1,062.56
+     - 10.08 + 90.24 (BIST strip) + 809.54 (memory column) + 200 (control east
+       of it) + 10.08 = 1,119.94
+     - 1,120.32
    * - height
      - 11.34 + 835.38 (tile) + 240 (minimum hub) = 1,086.72
-     - 11.34 + 914.66 (memories) + 3 x 80 (minimum channels) = 1,166.00
-     - 1,168.02
+     - 11.34 + 929.78 (memories and two row gaps) + 3 x 110 (minimum channels)
+       = 1,271.12
+     - 1,273.86
 
 So the southwest quarter sets both the width and the height. The spine gets the
-width left over, 195.84 um, and the hub the height left over, 321.30 um
-above the memory column and 309.96 um above the notch. The three memory channels
-get 79.38 um each.
+width left over, 275.52 um, and the hub the height left over, 427.14 um. The
+three memory channels get 109.62 um each.
 
 Tile row
 --------
@@ -883,16 +888,16 @@ Tile row
      - Lower left corner (um)
      - Orientation
    * - ``u_tile0``
-     - 10.08, 1,489.32
+     - 10.08, 1,701.00
      - R0
    * - ``u_tile1``
-     - 506.40, 1,489.32
+     - 506.40, 1,701.00
      - R0
    * - ``u_tile2``
-     - 1,178.40, 1,489.32
+     - 1,258.08, 1,701.00
      - MY
    * - ``u_tile3``
-     - 1,674.72, 1,489.32
+     - 1,754.40, 1,701.00
      - MY
 
 Every tile turns the end of its pin edge with the chain output and the sample
@@ -902,27 +907,26 @@ tile 2 and tile 3 are 20.16 um wide, inside the 30 um limit, and have no rows.
 Each tile keeps 5 um free of cells on its west, south and east sides for pin
 access.
 
-The spine between tile 1 and tile 2 is 195.84 um wide, below the ring and chirp
+The spine between tile 1 and tile 2 is 275.52 um wide, below the ring and chirp
 pins. It has no fence, because a fence for the ring node made the placer
-diverge. The ring node's cells landed in the spine in the placement of the wider
-four-bin tile; with the spine at 196 um they have room there.
+diverge, and the ring node's cells find room there without one.
 
 The hub carries about 580 nets along its length: each tile's 48-bit sum in and
 out, its 10-bit sample feed and its 38-bit coefficient feed (valid, a 3-bit
 address and 34 data bits). Metal3 and Metal5 run horizontally on a 0.42 um
-pitch, so the 310 um over the notch give about 1,480 tracks, and the top's
-Metal5 power stripes lie over the memories only. A tile's south edge carries 150
-pins, far below the 990 Metal2 tracks of its 476 um width.
+pitch, so the 427 um of the hub give about 2,030 tracks. A tile's south edge
+carries 150 pins, far below the 990 Metal2 tracks of its 476 um width.
 
 Memory column
 -------------
 
 Both macros have all their signal pins on one long edge in Metal2 and their
 supply pins as vertical Metal4 bars. The 2P macro is 402.61 x 219.77 um and the
-1P macro 784.48 x 118.78 um. The column stands at x = 60.48 um, east of the BIST
-strip, and is about 810 um wide, the width of two delay memories side by side.
-Its rows face each other in pairs across three channels, so every macro has its
-pins on a channel, and the channels hold the pin and capture registers.
+1P macro 784.48 x 118.78 um. The column stands at x = 100.32 um, east of the
+BIST strip, and is about 810 um wide, the width of two delay memories side by
+side. Its lower rows face each other in pairs across three channels, so every
+macro has its pins on a channel or on the hub, and the channels hold the pin
+and capture registers.
 
 .. list-table::
    :header-rows: 1
@@ -941,43 +945,52 @@ pins on a channel, and the channels hold the pin and capture registers.
      - ``u_dmem2``, ``u_dmem3``
      - R0
      - south
-     - 314.37 to 534.14
+     - 344.61 to 564.38
    * - 3
      - ``u_cmem0``
      - MX
      - north
-     - 534.14 to 652.92
+     - 571.94 to 690.72
    * - 4
      - ``u_cmem1``
      - R0
      - south
-     - 732.30 to 851.08
+     - 800.34 to 919.12
    * - 5
      - ``u_cmem2``
      - MX
      - north
-     - 851.08 to 969.86
+     - 926.68 to 1,045.46
    * - 6
      - ``u_cmem3``
-     - R0
-     - south
-     - 1,049.24 to 1,168.02
+     - MX
+     - north
+     - 1,155.08 to 1,273.86
 
 The delay memories sit at the south end, and the phase input pins on the notch's
 west-facing edge are level with the channel between their rows. The coefficient
-memories, whose read data go to the tiles, sit nearest the hub, and the top of
-``u_cmem3`` meets it. Each macro keeps 2 um free of cells around it and 6 um on
-its pin side.
+memories, whose read data go to the tiles, sit nearest the hub, and ``u_cmem3``
+faces the hub itself: facing south, it sent its nets back over itself on
+TopMetal1, which the router could not clear. Rows that stand back to back keep
+a gap of 7.56 um, because the memories' Metal4 supply bars run to their edges,
+VDD of one against VSS of the next. Each macro keeps 3 um free of cells around
+it and 15 um on its pin side, through which its 330 or so pins leave on Metal2
+and Metal3.
+
+The router may not use Metal4 or TopMetal1 over a memory, nor Metal5 within
+10 um of its pin edge. A memory's Metal4 obstructions leave gaps that its
+``VDDARRAY!`` bars fill, and its TopMetal1 crossings lie between the top's
+straps with room for about three wires, so the router took both for free tracks
+and left shorts there (``runs/fts_top_route/record.rst``).
 
 The first floorplan put each tile's 1P and 2P macros side by side in strips,
 1,187 um wide and stacked four high. Global routing then overflowed by 2,244
 (1,121 on Metal4 and 944 on TopMetal1) where the memories' nets climb out of the
 southwest quarter towards the hub, because the strips left the channels no open
 end. In one column the channels open east into the control region, through which
-the nets reach the hub without crossing a macro. The overflow fell to 210 with
-80 um channels and to none with the tile's real abstract
-(``runs/top_placement.rst``). The column holds 914.66 um of macros, about the
-915 um that the architecture gives for stacked macros.
+the nets reach the hub without crossing a macro (``runs/top_placement.rst``).
+The column holds 914.66 um of macros, about the 915 um that the architecture
+gives for stacked macros.
 
 Pins
 ----
