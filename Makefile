@@ -180,8 +180,16 @@ runs/%.png:
 	ODB=$< DUMP=build/$(*F).dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl > build/$(*F).dump.log 2>&1
 	python3 scripts/layout_picture.py build/$(*F).dump $@ 900
 
+# The flow's own final pictures: routing and the global router's congestion
+ROUTE_PICTURES := final_routing final_congestion
+runs/fts_tile_route/final_%.png: $(TILE_WORK)/reports/$(PLATFORM)/fts_tile/base/final_%.webp.png
+	cp $< $@
+runs/fts_top_route/final_%.png: $(TOP_WORK)/reports/$(PLATFORM)/fts_top/eco/final_%.webp.png
+	cp $< $@
+
 .PHONY: pictures
-pictures: runs/fts_tile_route/fts_tile_route.png runs/fts_top_route/fts_top_route.png
+pictures: runs/fts_tile_route/fts_tile_route.png runs/fts_top_route/fts_top_route.png \
+          $(foreach picture,$(ROUTE_PICTURES),runs/fts_tile_route/$(picture).png runs/fts_top_route/$(picture).png)
 
 clean:
 	rm -rf $(CLEAN_DIRS)

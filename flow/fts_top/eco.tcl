@@ -138,6 +138,97 @@ dict for {net pins} $slow_pins {
   incr count
 }
 
+# Slew and load misses on the extracted nets
+# repair_design below judges every net it changes by estimate, which for a
+# long net reads far below the extracted figure, so these misses are mended
+# here first. A memory input with a slow edge gets a buffer just outside its
+# pin edge, a memory output with too much load gets its capture register
+# moved beside the pin (or a buffer there), and any other overloaded output
+# a buffer halfway along its net.
+with_output_to_variable lines {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set section ""
+set slow_inputs {}
+set loaded_outputs {}
+foreach line [split $lines \n] {
+  if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  set memory [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]
+  if {$section eq "slew" && $memory && [sta::pin_direction $pin] eq "input"} {
+    dict set slow_inputs $name $pin
+  } elseif {$section eq "capacitance" && [sta::pin_direction $pin] eq "output"} {
+    dict set loaded_outputs $name $pin
+  }
+}
+
+# Where a cell stands just outside a memory's pin edge, level with the pin
+proc beside_pin {iterm} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set offset [expr {17.0 * $units}]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $offset}]
+  } else {
+    set y [expr {[$box yMax] + $offset}]
+  }
+  list [expr {$x / double($units)}] [expr {$y / double($units)}]
+}
+
+set count 0
+dict for {name pin} $slow_inputs {
+  puts "ECO memory input $name: buffer at the pin"
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [beside_pin [sta::sta_to_db_pin $pin]] \
+    -buffer_name eco_memory_in_$count -net_name eco_memory_in_${count}_net
+  incr count
+}
+dict for {name pin} $loaded_outputs {
+  set iterm [sta::sta_to_db_pin $pin]
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load ne $iterm} { lappend loads $load }
+  }
+  set load_pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+  if {![string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+    # A cell that drives a long net over the load limit gets a buffer halfway
+    # to its loads, which splits the wire between the two.
+    lassign [$iterm getAvgXY] found x y
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found pin_x pin_y
+      set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+      set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+    }
+    puts "ECO output $name: buffer halfway to its loads"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+      -location [list [expr {($x + $load_x) / 2.0 / $units}] [expr {($y + $load_y) / 2.0 / $units}]] \
+      -buffer_name eco_split_$count -net_name eco_split_${count}_net
+    incr count
+    continue
+  }
+  lassign [beside_pin $iterm] x y
+  set register [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [[$register getMaster] isSequential]} {
+    puts "ECO memory output $name: [$register getName] moved beside the pin"
+    set master [$register getMaster]
+    $register setLocation [expr {round($x * $units - [$master getWidth] / 2.0)}] \
+      [expr {round($y * $units - [$master getHeight] / 2.0)}]
+    $register setPlacementStatus PLACED
+  } else {
+    puts "ECO memory output $name: buffer at the pin"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins -location [list $x $y] \
+      -buffer_name eco_memory_out_$count -net_name eco_memory_out_${count}_net
+    incr count
+  }
+}
+
 # Repair on the extracted nets
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
@@ -156,12 +247,14 @@ detailed_route {*}$route_args
 
 # Antennas
 # The repair's diodes are legalized with every other cell standing still,
-# and the nets that get one are routed again.
-for {set round 0} {$round < 3} {incr round} {
+# and the nets that get one are routed again. A net can need a few rounds,
+# because its new route is longer than the one that the diodes were sized
+# for, so each round aims 20% below the limit.
+for {set round 0} {$round < 5} {incr round} {
   if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log] == 0} break
   set places [cell_places]
   set locked [lock_unchanged $places]
-  repair_antennas
+  repair_antennas -ratio_margin 20
   detailed_placement
   unlock $locked
   check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_eco_placement.rpt

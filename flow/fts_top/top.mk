@@ -3,7 +3,8 @@ TOP_CONFIG := flow/fts_top/config.mk
 TOP_WORK := build/fts_top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/base
 TOP_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/base
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
+# Runs repeat exactly only at one thread count, so the top's is fixed here.
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=8
 TOP_TILE_VIEWS := $(TILE_RESULTS)/fts_tile.lef $(TILE_RESULTS)/fts_tile_slow.lib $(TILE_RESULTS)/fts_tile_typ.lib $(TILE_RESULTS)/fts_tile_fast.lib
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top \
