@@ -18,7 +18,7 @@ What the freeze rests on:
   outline and the top after its clock tree with estimated parasitics, passes in
   both modes at both corners, the hop included (setup +3.30 ns at the slow
   corner, hold +0.75 ns at the fast one).
-- No run so far has called for an RTL change.
+- No run up to the freeze had called for an RTL change.
 
 The tile's synthesized cell area is 194,117 um2 (16,083 cells). Its outline at
 58% utilization is a core of 466.56 x 827.82 um and a die of 476.16 x 835.38 um,
@@ -27,3 +27,32 @@ showed (15.3% over synthesis). The routed tile sits at 57.7%.
 
 Not yet run when the RTL was frozen: the top's detailed routing, GDS and full
 sign-off.
+
+Changes after the freeze
+------------------------
+
+The first full sign-off of the routed top failed its comparison with the RTL
+(check ``rtl``): 80 of 2,096 registers and the output ``bist_ready`` had no
+partner in the layout, and 47 RTL registers were missing from it. Synthesis had
+merged registers that hold the same value, and had named the sequencer's
+unpacked ``feed_word`` array as one 9-bit register. Three changes to the top's
+RTL and synthesis followed, none of which changes what the design does:
+
+=================================  ==========================================================
+File                               Change
+=================================  ==========================================================
+``flow/fts_top/synth_keep.tcl``    synthesis keeps every RTL register, so the per-tile
+                                   coefficient feed registers stay four sets beside the four
+                                   tiles, and ``bist_ready``, the sample hold and the second
+                                   valid flag keep their own flops
+``rtl/fts_sequencer.sv``           ``feed_word`` is a packed array, whose bits the netlist
+                                   and the RTL name alike
+``rtl/fts_regs.sv``                only the two low bits of the result code are registered;
+                                   the upper six are the constant 0x10 of every code the
+                                   register file returns
+=================================  ==========================================================
+
+The bench, coverage and equivalence pass as before, and the next run's ``rtl``
+check passes (``runs/fts_top_route/record.rst``). The tile's RTL did not
+change, so its outline stands, and its full sign-off was run again on the same
+layout: SIGNOFF PASS, 28 checks.

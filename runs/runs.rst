@@ -21,4 +21,9 @@ one memory column (4-bin tile)         top     detailed place  +0.30     0      
 4-bin tile of 476 um                   top     detailed place  +0.12     0         -          -         -      -            top_placement.rst
 routing variant base (528 um tile)     top     detailed route  -         -         -          -         373    -            top_route.rst
 routing variant v2 (476 um tile)       top     detailed route  -         -         -          -         416    -            top_route.rst
+v3c, Metal4 and TopMetal1 blocked      top     sign-off        -2.388    -14.1     -0.173     0         0      349,611      fts_top_route/record.rst
+v5, Metal5 parasitics fitted           top     sign-off        -0.396    -0.45     +0.028     0         0      376,043      fts_top_route/record.rst
+v6, clock repeaters                    top     sign-off        -0.267    -0.42     -0.056     0         0      -            fts_top_route/record.rst
+base, registers kept                   top     sign-off        +0.191    0         +0.026     0         0      375,450      fts_top_route/record.rst
+eco, sign-off ECO on base              top     sign-off        +0.681    0         +0.044     0         0      375,970      fts_top_route/record.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -45,3 +45,9 @@ blockage over the patch so that the cells of the register file spread along the
 hub. No run reached GDS, and the top's full sign-off has not been run. A third
 variant (v3) ended its detailed routing with 148 markers (shorts on Metal4 116 and
 Metal5 29) while this record was written.
+
+The markers turned out to lie over the memories and at their pin edges rather
+than in the register file's cluster: the router had taken gaps in the memories'
+Metal4 obstructions and their TopMetal1 crossings for free tracks. Blocking
+those layers over the memories cleared them, and the runs that followed reached
+GDS and a full sign-off (``runs/fts_top_route/record.rst``).

@@ -7,21 +7,26 @@ variant under ``build/fts_top``; ``make final-top`` builds the same flow in
 ``base``. Timing is sign-off's: slow corner setup, worst hold over the
 corners, extracted parasitics, 5% OCV.
 
-=======================================  =============  ========  ======  ========  ========  =====  ===========
-Run                                      Stage reached  WNS (ns)  TNS     Hold      Overflow  DRC    Cell area
-=======================================  =============  ========  ======  ========  ========  =====  ===========
-v2: routing free over the memories      detailed rte   -         -       -         0         416    -
-v3a: Metal4 and TopMetal1 blocked        global route   -         -       -         48        -      -
-v3b: 15 um pin keep-out                  detailed rte   -         -       -         0         154    -
-v3c: Metal5 kept off pin edges           GDS, sign-off  -2.388    -14.1   -0.173    0         0      349,611
-v5: Metal5 fitted, row gaps, 3 um sides  GDS, sign-off  -0.396    -0.45   +0.028    0         0      376,043
-=======================================  =============  ========  ======  ========  ========  =====  ===========
+=======================================  =============  ========  =====  ======  ========  ===  =========
+Run                                      Stage reached  WNS (ns)  TNS    Hold    Overflow  DRC  Cell area
+=======================================  =============  ========  =====  ======  ========  ===  =========
+v2: routing free over the memories       detailed rte   -         -      -       0         416  -
+v3a: Metal4 and TopMetal1 blocked        global route   -         -      -       48        -    -
+v3b: 15 um pin keep-out                  detailed rte   -         -      -       0         154  -
+v3c: Metal5 kept off pin edges           GDS, sign-off  -2.388    -14.1  -0.173  0         0    349,611
+v5: Metal5 fitted, row gaps, 3 um sides  GDS, sign-off  -0.396    -0.45  +0.028  0         0    376,043
+v6: clock repeaters at far registers     GDS, sign-off  -0.267    -0.42  -0.056  0         0    -
+base: registers kept (final flow)        GDS, sign-off  +0.191    0      +0.026  0         0    375,450
+eco: sign-off ECO on base                GDS, sign-off  +0.681    0      +0.044  0         0    375,970
+=======================================  =============  ========  =====  ======  ========  ===  =========
 
 DRC counts the router's markers at the end of detailed routing. Cell area
 is sign-off's (cells without fill, the tiles and memories aside). The die
-is 2,240.64 x 2,517.48 um in v3c and 2,240.64 x 2,547.72 um in v5, whose
-back-to-back memory rows keep a gap. Detailed routing of v5 took 12 minutes
-on 8 threads, the whole flow about 45.
+is 2,240.64 x 2,517.48 um in v3c and 2,240.64 x 2,547.72 um from v5 on, whose
+back-to-back memory rows keep a gap. The base run took 20 minutes from
+synthesis to GDS on 8 threads (detailed routing 11 minutes), the ECO another
+15. The v6 row comes from a sign-off run that ended before its DRC step, so it
+has no cell area.
 
 Routing over the memories
 -------------------------
@@ -126,12 +131,90 @@ the branch gave 1.09 ns at the tree step with no delay cells. It covers the
 memories' input hold (up to 1.05 ns at the slow corner) and moves the read
 capture by the same amount.
 
+Sign-off of v6
+--------------
+
+The repeaters took the register clock pins under the slew limit but one,
+``u_bist/bus_bm[53]`` (195 ps at the typical corner against 150 ps). Setup
+still missed by 0.267 ns from ``u_bist/state[1]`` to the delay controllers'
+slot markers, hold by 0.056 ns on the ring chain's first flop behind
+``scan_in[5]``, and 12 slew and 8 load misses stood on long nets. The ``rtl``
+check failed on register names (below).
+
+Final flow: registers kept
+--------------------------
+
+The ``rtl`` check of v3c to v6 failed because synthesis had merged registers
+that hold the same value and named the sequencer's unpacked ``feed_word``
+array as one 9-bit register (``runs/rtl_freeze.rst``, Changes after the
+freeze)::
+
+    fail registers: 80 of 2096 registers' next states differ from the RTL: u_sequencer.feed_word[0], ...
+    fail outputs: 1 of 163 outputs differ from the RTL: bist_ready
+
+Synthesis now keeps every register, which also restores one set of
+coefficient feed registers beside each tile (2,145 flops against 2,105). The
+flow is otherwise that of v6. Its sign-off run (``base``) passes ``rtl``, DRC,
+LVS, slack (setup +0.191 ns, hold +0.026 ns) and drop, and leaves::
+
+    fail slew/func/slow_1p08V_125C: 22 pins over; worst u_cmem2/u_macro/A_BIST_BM[6] 1.831 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_cmem3/u_macro/A_DOUT[8] 80.97 fF (at most 64)
+    fail slew/func/typ_1p20V_25C: 167.59 ps (at most 150), u_sequencer/g_tile[3].feed_data[6]$_DFF_P_/CLK; 7 of 2145 pins over
+
+The slow memory inputs hang on nets that the flow buffered once for all
+memories of the column, such as ``net10860`` (0.55 pF, 1.5 ns at
+``u_cmem0/u_macro/A_DIN[59]``), and the extracted wire of those nets is about
+three times their estimate.
+
+Sign-off ECO
+------------
+
+``make eco-top`` (``flow/fts_top/eco.tcl``) reads the routed base, extracts it
+with the sign-off's own parasitics, and repairs in this order:
+
+1. Each clock net whose register clock pins see more than 0.17 ns of slew at
+   the slow corner (about 140 ps at the typical one) gets a buffer at the
+   centre of those pins: 12 pins on three feed-clock nets.
+2. Each memory input over its slew limit gets a buffer just outside the
+   memory's pin edge (13 pins), the two overloaded coefficient outputs of
+   ``u_cmem3`` get their capture registers moved beside the pins, and four
+   other overloaded drivers get a buffer halfway along their nets.
+3. ``repair_design``, then setup and hold repair, on the extracted nets.
+
+The new and resized cells are legalized around the rest, which stand still,
+the changed nets (about 100) are routed again, and the antenna repair runs in
+rounds until ``check_antennas`` is clean (three rounds, 30 diodes). A first
+version that left the second step to ``repair_design`` fixed none of the
+memory pins: the resizer judges a net that it has changed by estimate, which
+read those nets as mended. With the second step the sign-off run of the
+result (``eco``) passes every check of electrical, slack and clocks
+(setup +0.681 ns, hold +0.044 ns).
+
+Worst paths of the final top
+----------------------------
+
+From the sign-off run of ``eco`` (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` in its folder):
+
+========================  ==========  =================================================================
+Check                     Slack (ns)  Path
+========================  ==========  =================================================================
+setup, func, slow         +0.682      ``bist_bm[62]`` to ``u_bist/bus_bm[62]``, the BIST port budget
+setup, func, slow         +0.697      ``u_bist/state[0]`` to ``g_delay[0].u_delay_ctrl/slot_marker[0]``
+hold, func, fast          +0.044      ``bist_bm[52]`` to ``u_bist/bus_bm[52]``
+hold, func, fast          +0.049      ``u_sequencer/capture[179]`` to ``u_sequencer/g_tile[3].feed_data[3]``
+hold, shift, fast         +0.057      ``u_ring_node/ring_out[19]`` to ``scan_out[5]``
+========================  ==========  =================================================================
+
+The register tree's arrivals spread by 0.82 ns at the slow corner (1.87 to
+2.69 ns), and the flow's hold repair after the tree added 2,124 delay cells
+against that spread and the 0.12 ns margin. Timing closes with it, but the
+spread is larger than a balanced tree would give and is the first thing to
+tighten in a later pass.
+
 Open items
 ----------
 
-The rtl check fails on names in v3c and v5 alike: synthesis turns the
-sequencer's unpacked array ``feed_word[3]`` into one 9-bit register and
-leaves no register named ``sample_hold``, 47 RTL registers have no partner,
-and 80 registers and ``bist_ready`` stay unmatched. Equivalence with the
-synthesised netlist and every gate-level simulation pass. No row of
-``runs/signoff.csv`` is recorded for the top yet.
+None of the top's sign-off checks fails. The DRC deck's density rules were not
+checked (the sign-off's own note), and no row of ``runs/signoff.csv`` is
+recorded before the final sign-off run.
