@@ -106,30 +106,33 @@ cells, which repair added against the late clock of those same registers.
 The tree step now gives each such register a buffer beside its clock pin;
 that run (v6) was still routing when this record was written.
 
-Clock plan as built (v5, extracted)
------------------------------------
+Clock plan as built (final top, extracted)
+------------------------------------------
 
 The tree starts at the clock pin at the elbow. The tree builder puts the
 four tile clock pins on a macro tree and balances the registers against
-them plus the tiles' insertion delay from their Liberty views (1.020 ns
-slow, 0.443 ns fast). The memories' 24 clock pins come off the net before
+them plus the tiles' insertion delay from their Liberty views (1.091 ns
+slow, 0.469 ns fast). The memories' 24 clock pins come off the net before
 the tree is built and hang on a branch of their own from the clock port.
+The figures come from ``make clock-report`` on the ECO database with the
+sign-off's extraction (``func`` mode).
 
 =============================================  ==============  ==============
 Figure                                         slow            fast
 =============================================  ==============  ==============
-mean register clock arrival                    2.149 ns        0.966 ns
-register arrivals, least to most               1.880 to 2.726  0.824 to 1.322
-tile clock pins                                0.872 to 1.057  0.393 to 0.447
-tile registers (pin plus insertion), vs mean   -0.26 to -0.07  -0.13 to -0.08
-memory clock pins                              0.772 to 0.993  0.355 to 0.453
-memory lead over the mean register arrival     1.16 to 1.38    0.51 to 0.61
+mean top register clock arrival                2.169 ns        0.977 ns
+top register arrivals, least to most           1.868 to 2.710  0.823 to 1.301
+tile clock pins                                0.987 to 1.258  0.426 to 0.549
+tile registers (through the tiles' trees)      1.909 to 2.359  0.823 to 1.014
+memory clock pins                              0.753 to 1.024  0.343 to 0.485
+memory lead over the mean register arrival     1.15 to 1.42    0.49 to 0.63
 =============================================  ==============  ==============
 
 The planned memory lead is 1.0 ns at the slow corner (``FTS_SRAM_CLOCK_LEAD``);
-the branch gave 1.09 ns at the tree step with no delay cells. It covers the
-memories' input hold (up to 1.05 ns at the slow corner) and moves the read
-capture by the same amount.
+the branch gave 1.10 ns at the tree step with no delay cells, and 1.15 to
+1.42 ns once extracted. It covers the memories' input hold (up to 1.05 ns at
+the slow corner) and moves the read capture by the same amount. Flat timing
+over both levels passes with it in both modes at both corners.
 
 Sign-off of v6
 --------------
@@ -215,6 +218,10 @@ tighten in a later pass.
 Open items
 ----------
 
-None of the top's sign-off checks fails. The DRC deck's density rules were not
-checked (the sign-off's own note), and no row of ``runs/signoff.csv`` is
-recorded before the final sign-off run.
+None. The final sign-off run (``runs/fts_top_signoff.txt``) gives SIGNOFF
+PASS with 30 checks, and its figures are recorded in ``runs/signoff.csv``. Its
+DRC notes that density was not checked, and that the tiles and the kit's
+memories are black boxes inside the top's DRC and LVS (each tile passes its
+own run). The project's own checks pass on the final data (``make
+own-checks``): flat timing over both levels, the scan shift through all six
+chains, the four-state run, the clock report and the targets.

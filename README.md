@@ -9,24 +9,25 @@ one hardened tile (`fts_tile`, four range bins) placed four times and a top
 (`fts_top`) that holds the tiles, eight SRAMs, the crossbar, the reduction, the
 sequencer and the register-ring node.
 
-![fts_top placed](runs/fts_top_place.png)
+![fts_top routed](runs/fts_top_route/fts_top_route.png)
 
-The design is **not signed off**. The tile signs off in full (SIGNOFF PASS on the
-routed tile, runs/fts_tile_signoff.txt); the top is placed, and its routing, GDS
-and full sign-off are still open. The RTL is frozen (runs/rtl_freeze.rst).
+Both levels are routed to GDS and signed off by the sign-off command: SIGNOFF
+PASS for the tile (runs/fts_tile_signoff.txt) and for the top after its
+sign-off ECO (runs/fts_top_signoff.txt), both recorded in runs/signoff.csv. The
+RTL is frozen (runs/rtl_freeze.rst, with the top's changes after the freeze).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner setup | 8.695 ns, WNS >= 0 at sign-off | tile signed off +0.18 ns (hold +0.05 ns); top placed +0.12 ns (ideal clocks) | runs/fts_tile_signoff.txt, runs/top_placement.rst |
+| Compute clock, slow corner setup | 8.695 ns, WNS >= 0 at sign-off | tile +0.18 ns (hold +0.05 ns); top +0.68 ns (hold +0.04 ns) | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +3.30 ns setup (slow), +0.75 ns hold (fast) in flat timing with estimated top parasitics | runs/rtl_freeze.rst |
+| Tile-to-tile hop | one cycle, setup and hold flat | +3.04 ns setup (slow), +0.70 ns hold (fast), flat on both routed levels | runs/own_checks.txt |
 | Tile utilization | 58% final | 57.7% routed (476 x 835 um) | runs/rtl_freeze.rst |
-| Channels between tiles | at most 30 um | 20.16 um | runs/top_placement.rst |
-| Static IR drop | 1.5% per level | tile passes at sign-off; top not run yet | runs/fts_tile_signoff.txt |
-| Cells | about 16,000 a tile, 10,000 top | 16,083 a tile, 13,777 top (flow synthesis) | runs/sizing.rst |
+| Channels between tiles | at most 30 um | 20.16 um | runs/fts_top_route/record.rst |
+| Static IR drop | 1.5% per level | both levels pass at sign-off | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
+| Cells | about 16,000 a tile, 10,000 top | 16,083 a tile, 13,835 top (flow synthesis) | runs/sizing.rst, runs/fts_top_signoff.txt |
 | Mutants | 85% and 70% | top 29/30 and 16/20, tile 26/30 and 18/20 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | bench |
 
@@ -55,6 +56,16 @@ floorplan check, the tile's placed views, and the top through placement with its
 early run. `make place-tile`, `make place-top` and their neighbours run single
 stages; `build/` holds every result and may be a link to a cache folder.
 
+`make signoff` builds both levels to GDS and runs the full sign-off on each,
+then the project's own checks (`make own-checks`, with `make own-checks-bad`
+showing each of them fail on its bad input). The top's last stage is its
+sign-off ECO (`make eco-top`), which repairs the routed top on the sign-off's
+own extraction. `make scan-chains-tile scan-chains-top` writes the scan chain
+descriptions for integration into `views/`, and `make pictures` the layout
+pictures in `runs/`. On 8 threads the tile takes about 10 minutes to GDS, the
+top 20 minutes and its ECO 15; a full sign-off run takes about 10 minutes for
+the tile and 25 for the top.
+
 Tools needed, all found on the path: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts as signed off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`, default /opt/orfs/flow), Yosys with
@@ -63,14 +74,17 @@ in `PDK_ROOT`.
 
 ## Open items
 
-- The top's detailed routing ends with 373 to 416 markers, shorts on Metal4,
-  Metal5 and TopMetal1 (runs/top_route.rst), so there is no top GDS, and the
-  top's full sign-off run has not been made.
-- The project's flat timing, clock report and target checks (`make own-checks`)
-  have run only on the routed tile with the top after its clock tree and
-  estimated parasitics, not on the final top.
 - The specification's planned cell counts are twice the requirements'
   estimates; this stands in `signoff/pending` as `limits-cells`.
+- The sign-off's DRC notes that density rules were not checked, and that the
+  tiles and the kit's memories are black boxes inside the top's DRC and LVS
+  (each tile is checked in its own run).
+- The top's register tree spreads its arrivals by 0.84 ns at the slow corner,
+  and the flow adds about 2,100 hold delay cells against that spread. Timing
+  closes with them (runs/fts_top_route/record.rst).
+
+The project's own checks pass on the final data of both levels
+(runs/own_checks.txt).
 
 `signoff/pending` lists every check that does not pass yet, with its figure and
 cause.
