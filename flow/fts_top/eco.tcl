@@ -81,29 +81,7 @@ remove_fillers
 set places [cell_places]
 
 # Routing setup as in the flow's global route
-set_routing_layers -signal Metal1-TopMetal1
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
-set edge_band [expr {round(10.0 * $units)}]
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach layer {Metal4 TopMetal1} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  if {[$inst getOrient] eq "MX"} {
-    set band_south [expr {[$box yMax] - $edge_band}]
-    set band_north [$box yMax]
-  } else {
-    set band_south [$box yMin]
-    set band_north [expr {[$box yMin] + $edge_band}]
-  }
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
-    [$box xMin] $band_south [$box xMax] $band_north
-}
+source flow/fts_top/route_setup.tcl
 
 global_route -start_incremental
 

@@ -24,7 +24,7 @@ TOP_SETTINGS := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl synth_keep.tcl
                   place_repair.tcl check_design.tcl)
 TOP_CLOCK_SETTINGS := flow/fts_top/clock.mk flow/fts_top/clock_prepare.tcl flow/fts_top/clock.tcl \
                       flow/fts_top/hold_mend.tcl
-TOP_ROUTE_SETTINGS := flow/fts_top/route.mk flow/fts_top/route.tcl flow/fts_top/route_repair.tcl \
+TOP_ROUTE_SETTINGS := flow/fts_top/route.mk flow/fts_top/route_setup.tcl flow/fts_top/route.tcl flow/fts_top/route_repair.tcl \
                       flow/fts_top/route_done.tcl flow/fts_top/final.tcl
 
 $(TOP_WORK)/settings.stamp: $(TOP_SETTINGS) $(TOP_TILE_VIEWS)
@@ -89,7 +89,7 @@ TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl
 	signoff run signoff/fts_top.toml -D run=base --only parasitics -j 4 --out $(TOP_ECO_PARASITICS)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_WORK)/reports/$(PLATFORM)/fts_top/eco
 	mkdir -p $(TOP_ECO_RESULTS)
