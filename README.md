@@ -84,7 +84,8 @@ in `PDK_ROOT`.
   closes with them (runs/fts_top_route/record.rst).
 
 The project's own checks pass on the final data of both levels
-(runs/own_checks.txt).
+(runs/own_checks.txt), and each fails on its bad input
+(runs/own_checks_bad.txt).
 
 `signoff/pending` lists every check that does not pass yet, with its figure and
 cause.
