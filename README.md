@@ -79,6 +79,8 @@ in `PDK_ROOT`.
 - The sign-off's DRC notes that density rules were not checked, and that the
   tiles and the kit's memories are black boxes inside the top's DRC and LVS
   (each tile is checked in its own run).
+- The flow's stage stamps follow file dates, not their content, so a fresh
+  checkout over a kept `build/` runs the flow again from synthesis.
 - The top's register tree spreads its arrivals by 0.84 ns at the slow corner,
   and the flow adds about 2,100 hold delay cells against that spread. Timing
   closes with them (runs/fts_top_route/record.rst).
