@@ -99,12 +99,16 @@ final-tile: route-tile
 # driving cell and with the corner's own extracted parasitics.
 TILE_VIEW_CORNERS := slow typ fast
 
-views-tile: final-tile
+$(TILE_WORK)/views.stamp: $(TILE_WORK)/route.stamp $(wildcard $(TILE_RESULTS)/6_final.odb) flow/lib/views.tcl
+	$(MAKE) --no-print-directory final-tile
 	sed '/^set_driving_cell/d' flow/fts_tile/func.sdc > $(TILE_RESULTS)/6_9_views.sdc
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(TILE_FLOW) CORNERS=$$corner RUN_SCRIPT=flow/lib/views.tcl \
 	    RUN_LOG_NAME_STEM=6_9_views_$$corner run || exit 1; \
 	done
+	touch $@
+
+views-tile: $(TILE_WORK)/views.stamp
 
 signoff-tile: final-tile
 	signoff run signoff/fts_tile.toml -j 8

@@ -66,10 +66,7 @@ check-floorplan-top: place-top
 # routed tile's GDS. The routed flow therefore starts from the routed tile's
 # views, which views-tile writes over the placed ones. It comes first, so
 # that the top is placed again on the new views.
-$(TILE_RESULTS)/6_final.gds:
-	$(MAKE) views-tile
-
-cts-top: $(TILE_RESULTS)/6_final.gds place-top $(TOP_WORK)/clock.stamp
+cts-top: $(TILE_WORK)/views.stamp place-top $(TOP_WORK)/clock.stamp
 	$(TOP_FLOW) cts
 
 route-top: cts-top $(TOP_WORK)/route.stamp
