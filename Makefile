@@ -110,7 +110,9 @@ $(TILE_WORK)/views.stamp: $(TILE_WORK)/route.stamp $(wildcard $(TILE_RESULTS)/6_
 
 views-tile: $(TILE_WORK)/views.stamp
 
-signoff-tile: final-tile
+# The views come first: the top's sign-off accepts the tile only as it was
+# signed off, views included.
+signoff-tile: views-tile
 	signoff run signoff/fts_tile.toml -j 8
 
 # Scan chain description for chip integration, from the final tile

@@ -121,8 +121,9 @@ dict for {net pins} $slow_pins {
 # long net reads far below the extracted figure, so these misses are mended
 # here first. A memory input with a slow edge gets a buffer just outside its
 # pin edge, a memory output with too much load gets its capture register
-# moved beside the pin (or a buffer there), and any other overloaded output
-# a buffer halfway along its net.
+# moved beside the pin (or a buffer there), and any other overloaded output,
+# or one whose net reaches a cell input with a slow edge, a buffer halfway
+# along its net.
 with_output_to_variable lines {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -135,11 +136,18 @@ foreach line [split $lines \n] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} continue
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
   set memory [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]
   if {$section eq "slew" && $memory && [sta::pin_direction $pin] eq "input"} {
     dict set slow_inputs $name $pin
-  } elseif {$section eq "capacitance" && [sta::pin_direction $pin] eq "output"} {
+  } elseif {$section eq "slew" && [sta::pin_direction $pin] eq "input"} {
+    # A slow edge at a cell input is mended at the net's driver.
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      dict set loaded_outputs $driver_name [get_pins $driver_name]
+    }
+  } elseif {[sta::pin_direction $pin] eq "output"} {
     dict set loaded_outputs $name $pin
   }
 }

@@ -76,10 +76,11 @@ final-top: route-top
 	$(TOP_FLOW) finish
 
 # Sign-off ECO
-# The routed top is repaired once more on the sign-off's own extraction, as
-# the flow variant eco, which sign-off reads.
+# The routed top is repaired on the sign-off's own extraction, in two rounds:
+# the second mends what the first one's new buffers, diodes and routes left.
+# Sign-off reads the last round, the flow variant eco.
+TOP_ECO_ROUNDS := eco1 eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/eco
-TOP_ECO_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/eco
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 
 .PHONY: eco-top
@@ -87,15 +88,21 @@ eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl
-	signoff run signoff/fts_top.toml -D run=base --only parasitics -j 4 --out $(TOP_ECO_PARASITICS)
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_WORK)/reports/$(PLATFORM)/fts_top/eco
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
-	FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics $(TOP_FLOW) FLOW_VARIANT=eco \
-	  RUN_SCRIPT=flow/fts_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	source=base; \
+	for round in $(TOP_ECO_ROUNDS); do \
+	  results=$(TOP_WORK)/results/$(PLATFORM)/fts_top/$$round; \
+	  signoff run signoff/fts_top.toml -D run=$$source --only parasitics -j 4 --out $(TOP_ECO_PARASITICS) || exit 1; \
+	  rm -rf $$results $(TOP_WORK)/logs/$(PLATFORM)/fts_top/$$round $(TOP_WORK)/reports/$(PLATFORM)/fts_top/$$round; \
+	  mkdir -p $$results; \
+	  cp $(TOP_WORK)/results/$(PLATFORM)/fts_top/$$source/6_final.odb $$results/6_0_routed.odb; \
+	  cp $(TOP_WORK)/results/$(PLATFORM)/fts_top/$$source/6_final.sdc $$results/6_0_routed.sdc; \
+	  FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics $(TOP_FLOW) FLOW_VARIANT=$$round \
+	    RUN_SCRIPT=flow/fts_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
+	  cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
+	  $(TOP_FLOW) FLOW_VARIANT=$$round do-6_report || exit 1; \
+	  source=$$round; \
+	done
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 signoff-top: eco-top
 	signoff run signoff/fts_top.toml -j 6
