@@ -216,7 +216,12 @@ dict for {name pin} $loaded_outputs {
 }
 
 # Repair on the extracted nets
-repair_design -slew_margin 10 -cap_margin 10
+# Only the first round runs repair_design. Its buffers are judged by
+# estimate, and the next extraction found some of them over the slew limit,
+# so later rounds mend the listed misses above and repair timing alone.
+if {$::env(FTS_ECO_FIRST_ROUND)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 

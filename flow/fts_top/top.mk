@@ -88,7 +88,7 @@ eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl
-	source=base; \
+	source=base; first=1; \
 	for round in $(TOP_ECO_ROUNDS); do \
 	  results=$(TOP_WORK)/results/$(PLATFORM)/fts_top/$$round; \
 	  signoff run signoff/fts_top.toml -D run=$$source --only parasitics -j 4 --out $(TOP_ECO_PARASITICS) || exit 1; \
@@ -96,11 +96,11 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl 
 	  mkdir -p $$results; \
 	  cp $(TOP_WORK)/results/$(PLATFORM)/fts_top/$$source/6_final.odb $$results/6_0_routed.odb; \
 	  cp $(TOP_WORK)/results/$(PLATFORM)/fts_top/$$source/6_final.sdc $$results/6_0_routed.sdc; \
-	  FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics $(TOP_FLOW) FLOW_VARIANT=$$round \
+	  FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics FTS_ECO_FIRST_ROUND=$$first $(TOP_FLOW) FLOW_VARIANT=$$round \
 	    RUN_SCRIPT=flow/fts_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
 	  cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	  $(TOP_FLOW) FLOW_VARIANT=$$round do-6_report || exit 1; \
-	  source=$$round; \
+	  source=$$round; first=0; \
 	done
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
