@@ -815,7 +815,7 @@ logic in between, and the macro clock may lead the capture registers by a
 planned amount, the SRAM clock lead of 1.0 ns at the slow corner. The
 memories' clock pins are taken off the net before the tree is built and hang on
 a branch of their own from the clock port, and the tree as built gives a lead
-of 1.10 ns (``runs/fts_top_route/record.rst``). The lead costs the same amount
+of 1.08 ns (``runs/fts_top_route/record.rst``). The lead costs the same amount
 on the paths from the SRAM pin registers into the macro, which are short
 because those registers also sit at the pins. Flat timing checks both sides.
 

@@ -54,5 +54,5 @@ File                               Change
 
 The bench, coverage and equivalence pass as before, and the next run's ``rtl``
 check passes (``runs/fts_top_route/record.rst``). The tile's RTL did not
-change, so its outline stands, and its full sign-off was run again on the same
-layout: SIGNOFF PASS, 28 checks.
+change, so its outline stands. Rebuilt from a clean checkout, it signs off
+again (``runs/fts_tile_signoff.txt``).

@@ -24,6 +24,8 @@ routing variant v2 (476 um tile)       top     detailed route  -         -      
 v3c, Metal4 and TopMetal1 blocked      top     sign-off        -2.388    -14.1     -0.173     0         0      349,611      fts_top_route/record.rst
 v5, Metal5 parasitics fitted           top     sign-off        -0.396    -0.45     +0.028     0         0      376,043      fts_top_route/record.rst
 v6, clock repeaters                    top     sign-off        -0.267    -0.42     -0.056     0         0      -            fts_top_route/record.rst
-base, registers kept                   top     sign-off        +0.191    0         +0.026     0         0      375,450      fts_top_route/record.rst
-eco, sign-off ECO on base              top     sign-off        +0.681    0         +0.044     0         0      375,970      fts_top_route/record.rst
+base, registers kept (first build)     top     sign-off        +0.191    0         +0.026     0         0      375,450      fts_top_route/record.rst
+eco, one round (first build)           top     sign-off        +0.681    0         +0.044     0         0      375,970      fts_top_route/record.rst
+clean checkout, tile                   tile    sign-off PASS   +0.200    0         +0.054     0         0      222,930      fts_tile_signoff.txt
+clean checkout, two ECO rounds         top     sign-off PASS   +0.187    0         +0.055     0         0      375,290      fts_top_signoff.txt
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -24,8 +24,10 @@ DRC counts the router's markers at the end of detailed routing. Cell area
 is sign-off's (cells without fill, the tiles and memories aside). The die
 is 2,240.64 x 2,517.48 um in v3c and 2,240.64 x 2,547.72 um from v5 on, whose
 back-to-back memory rows keep a gap. The base run took 20 minutes from
-synthesis to GDS on 8 threads (detailed routing 11 minutes), the ECO another
-15. The v6 row comes from a sign-off run that ended before its DRC step, so it
+synthesis to GDS on 8 threads (detailed routing 11 minutes), each ECO round
+about 8. The first build reused a routed tile from an earlier session; the
+last row is ``make signoff`` from a clean checkout, which rebuilt the tile as
+well (``runs/fts_tile_signoff.txt``, ``runs/fts_top_signoff.txt``). The v6 row comes from a sign-off run that ended before its DRC step, so it
 has no cell area.
 
 Routing over the memories
@@ -106,31 +108,31 @@ cells, which repair added against the late clock of those same registers.
 The tree step now gives each such register a buffer beside its clock pin;
 that run (v6) was still routing when this record was written.
 
-Clock plan as built (final top, extracted)
-------------------------------------------
+Clock plan as built (clean checkout, extracted)
+-----------------------------------------------
 
 The tree starts at the clock pin at the elbow. The tree builder puts the
 four tile clock pins on a macro tree and balances the registers against
-them plus the tiles' insertion delay from their Liberty views (1.091 ns
-slow, 0.469 ns fast). The memories' 24 clock pins come off the net before
+them plus the tiles' insertion delay from their Liberty views (1.088 ns
+slow, 0.467 ns fast). The memories' 24 clock pins come off the net before
 the tree is built and hang on a branch of their own from the clock port.
-The figures come from ``make clock-report`` on the ECO database with the
-sign-off's extraction (``func`` mode).
+The figures come from ``make clock-report`` on the final database with the
+sign-off's extraction (``func`` mode, ``runs/own_checks.txt``).
 
 =============================================  ==============  ==============
 Figure                                         slow            fast
 =============================================  ==============  ==============
-mean top register clock arrival                2.169 ns        0.977 ns
-top register arrivals, least to most           1.868 to 2.710  0.823 to 1.301
-tile clock pins                                0.987 to 1.258  0.426 to 0.549
-tile registers (through the tiles' trees)      1.909 to 2.359  0.823 to 1.014
-memory clock pins                              0.753 to 1.024  0.343 to 0.485
-memory lead over the mean register arrival     1.15 to 1.42    0.49 to 0.63
+mean top register clock arrival                2.190 ns        0.984 ns
+top register arrivals, least to most           1.900 to 2.822  0.833 to 1.369
+tile clock pins                                0.893 to 1.046  0.398 to 0.441
+tile registers (through the tiles' trees)      1.851 to 2.147  0.808 to 0.929
+memory clock pins                              0.717 to 0.941  0.319 to 0.444
+memory lead over the mean register arrival     1.25 to 1.47    0.54 to 0.67
 =============================================  ==============  ==============
 
 The planned memory lead is 1.0 ns at the slow corner (``FTS_SRAM_CLOCK_LEAD``);
-the branch gave 1.10 ns at the tree step with no delay cells, and 1.15 to
-1.42 ns once extracted. It covers the memories' input hold (up to 1.05 ns at
+the branch gave 1.08 ns at the tree step with no delay cells, and 1.25 to
+1.47 ns once extracted. It covers the memories' input hold (up to 1.05 ns at
 the slow corner) and moves the read capture by the same amount. Flat timing
 over both levels passes with it in both modes at both corners.
 
@@ -172,45 +174,74 @@ three times their estimate.
 Sign-off ECO
 ------------
 
-``make eco-top`` (``flow/fts_top/eco.tcl``) reads the routed base, extracts it
-with the sign-off's own parasitics, and repairs in this order:
+``make eco-top`` (``flow/fts_top/eco.tcl``) takes the routed base through two
+rounds. Each round extracts its input with the sign-off's own parasitics and
+repairs on them in this order:
 
 1. Each clock net whose register clock pins see more than 0.17 ns of slew at
    the slow corner (about 140 ps at the typical one) gets a buffer at the
-   centre of those pins: 12 pins on three feed-clock nets.
+   centre of those pins.
 2. Each memory input over its slew limit gets a buffer just outside the
-   memory's pin edge (13 pins), the two overloaded coefficient outputs of
-   ``u_cmem3`` get their capture registers moved beside the pins, and four
-   other overloaded drivers get a buffer halfway along their nets.
-3. ``repair_design``, then setup and hold repair, on the extracted nets.
+   memory's pin edge. An overloaded memory output gets its capture register
+   moved beside the pin. Any other overloaded output, or one whose net
+   reaches a cell input with a slow edge, gets a buffer halfway along its net.
+3. In the first round only, ``repair_design``; then setup and hold repair.
 
 The new and resized cells are legalized around the rest, which stand still,
-the changed nets (about 100) are routed again, and the antenna repair runs in
-rounds until ``check_antennas`` is clean (three rounds, 30 diodes). A first
-version that left the second step to ``repair_design`` fixed none of the
-memory pins: the resizer judges a net that it has changed by estimate, which
-read those nets as mended. With the second step the sign-off run of the
-result (``eco``) passes every check of electrical, slack and clocks
-(setup +0.681 ns, hold +0.044 ns).
+the changed nets are routed again, and the antenna repair runs in rounds until
+``check_antennas`` is clean.
+
+On the first build one round was enough: its sign-off run passed every check,
+setup +0.681 ns and hold +0.044 ns. A first version that left step 2 to
+``repair_design`` had mended none of the memory pins, because the resizer
+judges a net that it has changed by estimate, which read those nets as
+mended. From the clean checkout the single round left 32 slow pins (worst
+3.67 ns against 2.507 ns, on diodes and cell inputs of nets that the round had
+routed again) and one load miss. A second round with ``repair_design`` left 8
+pins up to 0.11 ns over on fanout buffers that it had added, so the second
+round now mends only what the extraction lists:
+
+=====================================  ===========================  ===========================
+Clean checkout                         Round 1 (``eco1``)           Round 2 (``eco``)
+=====================================  ===========================  ===========================
+clock nets buffered (register pins)    2 (8)                        0
+memory inputs buffered                 10                           4
+memory outputs, registers moved        2                            0
+outputs split halfway                  15                           2
+repair_design                          12 buffers, 20 resized       not run
+timing repair                          4 hold buffers               3 resized, 2 hold buffers
+nets routed again                      141                          18
+antenna diodes (rounds)                23 (1)                       3 (1)
+=====================================  ===========================  ===========================
+
+The extraction of round 1 read setup at -2.153 ns on 19 endpoints, the
+register file's read data behind long ``buf_1`` nets, which round 2's timing
+repair mended by upsizing three buffers. The final sign-off run gives SIGNOFF
+PASS with setup +0.187 ns and hold +0.055 ns.
 
 Worst paths of the final top
 ----------------------------
 
-From the sign-off run of ``eco`` (``timing/MODE/CORNER/setup.rpt`` and
+From the clean checkout's sign-off run (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt`` in its folder):
 
 ========================  ==========  =================================================================
 Check                     Slack (ns)  Path
 ========================  ==========  =================================================================
-setup, func, slow         +0.682      ``bist_bm[62]`` to ``u_bist/bus_bm[62]``, the BIST port budget
-setup, func, slow         +0.697      ``u_bist/state[0]`` to ``g_delay[0].u_delay_ctrl/slot_marker[0]``
-hold, func, fast          +0.044      ``bist_bm[52]`` to ``u_bist/bus_bm[52]``
-hold, func, fast          +0.049      ``u_sequencer/capture[179]`` to ``u_sequencer/g_tile[3].feed_data[3]``
-hold, shift, fast         +0.057      ``u_ring_node/ring_out[19]`` to ``scan_out[5]``
+setup, func, slow         +0.187      ``u_ring_bridge/cmd_addr[9]`` to ``u_regs/cmd_rdata[2]``
+setup, func, slow         +0.324      ``u_ring_bridge/cmd_addr[9]`` to ``u_regs/cmd_rdata[0]``
+hold, func, fast          +0.055      ``u_ring_node/beat[30]`` to ``u_ring_node/beat[27]``
+hold, func, fast          +0.069      ``u_ring_bridge/cmd_wdata[21]`` to ``u_sequencer/ram_din[21]``
+hold, shift, fast         +0.071      ``scan_in[5]`` to ``u_ring_node/req_addr[2]``
 ========================  ==========  =================================================================
 
-The register tree's arrivals spread by 0.82 ns at the slow corner (1.87 to
-2.69 ns), and the flow's hold repair after the tree added 2,124 delay cells
+The worst setup path decodes the register address and selects the read data
+across the hub on nets that placement buffered with ``buf_1`` cells, which the
+ECO upsized. The first build's worst paths were the BIST port budget
+(+0.682 ns) and hold on the BIST bus registers (+0.044 ns).
+
+The register tree's arrivals spread by 0.92 ns at the slow corner (1.90 to
+2.82 ns), and the flow's hold repair after the tree added 2,081 delay cells
 against that spread and the 0.12 ns margin. Timing closes with it, but the
 spread is larger than a balanced tree would give and is the first thing to
 tighten in a later pass.
@@ -218,10 +249,10 @@ tighten in a later pass.
 Open items
 ----------
 
-None. The final sign-off run (``runs/fts_top_signoff.txt``) gives SIGNOFF
-PASS with 30 checks, and its figures are recorded in ``runs/signoff.csv``. Its
-DRC notes that density was not checked, and that the tiles and the kit's
-memories are black boxes inside the top's DRC and LVS (each tile passes its
-own run). The project's own checks pass on the final data (``make
-own-checks``): flat timing over both levels, the scan shift through all six
-chains, the four-state run, the clock report and the targets.
+None. The clean checkout's sign-off run (``runs/fts_top_signoff.txt``) gives
+SIGNOFF PASS, and its figures are recorded in ``runs/signoff.csv``. Its DRC
+notes that density was not checked, and that the tiles and the kit's memories
+are black boxes inside the top's DRC and LVS (each tile passes its own run).
+The project's own checks pass on the final data (``runs/own_checks.txt``):
+flat timing over both levels, the scan shift through all six chains, the
+four-state run, the clock report and the targets.

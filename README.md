@@ -11,19 +11,21 @@ sequencer and the register-ring node.
 
 ![fts_top routed](runs/fts_top_route/fts_top_route.png)
 
-Both levels are routed to GDS and signed off by the sign-off command: SIGNOFF
-PASS for the tile (runs/fts_tile_signoff.txt) and for the top after its
-sign-off ECO (runs/fts_top_signoff.txt), both recorded in runs/signoff.csv. The
-RTL is frozen (runs/rtl_freeze.rst, with the top's changes after the freeze).
+Both levels are routed to GDS and signed off by the sign-off command. `make
+signoff` from a clean checkout gives SIGNOFF PASS for the tile
+(runs/fts_tile_signoff.txt) and for the top after its two-round sign-off ECO
+(runs/fts_top_signoff.txt), and the top's figures are recorded in
+runs/signoff.csv. The RTL is frozen (runs/rtl_freeze.rst, with the top's
+changes after the freeze).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner setup | 8.695 ns, WNS >= 0 at sign-off | tile +0.18 ns (hold +0.05 ns); top +0.68 ns (hold +0.04 ns) | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
+| Compute clock, slow corner setup | 8.695 ns, WNS >= 0 at sign-off | tile +0.20 ns (hold +0.05 ns); top +0.19 ns (hold +0.05 ns) | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +3.04 ns setup (slow), +0.70 ns hold (fast), flat on both routed levels | runs/own_checks.txt |
+| Tile-to-tile hop | one cycle, setup and hold flat | +3.09 ns setup (slow), +0.72 ns hold (fast), flat on both routed levels | runs/own_checks.txt |
 | Tile utilization | 58% final | 57.7% routed (476 x 835 um) | runs/rtl_freeze.rst |
 | Channels between tiles | at most 30 um | 20.16 um | runs/fts_top_route/record.rst |
 | Static IR drop | 1.5% per level | both levels pass at sign-off | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
@@ -59,11 +61,11 @@ stages; `build/` holds every result and may be a link to a cache folder.
 `make signoff` builds both levels to GDS and runs the full sign-off on each,
 then the project's own checks (`make own-checks`, with `make own-checks-bad`
 showing each of them fail on its bad input). The top's last stage is its
-sign-off ECO (`make eco-top`), which repairs the routed top on the sign-off's
-own extraction. `make scan-chains-tile scan-chains-top` writes the scan chain
+sign-off ECO (`make eco-top`), which repairs the routed top in two rounds on
+the sign-off's own extraction. `make scan-chains-tile scan-chains-top` writes the scan chain
 descriptions for integration into `views/`, and `make pictures` the layout
 pictures in `runs/`. On 8 threads the tile takes about 10 minutes to GDS, the
-top 20 minutes and its ECO 15; a full sign-off run takes about 10 minutes for
+top 20 minutes and its ECO 20; a full sign-off run takes about 10 minutes for
 the tile and 25 for the top.
 
 Tools needed, all found on the path: the sign-off command `signoff` (the project's
@@ -81,7 +83,7 @@ in `PDK_ROOT`.
   (each tile is checked in its own run).
 - The flow's stage stamps follow file dates, not their content, so a fresh
   checkout over a kept `build/` runs the flow again from synthesis.
-- The top's register tree spreads its arrivals by 0.84 ns at the slow corner,
+- The top's register tree spreads its arrivals by 0.92 ns at the slow corner,
   and the flow adds about 2,100 hold delay cells against that spread. Timing
   closes with them (runs/fts_top_route/record.rst).
 
