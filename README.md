@@ -26,8 +26,8 @@ changes after the freeze).
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
 | Tile-to-tile hop | one cycle, setup and hold flat | +3.09 ns setup (slow), +0.72 ns hold (fast), flat on both routed levels | runs/own_checks.txt |
-| Tile utilization | 58% final | 57.7% routed (476 x 835 um) | runs/rtl_freeze.rst |
-| Channels between tiles | at most 30 um | 20.16 um | runs/fts_top_route/record.rst |
+| Tile utilization | 58% final | 57.7% routed (476 x 835 um) | runs/own_checks.txt, runs/rtl_freeze.rst |
+| Channels between tiles | at most 30 um | 20.16 um | runs/own_checks.txt |
 | Static IR drop | 1.5% per level | both levels pass at sign-off | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
 | Cells | about 16,000 a tile, 10,000 top | 16,083 a tile, 13,835 top (flow synthesis) | runs/sizing.rst, runs/fts_top_signoff.txt |
 | Mutants | 85% and 70% | top 29/30 and 16/20, tile 26/30 and 18/20 | runs/bench_mutants.rst |
