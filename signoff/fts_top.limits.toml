@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
+# ceiling, not the planned count: twice the estimate of about 10,000 cells of
+# the top's own, because synthesis settings alone move the count by half
 cells = 20000
 
 [limits]
@@ -99,3 +101,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# bounding rectangle of the L, fixed at RTL freeze by the tile outline and the
+# memory column: 2,240.64 x 2,547.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 5708600
