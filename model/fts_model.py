@@ -213,6 +213,7 @@ class Model:
         self.wait_left = 0
         self.load_left = 0
         self.load_started = False
+        self.start_written = False
         self.late = 0
         self.refused = 0
 
@@ -272,6 +273,7 @@ class Model:
             self.last = (data >> 8) & 0x1F
             self.step = self.first
             self._start_load()
+            self.start_written = True
             return RES_OK, 0
         if address == ADDR_STATUS:
             if not write:
@@ -348,7 +350,9 @@ class Model:
                 self.late = 1
 
         old_source = self.source
+        held_step = self.step
         self.load_started = False
+        self.start_written = False
         self._service()
 
         # Port A writes a word of two samples on odd cycles, and both ports read
@@ -422,13 +426,17 @@ class Model:
                 ctrl.fill = min(ctrl.fill + 1, FILL_DONE)
 
         # sequencer
+        # A START in the cycle of an accepted trigger lets the trigger apply and
+        # still loads its first step, while a rewrite of the step in the shadows
+        # loses to the trigger.
         if accepted:
-            self.applied.append((n, self.step))
+            self.applied.append((n, held_step))
             for ctrl in self.delay:
                 ctrl.c_act = ctrl.c_shadow
                 ctrl.pend = 1
-            self.seq_state = WAIT
-            self.wait_left = APPLY_WAIT
+            if not self.start_written:
+                self.seq_state = WAIT
+                self.wait_left = APPLY_WAIT
         elif self.load_started:
             pass
         elif self.seq_state == WAIT:

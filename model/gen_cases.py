@@ -186,6 +186,17 @@ class Case:
             traces.append(trace)
         return traces
 
+    def moved_model(self, index, cycle, until):
+        """The model before cycle until, with one request done in the given cycle instead."""
+        earliest = self.ops[index][0] + FRAME_CYCLES
+        assert earliest <= cycle <= until
+        origin, _ = self.state_at(earliest)
+        other = copy.deepcopy(origin)
+        other.pending = [(cycle,) + entry[1:] if entry[4] == index else entry for entry in other.pending]
+        for n in range(earliest, until):
+            other.clock(*self.stimulus(n))
+        return other
+
     def same_for_cycles(self, index, cycles):
         """Checks that a request gives the same DAC stream when done in any of these cycles."""
         op = self.ops[index]
@@ -631,6 +642,13 @@ def case_first_prefetch(n_bins):
         case.write_step(0, step, case.random_bins(), rng.randint(0, 200), rng.randint(1, 8))
         case.write_step(1, step, case.random_bins(), rng.randint(0, 200), rng.randint(1, 8))
 
+    # steps 5 (d = 8) and 7 (d = 7) for two triggers 18 cycles apart
+    later = random.Random(6061)
+    for tile in range(2):
+        for step, d in ((5, 8), (7, 7)):
+            bins = [(later.randrange(1 << 16), later.randrange(256), later.randint(300, 1023)) for _ in range(n_bins)]
+            case.write_step(tile, step, bins, later.randint(0, 200), d)
+
     start = case.earliest_chirp() + 400
     case.config_deadline(start - 500)
     idle_chirp = start - 250
@@ -650,12 +668,43 @@ def case_first_prefetch(n_bins):
     case.write(fm.coef_address(1, 3, 0), bin_word(0x8000, 0x80, 700), not_before=chirps[0] + 110, deadline=deadline)
     case.read(fm.ADDR_STATUS, mask=0x1F00 | 3, not_before=chirps[1] + 100, deadline=chirps[2] - 40)
 
+    # A START in the cycle of the trigger of step 5, or just after it in WAIT,
+    # gives READY again 13 cycles after it acts, so the trigger of step 7 can
+    # follow 18 cycles later, near the 14 cycles between markers that the
+    # sequencer allows. The marker of step 5 (d = 8) is then still in line 1 when
+    # that of step 7 (d = 7) enters the tile, and it must have taken the new
+    # spacing on its way, because the tile word of step 7 reaches the shadow
+    # before READY. The second START has to act from the first trigger's cycle
+    # to five cycles after it (the testbench's requests act about 30 cycles
+    # after not-before).
+    case.write(fm.ADDR_START, 0x0505, not_before=chirps[2] + 150, deadline=chirps[2] + 300)
+    first_start = len(case.ops) - 1
+    near = chirps[2] + 400
+    case.pulse(near)
+    case.write(fm.ADDR_START, 0x0707, not_before=near - 28, deadline=near + 200)
+    second_start = len(case.ops) - 1
+    case.pulse(near + 18)
+    case.pulse(near + 180)
+
     cmp_start = idle_chirp - 50
-    cmp_len = chirps[-1] + 420 - cmp_start
+    cmp_len = near + 500 - cmp_start
     stim_base = cmp_start - 300
     random_phases(case, case.ph0, stim_base, cmp_start + cmp_len)
     case.run(cmp_start, cmp_len, stim_base)
-    assert case.model.applied == [(chirps[0], 2), (chirps[1], 3), (chirps[2], 2)]
+    assert case.model.applied[:3] == [(chirps[0], 2), (chirps[1], 3), (chirps[2], 2)]
+
+    op = case.ops[first_start]
+    case.same_for_cycles(first_start, range(op[0] + FRAME_CYCLES, op[0] + LATEST_CYCLES + 1, 4))
+    case.candidates(second_start)
+    # the second marker in the tiles' feed registers
+    read = near + 19 + (near + 19) % 2
+    for acted in range(near, near + 6):
+        model = case.moved_model(second_start, acted, len(case.trace))
+        assert model.applied[3:] == [(near, 5), (near + 18, 7), (near + 180, 7)], acted
+        model = case.moved_model(second_start, acted, read + 6)
+        for tile in model.tiles[:2]:
+            assert tile.spacing[1] == tile.d_shadow == 6, acted
+            assert tile.feed.marker and any(x.marker for x in tile.lines[1][:tile.spacing[1]]), acted
     return case
 
 
@@ -741,7 +790,10 @@ def case_bist(n_bins):
     busy_to = leave - 20
     case.read(fm.coef_address(0, 1, 2), not_before=busy_from, deadline=busy_to)
     case.write(fm.coef_address(1, 0, 1), 0x1234_5678_9ABC, not_before=busy_from, deadline=busy_to)
-    case.write(fm.ADDR_START, 0x0100, not_before=busy_from, deadline=busy_to)
+    # a refused START keeps the first and last step
+    case.write(fm.ADDR_START, 0x1E1F, not_before=busy_from, deadline=busy_to)
+    case.read(fm.ADDR_START, not_before=busy_from, deadline=busy_to)
+    start_read = len(case.ops) - 1
     case.read(fm.ADDR_STATUS, mask=(1 << 24) | (1 << 16) | 3, not_before=busy_from, deadline=busy_to)
     case.pulse(enter + 400)
 
@@ -759,6 +811,7 @@ def case_bist(n_bins):
     case.meta["bist_march"] = 1
     case.run(cmp_start, cmp_len, stim_base)
 
+    assert case.ops[start_read - 1][6] == fm.RES_BUSY and case.ops[start_read][7] == 0x0100
     assert all(case.dac(n, 0) == (0, 0) for n in range(enter + 2, leave + 1030))
     assert any(case.dac(n, 0) != (0, 0) for n in range(leave + 1030, after))
     return case

@@ -595,6 +595,7 @@ module fts_tb;
   task automatic bist_masked();
     logic [63:0] data;
     logic [63:0] mask;
+    logic [63:0] pair_mask [12];
     int memory;
 
     // background with all mask bits, through port A and port B in turn
@@ -605,13 +606,17 @@ module fts_tb;
         bist_cycle(4'(memory < 4 ? memory + 4 * i[0] : memory + 4), 1, 0, masked_address(i), data, 0);
       end
 
-    // random masks through every port, each word read on the next edge through
-    // the other port of a delay memory
+    // Random masks through every port, each word read on the next edge through
+    // the other port of a delay memory. Every write inverts the stored word
+    // under its mask, and the writes through a port come in pairs with inverted
+    // masks, so every mask bit of every port is seen set and clear against a bit
+    // that changes.
     for (int i = 0; i < MASKED_WORDS; i++)
       for (int sel = 0; sel < 12; sel++) begin
         memory = masked_memory(sel);
-        data = random64();
-        mask = random64();
+        data = ~masked_image[memory][i];
+        if (i % 2 == 0) pair_mask[sel] = random64();
+        mask = i % 2 == 0 ? pair_mask[sel] : ~pair_mask[sel];
         masked_image[memory][i] = ((masked_image[memory][i] & ~mask) | (data & mask)) & memory_width(memory);
         bist_access(4'(sel), 1, 0, masked_address(i), data, mask, 0);
         bist_cycle(4'(sel < 8 ? sel ^ 4 : sel), 0, 1, masked_address(i), 0, masked_image[memory][i]);
