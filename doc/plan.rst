@@ -1100,13 +1100,62 @@ count decides. Four bins give 16,083 cells, within 1% of the estimate, while six
 would be 52% over, so ``N_BINS_DEFAULT`` in ``fts_pkg`` is 4. The trial alone
 would have pointed to six.
 
-The top's own logic, without the tiles and the SRAMs, comes to 13,777 cells in
-the flow's synthesis and 7,908 in the trial. The flow's count is above the
-estimate of 10,000 for the same reason as the tile's count, the mapping without
-restructuring, while the trial stays below it. In the trial the reduction takes
-3,119 cells, the crossbar 976, the sequencer 670, the register file 548, the
-BIST bus 444, each delay controller 409 and the ring node with its bridge about
-922. Nothing was added or left out to move either count.
+The top's own logic, without the tiles and the SRAMs, is planned at the
+13,835 cells that the flow's synthesis gives with ``N_BINS`` = 4. This is the
+netlist that the clean checkout's sign-off run of the top took
+(``runs/fts_top_signoff.txt``, figure ``synth_cells`` in ``runs/signoff.csv``),
+and the figure replaces the first estimate of about 10,000. The count of 13,777
+in the sizing record is from the synthesis at RTL freeze, before synthesis was
+set to keep every RTL register (``runs/rtl_freeze.rst``). The trial gave 7,908
+for the same logic.
+
+.. list-table:: Top's own logic by unit, flow's synthesis of the signed-off netlist
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Instances
+     - Cells
+   * - reduction
+     - 1
+     - 6,058
+   * - delay controllers
+     - 4
+     - 2,072 (518 each)
+   * - crossbar
+     - 1
+     - 1,697
+   * - ring node and bridge, with their four synchronizers
+     - 1
+     - 1,268
+   * - BIST bus, with its clock gate
+     - 1
+     - 1,151
+   * - register file, with its clock gate
+     - 1
+     - 765
+   * - sequencer, with its five clock gates
+     - 1
+     - 729
+   * - reset synchronizers
+     - 2
+     - 14
+   * - memory wrappers, macros aside
+     - 8
+     - 8
+   * - logic at the top level itself
+     -
+     - 73
+   * - total
+     -
+     - 13,835
+
+The reduction alone takes 6,058 cells. Each of its four lanes (I and Q of both
+outputs) adds four 24-bit chain outputs into 26 bits with three adders, shifts
+by 0 to 15 with rounding, saturates, and holds 68 flops. The other units come to
+7,777 cells together, within the estimate. The reduction's adders and shifters,
+mapped without restructuring as in the tile, make up the rest. Nothing was added
+or left out to move either count.
 
 Tile outline
 ------------
@@ -1230,14 +1279,45 @@ which are the block's supply pins.
 
 The top's own rows need no Metal4 or Metal5 straps, because a rail meets a
 TopMetal1 strap of its net every 30 um. The straps are close enough that every
-row in the 80.64 um spine and beside a memory meets both nets. The TopMetal1
+row in the spine and beside a memory meets both nets. The TopMetal1
 straps cross the tiles' Metal5 straps and connect to them at every crossing.
 Over the memories, the Metal5 stripes cross the macros' Metal4 supply bars
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` joined to VDD) and
 connect up to TopMetal1. The shortest bar is 38.8 um long, so every bar meets a
-stripe of its net. The chip feeds the block where its TopMetal2 straps cross the
-block's TopMetal1 straps. TopMetal2 belongs to the chip, and the block holds no
-shape on it.
+stripe of its net.
+
+The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1
+straps, and the top's IR drop is computed with ideal supplies at those
+crossings. We take the chip's straps as horizontal, one of each net every
+100 um, in the block's coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Net
+     - Chip's TopMetal2 straps at
+     - Feed points
+   * - VDD
+     - y = 50 + 100 k um
+     - 1,369, on 74 straps
+   * - VSS
+     - y = 100 k um
+     - 1,406, on 74 straps
+
+A TopMetal1 strap is fed at every such crossing that lies at least 1 um from
+its ends. ``scripts/power_sources.py`` writes the points from the routed top
+into the ``[power]`` table of the top's sign-off configuration, and it holds the
+pitch and offsets above. A chip grid that is sparser or placed differently
+changes the top's drop, so the check must then be run again with the chip's
+real straps.
+
+TopMetal2 belongs to the chip, and the block holds no shape on it. Over the
+block the chip must keep the kit's rule TM2.bR: TopMetal2 lines stand at least
+5.0 um apart where one of them is wider than 5.0 um and they run side by side
+for more than 50 um (SG13G2 layout rules, section 5.25, TopMetal2). Narrower
+lines need the 2.0 um of TM2.b. A TopVia2 (0.9 um, with 0.5 um of TopMetal1
+around it) fits once across the 2.2 um width of a block strap.
 
 
 Timing budgets
