@@ -10,62 +10,119 @@ SHELL := /usr/bin/env bash
 # and hook scripts is relative to it.
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile
 
+# Stage stamps
+# Each flow stage has a record of its inputs' content (STAGE.hash), which
+# scripts/content_stamp.py writes on every run of make, and a stamp
+# (STAGE.stamp), which is the record as the stage last ran. The record is
+# dated after the stamp only while the two differ, so a stage runs again when
+# its inputs change in content or the stage before it ran, and never for file
+# dates alone. ORFS is called through its do- targets, which skip its own
+# date checks, and a stage first removes its own results and those of every
+# later stage.
+.PHONY: FORCE
+FORCE:
+
+# A variable given on make's command line reaches ORFS too, so it is part of
+# every record, except the project's own that only choose what runs. The
+# record also names the ORFS install and the kit.
+FLOW_RECORD := FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT),$(MAKEOVERRIDES)))
+
+# Value of a variable in an ORFS design configuration
+config_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(1) --eval 'value: ; @echo $$($(2))' value)
+
 # fts_tile
 TILE_CONFIG := flow/fts_tile/config.mk
 TILE_WORK := build/fts_tile
 TILE_RESULTS := $(TILE_WORK)/results/$(PLATFORM)/fts_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/$(PLATFORM)/fts_tile/base
-TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG)
+TILE_REPORTS := $(TILE_WORK)/reports/$(PLATFORM)/fts_tile/base
+TILE_FLOW_ARGS := DESIGN_CONFIG=$(TILE_CONFIG)
+TILE_FLOW = $(ORFS) $(TILE_FLOW_ARGS)
 
 .PHONY: synth-tile floorplan-tile gpl-tile place-tile abstract-tile early-tile \
         check-floorplan-tile cts-tile route-tile final-tile views-tile signoff-tile \
         clean
 
-# ORFS follows the RTL and the SDC but not the design's own settings and
-# hooks. A change to the settings of one stage starts the tile again from
-# that stage, and one to the settings that every session reads starts it
-# again from synthesis.
-TILE_SETTINGS := $(TILE_CONFIG) flow/fts_tile/setup.tcl flow/fts_tile/floorplan.tcl \
-                 flow/fts_tile/pdn.tcl \
-                 $(addprefix flow/lib/,checks.tcl fanout.tcl pdn.tcl pins.tcl scan.tcl \
-                   scan_replace.tcl tracks.tcl post_global_place.tcl place_repair.tcl \
-                   check_design.tcl)
-TILE_CLOCK_SETTINGS := flow/fts_tile/clock.mk flow/fts_tile/clock.tcl
-TILE_ROUTE_SETTINGS := flow/fts_tile/route.mk flow/fts_tile/route.tcl
+# Inputs of each stage
+# Settings that every session reads count for synthesis, so a change there
+# starts the tile again from the beginning.
+TILE_INPUTS_synth := $(TILE_CONFIG) flow/fts_tile/setup.tcl flow/fts_tile/func.sdc \
+                     $(call config_value,$(TILE_CONFIG),VERILOG_FILES) \
+                     $(addprefix flow/lib/,pins.tcl scan.tcl fanout.tcl checks.tcl pdn.tcl)
+TILE_INPUTS_floorplan := flow/fts_tile/floorplan.tcl flow/fts_tile/pdn.tcl \
+                         flow/lib/tracks.tcl flow/lib/scan_replace.tcl
+TILE_INPUTS_gpl := flow/lib/post_global_place.tcl
+TILE_INPUTS_place := flow/lib/place_repair.tcl flow/lib/check_design.tcl
+TILE_INPUTS_cts := flow/fts_tile/clock.mk flow/fts_tile/clock.tcl
+TILE_INPUTS_route := flow/fts_tile/route.mk flow/fts_tile/route.tcl
+TILE_INPUTS_final :=
+TILE_INPUTS_views := flow/lib/views.tcl flow/fts_tile/func.sdc
+TILE_SETTINGS_views = $(TILE_VIEW_CORNERS)
 
-$(TILE_WORK)/settings.stamp: $(TILE_SETTINGS)
+$(TILE_WORK)/%.hash: FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) \
+	  --settings '$(FLOW_RECORD) $(TILE_FLOW_ARGS) $(TILE_SETTINGS_$*)' $(TILE_INPUTS_$*)
+
+# Results of a stage and every later one, by their ORFS step numbers, with
+# the views and the stamps that they stand for
+# $(call clear_tile,STEP FILES,LATER STAGES)
+clear_tile = rm -f $(foreach folder,$(TILE_RESULTS) $(TILE_LOGS) $(TILE_REPORTS),$(addprefix $(folder)/,$(1))) \
+               $(TILE_RESULTS)/fts_tile.lef $(TILE_RESULTS)/fts_tile_*.lib $(TILE_RESULTS)/6_9_* \
+               $(foreach stage,$(2) views,$(TILE_WORK)/$(stage).stamp)
+
+# Flow stages
+$(TILE_WORK)/synth.stamp: $(TILE_WORK)/synth.hash
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
-	mkdir -p $(TILE_WORK)
-	touch $@
-
-$(TILE_WORK)/clock.stamp: $(TILE_WORK)/settings.stamp $(TILE_CLOCK_SETTINGS)
-	rm -f $(TILE_RESULTS)/[456]_* $(TILE_LOGS)/[456]_*
-	touch $@
-
-$(TILE_WORK)/route.stamp: $(TILE_WORK)/clock.stamp $(TILE_ROUTE_SETTINGS)
-	rm -f $(TILE_RESULTS)/[56]_* $(TILE_LOGS)/[56]_*
-	touch $@
-
-synth-tile: $(TILE_WORK)/settings.stamp
+	$(call clear_tile,,floorplan gpl place cts route final)
 	$(TILE_FLOW) synth
+	cp $(@:.stamp=.hash) $@
 
 # A constraint that matches nothing stops the flow here, where the SDC is
 # first read.
-floorplan-tile: synth-tile
-	$(TILE_FLOW) floorplan
+$(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp $(TILE_WORK)/floorplan.hash
+	$(call clear_tile,[2-6]_*,gpl place cts route final)
+	$(TILE_FLOW) do-floorplan
 	! grep -H 'STA-[0-9]*\] .* not found' $(TILE_LOGS)/2_1_floorplan.log
+	cp $(@:.stamp=.hash) $@
 
-gpl-tile: floorplan-tile
-	$(TILE_FLOW) $(TILE_RESULTS)/3_3_place_gp.odb
+$(TILE_WORK)/gpl.stamp: $(TILE_WORK)/floorplan.stamp $(TILE_WORK)/gpl.hash
+	$(call clear_tile,[3-6]_*,place cts route final)
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(@:.stamp=.hash) $@
 
-place-tile: gpl-tile
-	$(TILE_FLOW) place
+$(TILE_WORK)/place.stamp: $(TILE_WORK)/gpl.stamp $(TILE_WORK)/place.hash
+	$(call clear_tile,3_[4-9]_* 3_place.* [4-6]_*,cts route final)
+	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(@:.stamp=.hash) $@
+
+$(TILE_WORK)/cts.stamp: $(TILE_WORK)/place.stamp $(TILE_WORK)/cts.hash
+	$(call clear_tile,[4-6]_*,route final)
+	$(TILE_FLOW) do-cts
+	cp $(@:.stamp=.hash) $@
+
+$(TILE_WORK)/route.stamp: $(TILE_WORK)/cts.stamp $(TILE_WORK)/route.hash
+	$(call clear_tile,[56]_* route.guide updated_clks.sdc,final)
+	$(TILE_FLOW) do-route
+	cp $(@:.stamp=.hash) $@
+
+$(TILE_WORK)/final.stamp: $(TILE_WORK)/route.stamp $(TILE_WORK)/final.hash
+	$(call clear_tile,6_*)
+	$(TILE_FLOW) do-finish do-gds
+	cp $(@:.stamp=.hash) $@
+
+synth-tile: $(TILE_WORK)/synth.stamp
+floorplan-tile: $(TILE_WORK)/floorplan.stamp
+gpl-tile: $(TILE_WORK)/gpl.stamp
+place-tile: $(TILE_WORK)/place.stamp
 
 # Views of the placed tile for the top until the routed ones exist. Each
 # corner is written in a session of its own, because with several corners
 # loaded the fast view gets the slow clock-to-output. The views' SDC has no
-# driving cell, which write_timing_model would add into every arc.
+# driving cell, which write_timing_model would add into every arc. They take
+# the place of the routed views, whose stamp goes with them.
 abstract-tile: place-tile
+	rm -f $(TILE_WORK)/views.stamp
 	sed '/^set_driving_cell/d' $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_views.sdc
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_views.odb
 	$(TILE_FLOW) ABSTRACT_SOURCE=3_9_views CORNERS=slow do-generate_abstract
@@ -83,30 +140,23 @@ early-tile: $(TILE_PLACE_STEP)
 check-floorplan-tile: $(TILE_PLACE_STEP)
 	scripts/check_floorplan.py $(TILE_CONFIG) $(TILE_PLACED)
 
-# Clock tree, routing and the final database with its GDS. ORFS writes a
-# database after every step, so each target starts from the last one.
-cts-tile: place-tile $(TILE_WORK)/clock.stamp
-	$(TILE_FLOW) cts
-
-route-tile: cts-tile $(TILE_WORK)/route.stamp
-	$(TILE_FLOW) route
-
-final-tile: route-tile
-	$(TILE_FLOW) finish
+# Clock tree, routing and the final database with its GDS
+cts-tile: $(TILE_WORK)/cts.stamp
+route-tile: $(TILE_WORK)/route.stamp
+final-tile: $(TILE_WORK)/final.stamp
 
 # Views of the routed tile for the top, in place of the placed ones. Each
 # corner is written in a session of its own, from the flow's SDC without the
 # driving cell and with the corner's own extracted parasitics.
 TILE_VIEW_CORNERS := slow typ fast
 
-$(TILE_WORK)/views.stamp: $(TILE_WORK)/route.stamp $(wildcard $(TILE_RESULTS)/6_final.odb) flow/lib/views.tcl
-	$(MAKE) --no-print-directory final-tile
+$(TILE_WORK)/views.stamp: $(TILE_WORK)/final.stamp $(TILE_WORK)/views.hash
 	sed '/^set_driving_cell/d' flow/fts_tile/func.sdc > $(TILE_RESULTS)/6_9_views.sdc
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(TILE_FLOW) CORNERS=$$corner RUN_SCRIPT=flow/lib/views.tcl \
 	    RUN_LOG_NAME_STEM=6_9_views_$$corner run || exit 1; \
 	done
-	touch $@
+	cp $(@:.stamp=.hash) $@
 
 views-tile: $(TILE_WORK)/views.stamp
 
@@ -163,6 +213,24 @@ signoff:
 # fts_top
 -include flow/fts_top/top.mk
 -include flow/checks.mk
+
+# Stamps for a build kept from before them
+# The build is taken as made from the checkout as it stands: every stage's
+# record becomes its stamp, in flow order. Nothing shows that the results
+# really came from these inputs, so this is run by hand, once, on a complete
+# build, and refused where a stage has a stamp with a record already.
+ADOPT_STAGES := $(addprefix $(TILE_WORK)/,synth floorplan gpl place cts route final views) \
+                $(addprefix $(TOP_WORK)/,synth floorplan place cts route final eco)
+
+.PHONY: adopt-build
+adopt-build: $(addsuffix .hash,$(ADOPT_STAGES))
+	test -e $(TILE_RESULTS)/6_9_views.sdc -a -e $(TOP_ECO_RESULTS)/6_final.gds
+	for stage in $(ADOPT_STAGES); do \
+	  if [ -s $$stage.stamp ]; then echo "$$stage.stamp holds a record already"; exit 1; fi; \
+	done
+	for stage in $(ADOPT_STAGES); do \
+	  cp $$stage.hash $$stage.stamp || exit 1; \
+	done
 
 # Scan chain description for chip integration, from the final top. Chains 0
 # to 3 pass through the tiles, which the tile's own description stands for.

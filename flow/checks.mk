@@ -17,20 +17,24 @@ TILE_DB := $(call newest_db,$(TILE_RESULTS))
 TOP_DB := $(or $(call newest_db,$(TOP_ECO_RESULTS)),$(call newest_db,$(TOP_RESULTS)))
 
 # Netlists and parasitics of the newest databases, which the checks read
-# where sign-off has not written its own
-CHECK_VIEW_FILES := $(if $(TILE_DB),$(CHECK_VIEWS)/fts_tile/source.txt) $(if $(TOP_DB),$(CHECK_VIEWS)/fts_top/source.txt)
+# where sign-off has not written its own. Each export has a record of its
+# script and database, like a flow stage.
+CHECK_VIEW_FILES := $(if $(TILE_DB),$(CHECK_VIEWS)/fts_tile.stamp) $(if $(TOP_DB),$(CHECK_VIEWS)/fts_top.stamp)
+CHECK_DB_fts_tile := $(TILE_DB)
+CHECK_DB_fts_top := $(TOP_DB)
 
-$(CHECK_VIEWS)/fts_tile/source.txt: $(TILE_DB) scripts/flat_timing_export.tcl
-	mkdir -p $(@D)
-	FLAT_DB=$(TILE_DB) FLAT_OUT=$(@D) openroad -no_splash -exit -threads $(CHECK_THREADS) \
-	  scripts/flat_timing_export.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
-	tail -1 $(@D).log
+$(CHECK_VIEWS)/%.hash: FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(CHECK_DB_$*)' scripts/flat_timing_export.tcl
 
-$(CHECK_VIEWS)/fts_top/source.txt: $(TOP_DB) scripts/flat_timing_export.tcl
-	mkdir -p $(@D)
-	FLAT_DB=$(TOP_DB) FLAT_OUT=$(@D) openroad -no_splash -exit -threads $(CHECK_THREADS) \
-	  scripts/flat_timing_export.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
-	tail -1 $(@D).log
+$(CHECK_VIEWS)/%.stamp: $(CHECK_VIEWS)/%.hash
+	mkdir -p $(CHECK_VIEWS)/$*
+	FLAT_DB=$(CHECK_DB_$*) FLAT_OUT=$(CHECK_VIEWS)/$* openroad -no_splash -exit -threads $(CHECK_THREADS) \
+	  scripts/flat_timing_export.tcl > $(CHECK_VIEWS)/$*.log 2>&1 || { tail -5 $(CHECK_VIEWS)/$*.log; exit 1; }
+	tail -1 $(CHECK_VIEWS)/$*.log
+	cp $(@:.stamp=.hash) $@
+
+$(CHECK_VIEWS)/fts_tile.stamp: $(TILE_DB)
+$(CHECK_VIEWS)/fts_top.stamp: $(TOP_DB)
 
 # One sta session for each mode and corner
 # $(call flat_sessions,SCRIPT,FOLDER,VERDICT)

@@ -3,79 +3,25 @@ TOP_CONFIG := flow/fts_top/config.mk
 TOP_WORK := build/fts_top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/base
 TOP_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fts_top/base
 # Runs repeat exactly only at one thread count, so the top's is fixed here.
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=8
+TOP_FLOW_ARGS := DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=8
+TOP_FLOW = $(ORFS) $(TOP_FLOW_ARGS)
 TOP_TILE_VIEWS := $(TILE_RESULTS)/fts_tile.lef $(TILE_RESULTS)/fts_tile_slow.lib $(TILE_RESULTS)/fts_tile_typ.lib $(TILE_RESULTS)/fts_tile_fast.lib
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top \
-        cts-top route-top final-top signoff-top
+        cts-top route-top final-top eco-top signoff-top
 
 # The top needs the tile's abstract, which is made once it is missing.
 $(TOP_TILE_VIEWS) &:
 	$(MAKE) abstract-tile
 
-# ORFS follows the RTL and the SDC but not the design's own settings, hooks
-# or the tile's views. A change to the settings of one stage starts the top
-# again from that stage, and one to the rest or to the tile's views starts it
-# again from synthesis.
-TOP_SETTINGS := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl synth_keep.tcl floorplan.tcl io.tcl pdn.tcl \
-                  scan_stitch.tcl port_registers.tcl tracks.tcl) \
-                $(addprefix flow/lib/,checks.tcl fanout.tcl pins.tcl scan.tcl scan_replace.tcl \
-                  place_repair.tcl check_design.tcl)
-TOP_CLOCK_SETTINGS := flow/fts_top/clock.mk flow/fts_top/clock_prepare.tcl flow/fts_top/clock.tcl \
-                      flow/fts_top/hold_mend.tcl
-TOP_ROUTE_SETTINGS := flow/fts_top/route.mk flow/fts_top/route_setup.tcl flow/fts_top/route.tcl flow/fts_top/route_repair.tcl \
-                      flow/fts_top/route_done.tcl flow/fts_top/final.tcl
-
-$(TOP_WORK)/settings.stamp: $(TOP_SETTINGS) $(TOP_TILE_VIEWS)
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
-	mkdir -p $(TOP_WORK)
-	touch $@
-
-$(TOP_WORK)/clock.stamp: $(TOP_WORK)/settings.stamp $(TOP_CLOCK_SETTINGS)
-	rm -f $(TOP_RESULTS)/[456]_* $(TOP_LOGS)/[456]_*
-	touch $@
-
-$(TOP_WORK)/route.stamp: $(TOP_WORK)/clock.stamp $(TOP_ROUTE_SETTINGS)
-	rm -f $(TOP_RESULTS)/[56]_* $(TOP_LOGS)/[56]_*
-	touch $@
-
 # Synthesis reads the tile as its ports alone.
-$(TOP_WORK)/fts_tile_ports.v: $(TILE_RESULTS)/fts_tile_slow.lib $(TOP_WORK)/settings.stamp
+$(TOP_WORK)/fts_tile_ports.v: $(TILE_RESULTS)/fts_tile_slow.lib
+	mkdir -p $(@D)
 	yosys -q -p 'read_liberty -lib $<; write_verilog -blackboxes $@'
 
-synth-top: $(TOP_WORK)/settings.stamp $(TOP_WORK)/fts_tile_ports.v
-	$(TOP_FLOW) synth
-
-# A constraint that matches nothing stops the flow here, where the SDC is
-# first read.
-floorplan-top: synth-top
-	$(TOP_FLOW) floorplan
-	! grep -H 'STA-[0-9]*\] .* not found' $(TOP_LOGS)/2_1_floorplan.log
-
-place-top: floorplan-top
-	$(TOP_FLOW) place
-
-early-top: place-top
-	signoff run signoff/fts_top.toml --early $(TOP_RESULTS)/3_place.odb
-
-check-floorplan-top: place-top
-	scripts/check_floorplan.py $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
-
-# Clock tree, routing and the final database with its GDS, which holds the
-# routed tile's GDS. The routed flow therefore starts from the routed tile's
-# views, which views-tile writes over the placed ones. It comes first, so
-# that the top is placed again on the new views.
-cts-top: $(TILE_WORK)/views.stamp place-top $(TOP_WORK)/clock.stamp
-	$(TOP_FLOW) cts
-
-route-top: cts-top $(TOP_WORK)/route.stamp
-	$(TOP_FLOW) route
-
-final-top: route-top
-	$(TOP_FLOW) finish
-
-# Sign-off ECO
+# Sign-off ECO rounds
 # The routed top is repaired on the sign-off's own extraction, in two rounds:
 # the second mends what the first one's new buffers, diodes and routes left.
 # Sign-off reads the last round, the flow variant eco.
@@ -83,11 +29,78 @@ TOP_ECO_ROUNDS := eco1 eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/eco
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 
-.PHONY: eco-top
-eco-top: final-top
-	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
+# Inputs of each stage
+# Settings that every session reads and the tile's views count for
+# synthesis, so a change there starts the top again from the beginning.
+TOP_INPUTS_synth := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl parasitics.tcl synth_keep.tcl func.sdc) \
+                    $(call config_value,$(TOP_CONFIG),VERILOG_FILES) $(TOP_TILE_VIEWS) \
+                    $(addprefix flow/lib/,pins.tcl scan.tcl checks.tcl fanout.tcl)
+TOP_INPUTS_floorplan := $(addprefix flow/fts_top/,floorplan.tcl io.tcl tracks.tcl pdn.tcl) \
+                        flow/lib/scan_replace.tcl
+TOP_INPUTS_place := flow/fts_top/scan_stitch.tcl flow/fts_top/port_registers.tcl \
+                    flow/lib/place_repair.tcl flow/lib/check_design.tcl
+TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl hold_mend.tcl)
+TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
+                      hold_mend.tcl route_done.tcl)
+TOP_INPUTS_final := flow/fts_top/final.tcl $(TILE_RESULTS)/6_final.gds
+TOP_INPUTS_eco := flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl
+TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl
+$(TOP_WORK)/%.hash: FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) \
+	  --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS) $(TOP_SETTINGS_$*)' $(TOP_INPUTS_$*)
+
+$(TOP_WORK)/synth.hash: $(TOP_TILE_VIEWS) $(TOP_WORK)/fts_tile_ports.v
+
+# Results of a stage and every later one, by their ORFS step numbers, with
+# the ECO rounds and the stamps that they stand for
+# $(call clear_top,STEP FILES,LATER STAGES)
+clear_top = rm -rf $(foreach folder,$(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS),$(addprefix $(folder)/,$(1))) \
+              $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_WORK)/*/$(PLATFORM)/fts_top/$(round)) \
+              $(foreach stage,$(2) eco,$(TOP_WORK)/$(stage).stamp)
+
+# Flow stages
+# Once the routed tile's views exist, the top follows every new run of them,
+# and make -n shows it, although their content is known only after the run.
+$(TOP_WORK)/synth.stamp: $(wildcard $(TILE_WORK)/views.stamp) $(TOP_WORK)/synth.hash
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	$(call clear_top,,floorplan place cts route final)
+	$(TOP_FLOW) synth
+	cp $(@:.stamp=.hash) $@
+
+# A constraint that matches nothing stops the flow here, where the SDC is
+# first read.
+$(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp $(TOP_WORK)/floorplan.hash
+	$(call clear_top,[2-6]_*,place cts route final)
+	$(TOP_FLOW) do-floorplan
+	! grep -H 'STA-[0-9]*\] .* not found' $(TOP_LOGS)/2_1_floorplan.log
+	cp $(@:.stamp=.hash) $@
+
+$(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp $(TOP_WORK)/place.hash
+	$(call clear_top,[3-6]_*,cts route final)
+	$(TOP_FLOW) do-place
+	cp $(@:.stamp=.hash) $@
+
+# The routed flow starts from the routed tile's views, which views-tile
+# writes over the placed ones. They come first, so that the top is
+# synthesized and placed again on the new views.
+$(TOP_WORK)/cts.stamp: $(TILE_WORK)/views.stamp $(TOP_WORK)/place.stamp $(TOP_WORK)/cts.hash
+	$(call clear_top,[4-6]_*,route final)
+	$(TOP_FLOW) do-cts
+	cp $(@:.stamp=.hash) $@
+
+$(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_WORK)/route.hash
+	$(call clear_top,[56]_* route.guide updated_clks.sdc,final)
+	$(TOP_FLOW) do-route
+	cp $(@:.stamp=.hash) $@
+
+# The final GDS holds the routed tile's GDS.
+$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_WORK)/final.hash
+	$(call clear_top,6_*)
+	$(TOP_FLOW) do-finish do-gds
+	cp $(@:.stamp=.hash) $@
+
+$(TOP_WORK)/eco.stamp: $(TOP_WORK)/final.stamp $(TOP_WORK)/eco.hash
 	source=base; first=1; \
 	for round in $(TOP_ECO_ROUNDS); do \
 	  results=$(TOP_WORK)/results/$(PLATFORM)/fts_top/$$round; \
@@ -103,6 +116,21 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/fts_top/eco.tcl 
 	  source=$$round; first=0; \
 	done
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	cp $(@:.stamp=.hash) $@
+
+synth-top: $(TOP_WORK)/synth.stamp
+floorplan-top: $(TOP_WORK)/floorplan.stamp
+place-top: $(TOP_WORK)/place.stamp
+cts-top: $(TOP_WORK)/cts.stamp
+route-top: $(TOP_WORK)/route.stamp
+final-top: $(TOP_WORK)/final.stamp
+eco-top: $(TOP_WORK)/eco.stamp
+
+early-top: place-top
+	signoff run signoff/fts_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+check-floorplan-top: place-top
+	scripts/check_floorplan.py $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
 
 signoff-top: eco-top
 	signoff run signoff/fts_top.toml -j 6

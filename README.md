@@ -64,7 +64,11 @@ showing each of them fail on its bad input). The top's last stage is its
 sign-off ECO (`make eco-top`), which repairs the routed top in two rounds on
 the sign-off's own extraction. `make scan-chains-tile scan-chains-top` writes the scan chain
 descriptions for integration into `views/`, and `make pictures` the layout
-pictures in `runs/`. On 8 threads the tile takes about 10 minutes to GDS, the
+pictures in `runs/`. Each flow stage keeps a record of its inputs' content in
+`build/` and runs again only when that content changes or an earlier stage ran,
+so a new checkout over a kept `build/` runs nothing (runs/content_stamps.rst). A
+build made before these records existed is taken over once with `make
+adopt-build`. On 8 threads the tile takes about 10 minutes to GDS, the
 top 20 minutes and its ECO 20; a full sign-off run takes about 10 minutes for
 the tile and 25 for the top.
 
@@ -81,8 +85,6 @@ in `PDK_ROOT`.
 - The sign-off's DRC notes that density rules were not checked, and that the
   tiles and the kit's memories are black boxes inside the top's DRC and LVS
   (each tile is checked in its own run).
-- The flow's stage stamps follow file dates, not their content, so a fresh
-  checkout over a kept `build/` runs the flow again from synthesis.
 - The top's register tree spreads its arrivals by 0.92 ns at the slow corner,
   and the flow adds about 2,100 hold delay cells against that spread. Timing
   closes with them (runs/fts_top_route/record.rst).
