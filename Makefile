@@ -39,6 +39,7 @@ TILE_LOGS := $(TILE_WORK)/logs/$(PLATFORM)/fts_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/$(PLATFORM)/fts_tile/base
 TILE_FLOW_ARGS := DESIGN_CONFIG=$(TILE_CONFIG)
 TILE_FLOW = $(ORFS) $(TILE_FLOW_ARGS)
+include flow/lef_antenna.mk
 
 .PHONY: synth-tile floorplan-tile gpl-tile place-tile abstract-tile early-tile \
         check-floorplan-tile cts-tile route-tile final-tile views-tile signoff-tile \
@@ -57,7 +58,7 @@ TILE_INPUTS_place := flow/lib/place_repair.tcl flow/lib/check_design.tcl
 TILE_INPUTS_cts := flow/fts_tile/clock.mk flow/fts_tile/clock.tcl
 TILE_INPUTS_route := flow/fts_tile/route.mk flow/fts_tile/route.tcl
 TILE_INPUTS_final :=
-TILE_INPUTS_views := flow/lib/views.tcl flow/fts_tile/func.sdc
+TILE_INPUTS_views := flow/lib/views.tcl flow/fts_tile/func.sdc scripts/lef_antenna.py
 TILE_SETTINGS_views = $(TILE_VIEW_CORNERS)
 
 $(TILE_WORK)/%.hash: FORCE
@@ -68,7 +69,7 @@ $(TILE_WORK)/%.hash: FORCE
 # the views and the stamps that they stand for
 # $(call clear_tile,STEP FILES,LATER STAGES)
 clear_tile = rm -f $(foreach folder,$(TILE_RESULTS) $(TILE_LOGS) $(TILE_REPORTS),$(addprefix $(folder)/,$(1))) \
-               $(TILE_RESULTS)/fts_tile.lef $(TILE_RESULTS)/fts_tile_*.lib $(TILE_RESULTS)/6_9_* \
+               $(TILE_RESULTS)/fts_tile*.lef $(TILE_RESULTS)/fts_tile_*.lib $(TILE_RESULTS)/6_9_* \
                $(foreach stage,$(2) views,$(TILE_WORK)/$(stage).stamp)
 
 # Flow stages
@@ -119,15 +120,19 @@ place-tile: $(TILE_WORK)/place.stamp
 # Views of the placed tile for the top until the routed ones exist. Each
 # corner is written in a session of its own, because with several corners
 # loaded the fast view gets the slow clock-to-output. The views' SDC has no
-# driving cell, which write_timing_model would add into every arc. They take
-# the place of the routed views, whose stamp goes with them.
+# driving cell, which write_timing_model would add into every arc, and no
+# output load, which it would leave in the clock-to-output tables under the
+# top's own load. The abstract gets the antenna areas behind its pins. The
+# views take the place of the routed ones, whose stamp goes with them.
 abstract-tile: place-tile
 	rm -f $(TILE_WORK)/views.stamp
-	sed '/^set_driving_cell/d' $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_views.sdc
+	sed -e '/^set_driving_cell/d' -e '/^set_load/d' $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_views.sdc
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_views.odb
 	$(TILE_FLOW) ABSTRACT_SOURCE=3_9_views CORNERS=slow do-generate_abstract
 	$(TILE_FLOW) ABSTRACT_SOURCE=3_9_views CORNERS=fast do-generate_abstract
 	$(TILE_FLOW) ABSTRACT_SOURCE=3_9_views CORNERS=typ do-generate_abstract
+	$(LEF_ANTENNA) $(TILE_RESULTS)/3_9_views.odb $(TILE_RESULTS)/fts_tile.lef $(TILE_ANTENNA_LEF) \
+	  --table $(TILE_ANTENNA_LEF:.lef=.tsv)
 
 # Both checks judge the placed tile. CI stops at global placement and names
 # that database instead (TILE_PLACED=$(TILE_RESULTS)/3_3_place_gp.odb).
@@ -147,15 +152,17 @@ final-tile: $(TILE_WORK)/final.stamp
 
 # Views of the routed tile for the top, in place of the placed ones. Each
 # corner is written in a session of its own, from the flow's SDC without the
-# driving cell and with the corner's own extracted parasitics.
+# driving cell and the output load and with the corner's own extracted
+# parasitics, and the abstract gets the antenna areas behind its pins.
 TILE_VIEW_CORNERS := slow typ fast
 
 $(TILE_WORK)/views.stamp: $(TILE_WORK)/final.stamp $(TILE_WORK)/views.hash
-	sed '/^set_driving_cell/d' flow/fts_tile/func.sdc > $(TILE_RESULTS)/6_9_views.sdc
+	sed -e '/^set_driving_cell/d' -e '/^set_load/d' flow/fts_tile/func.sdc > $(TILE_RESULTS)/6_9_views.sdc
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(TILE_FLOW) CORNERS=$$corner RUN_SCRIPT=flow/lib/views.tcl \
 	    RUN_LOG_NAME_STEM=6_9_views_$$corner run || exit 1; \
 	done
+	$(tile_antenna_lef)
 	cp $(@:.stamp=.hash) $@
 
 views-tile: $(TILE_WORK)/views.stamp
@@ -209,10 +216,13 @@ signoff:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
+	$(MAKE) views check-views
 
 # fts_top
 -include flow/fts_top/top.mk
 -include flow/checks.mk
+-include flow/views.mk
+-include flow/views_check.mk
 
 # Stamps for a build kept from before them
 # The build is taken as made from the checkout as it stands: every stage's

@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(TILE_VIEWS)/fts_tile_fast.lib \
                         $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ADDITIONAL_LEFS = $(TILE_VIEWS)/fts_tile.lef $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/fts_tile_antenna.lef $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds $(foreach m,$(SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
 
 # Constraints

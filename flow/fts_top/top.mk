@@ -7,7 +7,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fts_top/base
 # Runs repeat exactly only at one thread count, so the top's is fixed here.
 TOP_FLOW_ARGS := DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=8
 TOP_FLOW = $(ORFS) $(TOP_FLOW_ARGS)
-TOP_TILE_VIEWS := $(TILE_RESULTS)/fts_tile.lef $(TILE_RESULTS)/fts_tile_slow.lib $(TILE_RESULTS)/fts_tile_typ.lib $(TILE_RESULTS)/fts_tile_fast.lib
+TOP_TILE_VIEWS := $(TILE_ANTENNA_LEF) $(TILE_RESULTS)/fts_tile_slow.lib $(TILE_RESULTS)/fts_tile_typ.lib $(TILE_RESULTS)/fts_tile_fast.lib
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top \
         cts-top route-top final-top eco-top signoff-top
