@@ -169,15 +169,20 @@ views-tile: $(TILE_WORK)/views.stamp
 
 # The views come first: the top's sign-off accepts the tile only as it was
 # signed off, views included.
-signoff-tile: views-tile
+signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt
 	signoff run signoff/fts_tile.toml -j 8
 
-# Scan chain description for chip integration, from the final tile
-views/fts_tile_scan_chains.txt: $(TILE_RESULTS)/6_final.odb scripts/scan_chains.py
-	mkdir -p views
-	scripts/scan_chains.py $< $@ scan_in:scan_out:clk
+# Scan chain description for chip integration, from the final tile. It is
+# built under build/scan, where the sign-off compares it with the committed
+# copy in views/, which scan-chains-tile renews.
+SCAN_BUILT := build/scan
 
-scan-chains-tile: views/fts_tile_scan_chains.txt
+$(SCAN_BUILT)/fts_tile_scan_chains.txt: $(TILE_WORK)/final.stamp scripts/scan_chains.py
+	mkdir -p $(@D)
+	scripts/scan_chains.py $(TILE_RESULTS)/6_final.odb $@ scan_in:scan_out:clk
+
+scan-chains-tile: $(SCAN_BUILT)/fts_tile_scan_chains.txt
+	cp $< views/fts_tile_scan_chains.txt
 
 CLEAN_DIRS := $(TILE_WORK)
 
@@ -249,12 +254,13 @@ adopt-build: $(addsuffix .hash,$(ADOPT_STAGES))
 TOP_SCAN_CHAINS := $(foreach chain,0 1 2 3 4,'scan_in[$(chain)]:scan_out[$(chain)]:clk') \
                    'scan_in[5]:scan_out[5]:ring_clk'
 
-views/fts_top_scan_chains.txt: $(TOP_ECO_RESULTS)/6_final.odb scripts/scan_chains.py views/fts_tile_scan_chains.txt
-	mkdir -p views
-	scripts/scan_chains.py $< $@ --block fts_tile=views/fts_tile_scan_chains.txt $(TOP_SCAN_CHAINS)
+$(SCAN_BUILT)/fts_top_scan_chains.txt: $(TOP_WORK)/eco.stamp scripts/scan_chains.py $(SCAN_BUILT)/fts_tile_scan_chains.txt
+	mkdir -p $(@D)
+	scripts/scan_chains.py $(TOP_ECO_RESULTS)/6_final.odb $@ --block fts_tile=$(SCAN_BUILT)/fts_tile_scan_chains.txt $(TOP_SCAN_CHAINS)
 
 .PHONY: scan-chains-top
-scan-chains-top: views/fts_top_scan_chains.txt
+scan-chains-top: $(SCAN_BUILT)/fts_top_scan_chains.txt
+	cp $< views/fts_top_scan_chains.txt
 
 # Layout pictures of both routed levels for the run records
 runs/fts_tile_route/fts_tile_route.png: $(TILE_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py

@@ -12,8 +12,8 @@ VIEWS_TOP_FINAL := build/fts_top/results/ihp-sg13g2/fts_top/eco
 VIEWS_TILE_FINAL := build/fts_tile/results/ihp-sg13g2/fts_tile/base
 VIEWS_TOP_PARASITICS := build/signoff/fts_top/parasitics
 VIEWS_TILE_PARASITICS := build/signoff/fts_tile/parasitics
-VIEWS_TOP_SCAN := views/fts_top_scan_chains.txt
-VIEWS_TILE_SCAN := views/fts_tile_scan_chains.txt
+VIEWS_TOP_SCAN := $(SCAN_BUILT)/fts_top_scan_chains.txt
+VIEWS_TILE_SCAN := $(SCAN_BUILT)/fts_tile_scan_chains.txt
 
 # Corners as the sign-off names them, and the short names of the tile's views
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

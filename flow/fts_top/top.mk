@@ -132,7 +132,7 @@ early-top: place-top
 check-floorplan-top: place-top
 	scripts/check_floorplan.py $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
 
-signoff-top: eco-top
+signoff-top: eco-top $(SCAN_BUILT)/fts_top_scan_chains.txt
 	signoff run signoff/fts_top.toml -j 6
 
 # Feed points of the grid check, where the chip's straps cross the routed
