@@ -193,6 +193,57 @@ foreach side {max min} name {"hop setup" "hop hold"} {
   judge $name $hop
 }
 
+# Memory clock lead
+# The memories' clock leads the top's registers by the lead of each memory:
+# the mean latency at the top's register clock pins less the latency at the
+# memory's clock pins. Its window at this corner runs from the lead that the
+# memory inputs' hold needs to the lead that the read data's capture allows,
+# each found from the worst hold slack of its paths, since a lead longer by d
+# adds d to the first and takes d from the second.
+proc pin_latency {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+if {$all_built} {
+  set register_latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_tile* $name] || [string match */u_macro/* $name]} continue
+    lappend register_latencies [pin_latency $pin]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+  set lows {}
+  set highs {}
+  set leads {}
+  foreach memory [get_cells -hierarchical u_*mem*/u_macro] {
+    set name [get_full_name $memory]
+    set clocks [get_pins $name/*_CLK]
+    set latencies [lmap pin $clocks { pin_latency $pin }]
+    set lead [expr {$register_mean - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set inputs [get_pins $name/* -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *_CLK]
+    set input_hold [worst -to [get_pins $inputs] -path_delay min]
+    set read_hold [worst -through [get_pins $name/*_DOUT*] -path_delay min]
+    if {![llength $input_hold] || ![llength $read_hold]} {
+      lappend failures "memory lead: no hold path at $name"
+      continue
+    }
+    set low [expr {$lead - [lindex $input_hold 0]}]
+    set high [expr {$lead + [lindex $read_hold 0]}]
+    lappend leads $lead
+    lappend lows $low
+    lappend highs $high
+    puts [format "memory lead %-20s %6.3f ns, window %6.3f to %6.3f ns" [string map {/u_macro {}} $name] $lead $low $high]
+    if {$lead < $low || $lead > $high} { lappend failures "memory lead of $name outside its window" }
+  }
+  if {[llength $leads]} {
+    puts [format "memory lead %-20s %6.3f to %6.3f ns, window %6.3f to %6.3f ns" all \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+      [tcl::mathfunc::max {*}$lows] [tcl::mathfunc::min {*}$highs]]
+  } else {
+    lappend failures "memory lead: no memory found"
+  }
+}
+
 # Reset release into the tiles
 set tile_resets [get_pins -hierarchical u_tile*/rst_n]
 judge "recovery" [worst -through $tile_resets -path_delay max]
