@@ -6,9 +6,13 @@ PLATFORM := ihp-sg13g2
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
+# Scan chain descriptions as built, beside the committed ones in views/
+SCAN_BUILT := build/scan
+
 # ORFS runs from the project's root, so every path in a design's config.mk
 # and hook scripts is relative to it.
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile
+# It runs one step at a time, also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile
 
 # Stage stamps
 # Each flow stage has a record of its inputs' content (STAGE.hash), which
@@ -175,7 +179,6 @@ signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt
 # Scan chain description for chip integration, from the final tile. It is
 # built under build/scan, where the sign-off compares it with the committed
 # copy in views/, which scan-chains-tile renews.
-SCAN_BUILT := build/scan
 
 $(SCAN_BUILT)/fts_tile_scan_chains.txt: $(TILE_WORK)/final.stamp scripts/scan_chains.py
 	mkdir -p $(@D)
@@ -214,14 +217,18 @@ ci-flow:
 	$(MAKE) place-top
 	$(MAKE) early-top
 
-# Every level from a clean checkout to GDS, its full sign-off run, and the
-# project's own checks on the final data. It takes hours and runs outside CI.
-.PHONY: signoff
+# Every level from a clean checkout to GDS, its full sign-off run, the
+# project's own checks on the final data and the hand-off views. It takes
+# hours and runs outside CI. Once the tile and its views are built, the
+# tile's sign-off runs beside the top's flow.
+.PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
+	$(MAKE) views-tile
+	$(MAKE) -j2 signoff-levels
 	$(MAKE) own-checks
 	$(MAKE) views check-views
+
+signoff-levels: signoff-tile signoff-top
 
 # fts_top
 -include flow/fts_top/top.mk

@@ -9,7 +9,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
-export FTS_SRAM_CLOCK_LEAD = 1.0
+export FTS_SRAM_CLOCK_LEAD = 1.2
+# Registers of a tile sit this far behind its clock pin at the slow corner
+# in flat timing.
+export FTS_TILE_CLOCK_INSERTION = 1.05
 
 # Timing repair
 # With 0.05 ns of hold margin, 45 endpoints missed by up to 0.06 ns at the

@@ -1,8 +1,7 @@
 # fts_top clock tree, after clock_tree_synthesis
-# The tree builder has balanced the registers against the tiles' clock pins
-# plus the insertion delay of the tiles' own trees, which their Liberty views
-# give. The memories get their branch here, and the port budgets are read
-# again against the built tree before timing repair.
+# The tree builder has built a local tree below each tap. The memories get
+# their branch here, the port budgets are read again against the built tree,
+# and the taps are balanced before timing repair.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -77,12 +76,9 @@ foreach {kind pattern} {delay RM_IHPSG13_2P_* coefficient RM_IHPSG13_1P_*} {
 global_connect
 
 # Registers far from their tree buffer
-# The tree builder's branch points over the memory column end up legalized
-# into the hub, so some registers hang on a net that runs over 250 um from
-# its buffer, with clock slews of 0.6 ns. Each gets a buffer of its own beside
-# its clock pin.
+# Reported only: a repeater of its own would make such a register late.
 set far [expr {round(250.0 * $units)}]
-set far_pins {}
+set far_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -95,27 +91,20 @@ foreach net [$block getNets] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {_(buf|inv)_} [$master getName]]} continue
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
-      lappend far_pins [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
-    }
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far} { incr far_count }
   }
 }
-set count 0
-estimate_parasitics -placement
-foreach entry $far_pins {
-  lassign $entry inst pin x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/$pin] \
-    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-    -buffer_name clock_repeater_$count -net_name clock_repeater_${count}_net
-  incr count
-}
-global_connect
-puts "Clock repeaters beside far registers: $count"
+puts "Registers over 250 um from their clock driver: $far_count"
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FTS_SDC_FILE)
 estimate_parasitics -placement
+
+# Balance of the taps on the placement estimate
+source flow/fts_top/clock_balance.tcl
+balance_clock_taps 0.05 {estimate_parasitics -placement} tree
+global_connect
 
 # Lead of the memory clock pins over the registers at the slow corner
 proc memory_lead {} {
@@ -131,9 +120,18 @@ proc memory_lead {} {
 }
 
 set planned_lead $::env(FTS_SRAM_CLOCK_LEAD)
-set delay_master sg13g2_dlygate4sd3_1
 set step 0
-while {[memory_lead] > $planned_lead + 0.15 && $step < 8} {
+while {[set lead [memory_lead]] > $planned_lead + 0.05 && $step < 12} {
+  set gap [expr {$lead - $planned_lead}]
+  if {$gap > 0.6} {
+    set delay_master sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.3} {
+    set delay_master sg13g2_dlygate4sd1_1
+  } elseif {$gap > 0.12} {
+    set delay_master sg13g2_buf_1
+  } else {
+    set delay_master sg13g2_buf_4
+  }
   set root_buffer [$block findInst sram_clock_root]
   set input_net [[$root_buffer findITerm A] getNet]
   set delay_net [add_clock_buffer sram_clock_delay$step $delay_master $input_net $port_x [expr {$port_y + (8 + 4 * $step) * $units}]]

@@ -85,6 +85,16 @@ source flow/fts_top/route_setup.tcl
 
 global_route -start_incremental
 
+# Clock taps balanced on the extraction
+# The tree stage balanced the taps on estimated wires, and the routed tree
+# leaves each group's mean up to 0.2 ns from there. The first round adds
+# delay at the early taps, timed on the sign-off's extraction.
+if {$::env(FTS_ECO_FIRST_ROUND)} {
+  source /opt/signoff/sdc.tcl
+  source flow/fts_top/clock_balance.tcl
+  balance_clock_taps 0.07 {} extracted
+}
+
 # Clock pins with slow edges
 # A register at the far end of a long gated leaf net can miss the clock-pin
 # slew limit (150 ps at the typical corner, about 180 ps at the slow one).

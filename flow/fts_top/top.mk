@@ -39,11 +39,11 @@ TOP_INPUTS_floorplan := $(addprefix flow/fts_top/,floorplan.tcl io.tcl tracks.tc
                         flow/lib/scan_replace.tcl
 TOP_INPUTS_place := flow/fts_top/scan_stitch.tcl flow/fts_top/port_registers.tcl \
                     flow/lib/place_repair.tcl flow/lib/check_design.tcl
-TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl hold_mend.tcl)
+TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl)
 TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
                       hold_mend.tcl route_done.tcl)
 TOP_INPUTS_final := flow/fts_top/final.tcl $(TILE_RESULTS)/6_final.gds
-TOP_INPUTS_eco := flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl
+TOP_INPUTS_eco := flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl flow/fts_top/clock_balance.tcl
 TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS)
 
 $(TOP_WORK)/%.hash: FORCE
@@ -51,6 +51,7 @@ $(TOP_WORK)/%.hash: FORCE
 	  --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS) $(TOP_SETTINGS_$*)' $(TOP_INPUTS_$*)
 
 $(TOP_WORK)/synth.hash: $(TOP_TILE_VIEWS) $(TOP_WORK)/fts_tile_ports.v
+$(TOP_WORK)/final.hash: $(TILE_WORK)/final.stamp
 
 # Results of a stage and every later one, by their ORFS step numbers, with
 # the ECO rounds and the stamps that they stand for
@@ -132,7 +133,8 @@ early-top: place-top
 check-floorplan-top: place-top
 	scripts/check_floorplan.py $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
 
-signoff-top: eco-top $(SCAN_BUILT)/fts_top_scan_chains.txt
+# The top's sign-off judges the tile's own run, which comes first.
+signoff-top: eco-top $(SCAN_BUILT)/fts_top_scan_chains.txt | signoff-tile
 	signoff run signoff/fts_top.toml -j 6
 
 # Feed points of the grid check, where the chip's straps cross the routed

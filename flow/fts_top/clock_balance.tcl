@@ -1,0 +1,123 @@
+# Clock tap balance, sourced by the tree stage and the sign-off ECO
+# Each tap group's registers are timed at the slow corner, and every group
+# that arrives early gets delay at its tap's input until its mean lies
+# within the tolerance of the latest group's. The smallest step, a buf_4
+# before the tap, adds about 0.12 ns, so the tolerance should not be much
+# below half of that. A tile's registers sit FTS_TILE_CLOCK_INSERTION behind
+# its clock pin.
+
+# Tap that a clock pin hangs from, found up the tree
+proc clock_group_of {iterm} {
+  set guard 0
+  while {$guard < 60} {
+    incr guard
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {^clock_tap_(.*)$} [$inst getName] -> group]} { return $group }
+    set iterm ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+
+proc clock_pin_latency {iterm} {
+  set pin [sta::get_port_pin_error pin [sta::find_pin [$iterm getName]]]
+  set times {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    lappend times [dict get $corners slow]
+  }
+  if {![llength $times]} { error "no slow clock arrival at [$iterm getName]" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}
+}
+
+proc clock_group_pins {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [$inst findITerm clk]
+    } else {
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [string match *lgcp* [$master getName]] || [string match RM_* [$master getName]]} continue
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set group [clock_group_of $iterm]
+    if {$group ne ""} { dict lappend groups $group $iterm }
+  }
+  return $groups
+}
+
+proc clock_group_latency {group iterms} {
+  sta::worst_slack_cmd max
+  set values [lmap iterm $iterms { clock_pin_latency $iterm }]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {[string match u_tile* $group]} { set mean [expr {$mean + $::env(FTS_TILE_CLOCK_INSERTION)}] }
+  return $mean
+}
+
+# A cell on a clock net, its output on a net of its own
+proc insert_clock_cell {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# $refresh runs after each new cell, to time it again.
+proc balance_clock_taps {tolerance refresh label} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set groups [clock_group_pins]
+  set latencies {}
+  dict for {group iterms} $groups { dict set latencies $group [clock_group_latency $group $iterms] }
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set low [tcl::mathfunc::min {*}[dict values $latencies]]
+  puts [format "Clock groups %s: %d, means %.3f to %.3f ns" $label [dict size $groups] $low $target]
+  set added 0
+  dict for {group latency} $latencies {
+    set step 0
+    set before $latency
+    while {$target - $latency > $tolerance && $step < 16} {
+      set gap [expr {$target - $latency}]
+      if {$gap > 0.6} {
+        set master sg13g2_dlygate4sd3_1
+      } elseif {$gap > 0.3} {
+        set master sg13g2_dlygate4sd1_1
+      } elseif {$gap > 0.2} {
+        set master sg13g2_buf_1
+      } else {
+        set master sg13g2_buf_4
+      }
+      set tap [$block findInst clock_tap_$group]
+      set input [$tap findITerm A]
+      lassign [$input getAvgXY] found x y
+      set name clock_delay_${group}_[string map {" " _} $label]_$step
+      set net [insert_clock_cell $name $master [$input getNet] [expr {$x - 6 * $units}] $y]
+      $input disconnect
+      $input connect $net
+      incr step
+      incr added
+      eval $refresh
+      set latency [clock_group_latency $group [dict get $groups $group]]
+    }
+    puts [format "Clock group %-48s %4d sinks, mean %.3f ns, %.3f ns after %d delay cells" \
+      $group [llength [dict get $groups $group]] $before $latency $step]
+  }
+  puts "Clock balance $label: $added delay cells, target $target ns"
+  return $added
+}
