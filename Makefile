@@ -30,7 +30,7 @@ FORCE:
 # every record, except the project's own that only choose what runs. The
 # record also names the ORFS install and the kit.
 FLOW_RECORD := FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT),$(MAKEOVERRIDES)))
+               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT SIGNOFF_FLAGS),$(MAKEOVERRIDES)))
 
 # Value of a variable in an ORFS design configuration
 config_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(1) --eval 'value: ; @echo $$($(2))' value)
@@ -173,8 +173,10 @@ views-tile: $(TILE_WORK)/views.stamp
 
 # The views come first: the top's sign-off accepts the tile only as it was
 # signed off, views included.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt
-	signoff run signoff/fts_tile.toml -j 8
+	signoff run signoff/fts_tile.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Scan chain description for chip integration, from the final tile. It is
 # built under build/scan, where the sign-off compares it with the committed

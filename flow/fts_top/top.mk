@@ -135,7 +135,7 @@ check-floorplan-top: place-top
 
 # The top's sign-off judges the tile's own run, which comes first.
 signoff-top: eco-top $(SCAN_BUILT)/fts_top_scan_chains.txt | signoff-tile
-	signoff run signoff/fts_top.toml -j 6
+	signoff run signoff/fts_top.toml -j 6 $(SIGNOFF_FLAGS)
 
 # Feed points of the grid check, where the chip's straps cross the routed
 # top's TopMetal1 straps
