@@ -115,6 +115,7 @@ bad-flat-timing: $(CHECK_VIEW_FILES)
 
 bad-clock-report: $(CHECK_VIEW_FILES)
 	$(call expect_failure,clock_report,clock slew over,env FLAT_SDC=tests/cases/clock_report_bad/func.sdc FLAT_VIEWS=$(CHECK_VIEWS) FLAT_OUT=$(CHECKS)/bad sta -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_report.tcl)
+	$(call expect_failure,clock_report_spread,top registers spread,env FLAT_SDC=tests/cases/clock_report_spread_bad/func.sdc FLAT_VIEWS=$(CHECK_VIEWS) FLAT_OUT=$(CHECKS)/bad sta -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_report.tcl)
 
 bad-check-targets:
 	mkdir -p $(CHECKS)/bad

@@ -74,10 +74,49 @@ dict for {clock pairs} $latencies {
   row all [lmap {group value} $pairs { set value }]
 }
 
+# Spread of the compute clock at the slow corner
+# The top's registers must arrive within FLAT_SPREAD_MAX of each other, and
+# every tile register within half of it of the top's mean.
+set spread_max [setting FLAT_SPREAD_MAX 0.35]
+set spread_failures {}
+if {[dict exists $latencies clk]} {
+  set top {}
+  set tiles {}
+  foreach {group value} [dict get $latencies clk] {
+    if {$group eq "top"} { lappend top $value }
+    if {[string match u_tile* $group]} { lappend tiles $value }
+  }
+  if {![llength $top] || ![llength $tiles]} {
+    lappend spread_failures "no top or tile registers on clk"
+  } else {
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    set top_spread [expr {[tcl::mathfunc::max {*}$top] - [tcl::mathfunc::min {*}$top]}]
+    set tile_low [expr {[tcl::mathfunc::min {*}$tiles] - $top_mean}]
+    set tile_high [expr {[tcl::mathfunc::max {*}$tiles] - $top_mean}]
+    puts [format "clock clk, %s: top registers spread %.3f ns, tile registers %+.3f to %+.3f ns from the top's mean" \
+      $label $top_spread $tile_low $tile_high]
+    if {$role eq "slow"} {
+      if {$top_spread > $spread_max} {
+        lappend spread_failures [format "top registers spread %.3f ns, over %.2f ns" $top_spread $spread_max]
+      }
+      if {-$tile_low > $spread_max / 2 || $tile_high > $spread_max / 2} {
+        lappend spread_failures [format "tile registers outside %.3f ns of the top's mean" [expr {$spread_max / 2}]]
+      }
+    }
+  }
+} else {
+  lappend spread_failures "no register on clk"
+}
+
 file mkdir $out
 report_clock_skew -setup > $out/clock_$mode\_$role.rpt
 report_clock_skew -hold >> $out/clock_$mode\_$role.rpt
 report_clock_latency >> $out/clock_$mode\_$role.rpt
+
+if {[llength $spread_failures]} {
+  puts "CLOCK REPORT FAIL $label: [join $spread_failures {; }]"
+  exit 1
+}
 
 # Clock-tree slew
 if {![dict size $clock_slew_limits]} {
