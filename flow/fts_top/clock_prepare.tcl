@@ -303,16 +303,15 @@ proc add_tap {group net from iterms x y} {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-proc tap_place {region iterms {side east}} {
-  global column_x strip_x column_west column_east
+# A channel's tap stands on the channel's middle line above its registers'
+# centre, which the trunk reaches along the channel.
+proc tap_place {region iterms} {
+  global strip_x
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [centre $iterms] x y
   switch -glob $region {
     gates* { return [list $x [expr {$y + 10 * $units}]] }
-    channel* {
-      if {$side eq "west"} { return [list [expr {$column_west + 10 * $units}] [channel_mouth $region]] }
-      return [list [expr {$column_east - 10 * $units}] [channel_mouth $region]]
-    }
+    channel* { return [list $x [channel_mouth $region]] }
     west { return [list $strip_x $y] }
     default { return [list $x $y] }
   }
@@ -353,7 +352,7 @@ foreach inst [$block getInsts] {
   lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
   set branch_net [add_clock_buffer clock_gated_$name sg13g2_buf_16 $gated_net $gate_x [expr {$gate_y + 8 * $units}]]
   dict for {region iterms} $regions {
-    lassign [tap_place $region $iterms [clock_side $gate_x $gate_y]] x y
+    lassign [tap_place $region $iterms] x y
     add_tap ${name}_$region $branch_net [list $gate_x $gate_y] $iterms $x $y
   }
 }
