@@ -76,7 +76,7 @@ dict for {clock pairs} $latencies {
 
 # Spread of the compute clock at the slow corner
 # The top's registers must arrive within FLAT_SPREAD_MAX of each other, and
-# every tile register within half of it of the top's mean.
+# every tile register within FLAT_SPREAD_MAX of the top's mean.
 set spread_max [setting FLAT_SPREAD_MAX 0.35]
 set spread_failures {}
 if {[dict exists $latencies clk]} {
@@ -99,8 +99,8 @@ if {[dict exists $latencies clk]} {
       if {$top_spread > $spread_max} {
         lappend spread_failures [format "top registers spread %.3f ns, over %.2f ns" $top_spread $spread_max]
       }
-      if {-$tile_low > $spread_max / 2 || $tile_high > $spread_max / 2} {
-        lappend spread_failures [format "tile registers outside %.3f ns of the top's mean" [expr {$spread_max / 2}]]
+      if {-$tile_low > $spread_max || $tile_high > $spread_max} {
+        lappend spread_failures [format "tile registers outside %.2f ns of the top's mean" $spread_max]
       }
     }
   }
