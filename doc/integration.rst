@@ -11,11 +11,10 @@ chains and one BIST bus. The behaviour at the ports is specified in the
 interface document (Graffias-FTS interface) and the design in the block plan
 (Graffias-FTS block plan).
 
-Every figure here comes from the sign-off runs of the clean-checkout build at
-commit 28e58ce (``runs/fts_top_signoff.txt``, ``runs/fts_tile_signoff.txt``,
-``runs/own_checks.txt``, ``runs/signoff.csv`` and the sign-off reports under
-``build/signoff/``). The tables are kept so that the figures of the release run
-can replace them row by row.
+Every figure here comes from the release run (``runs/release.rst``), whose
+sign-off logs are ``runs/fts_top_signoff.txt`` and ``runs/fts_tile_signoff.txt``,
+with the project's own checks in ``runs/own_checks.txt`` and the main figures
+in ``runs/signoff.csv``.
 
 
 Outline and placement
@@ -303,31 +302,31 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - Run
    * - ``fts_top``
      - VDD
-     - 0.075
-     - 0.899
-     - ``clkbuf_6_12_0_clk_regs`` (525.36, 710.13)
+     - 0.052
+     - 0.627
+     - ``sram_clock_coefficient`` (921.84, 922.83)
      - top sign-off, check ``ir``
    * - ``fts_top``
      - VSS
      - 0.063
-     - 0.753
-     - ``clkbuf_6_8_0_clk_regs`` (320.40, 707.25)
+     - 0.761
+     - ``u_regs/wire9843`` (899.96, 925.80)
      - top sign-off, check ``ir``
    * - ``fts_tile``
      - VDD
      - 0.065
-     - 0.774
+     - 0.773
      - ``clkbuf_leaf_85_clk_regs`` (467.96, 30.69)
      - tile sign-off, check ``ir``
    * - ``fts_tile``
      - VSS
      - 0.057
-     - 0.687
+     - 0.686
      - ``clkbuf_leaf_126_clk_regs`` (214.52, 26.16)
      - tile sign-off, check ``ir``
 
-Added through both levels, the drop is 0.139% on VDD and 0.120% on VSS, against
-3%. The chip's own grid and package come on top of that.
+Added through both levels, the drop is 0.117% on VDD and 0.120% on VSS, against
+1.5% for each level. The chip's own grid and package come on top of that.
 
 Power is measured on the bench's workload (168.8 us with ``clk`` at 115 MHz and
 ``ring_clk`` at 25 MHz) at the typical corner (1.20 V, 25 C), with activity from
@@ -343,22 +342,22 @@ top's own cells only.
      - ``fts_top``
      - ``fts_tile``
    * - total
-     - 79.40
+     - 78.08
      - 10.72
    * - clock network
-     - 13.57
+     - 12.24
      - 3.24
    * - registers
-     - 7.89
+     - 7.91
      - 5.22
    * - combinational logic
-     - 2.05
+     - 2.04
      - 2.25
    * - macros (four tiles at 10.72 each and eight SRAMs)
      - 55.89
      -
    * - average current at 1.20 V
-     - 66 mA
+     - 65 mA
      - 8.9 mA
 
 
@@ -381,29 +380,29 @@ with the insertion delay below.
      - Fast
      - Run
    * - ``clk``, mean over the top's registers
-     - 2.190
-     - 1.415
-     - 0.984
+     - 2.430
+     - 1.538
+     - 1.051
      - top sign-off
    * - ``clk``, top registers, least to most
-     - 1.900 to 2.822
+     - 2.294 to 2.516
      -
-     - 0.833 to 1.369
+     - 0.969 to 1.092
      - own checks
    * - ``clk``, tile registers through the tiles' trees
-     - 1.851 to 2.147
+     - 2.253 to 2.495
      -
-     - 0.808 to 0.929
+     - 0.960 to 1.071
      - own checks
    * - ``clk``, tile clock pins
-     - 0.893 to 1.046
+     - 1.366 to 1.399
      -
-     - 0.398 to 0.441
+     - 0.582 to 0.609
      - own checks
    * - ``clk``, SRAM clock pins
-     - 0.717 to 0.941
+     - 0.841 to 1.166
      -
-     - 0.319 to 0.444
+     - 0.398 to 0.575
      - own checks
    * - ``clk``, the tile's own tree, mean (its timing views)
      - 1.017
@@ -411,23 +410,24 @@ with the insertion delay below.
      - 0.442
      - tile views
    * - ``ring_clk``, mean over the ring registers
-     - 0.754
-     - 0.477
-     - 0.323
+     - 0.773
+     - 0.489
+     - 0.330
      - top sign-off
    * - ``ring_clk``, ring registers, least to most
-     - 0.622 to 0.770
+     - 0.642 to 0.794
      -
-     - 0.265 to 0.336
+     - 0.270 to 0.342
      - own checks
 
 "Own checks" is the clock report in ``runs/own_checks.txt``, and "tile views" the
 lines ``Insertion delay of clk`` in the tile's views logs (``6_9_views_*.log``).
 The SRAM clocks hang on a branch of their own from the ``clk`` pin, so they lead
-the mean register arrival by 1.25 to 1.47 ns at the slow corner and 0.54 to
-0.67 ns at the fast one, against a planned lead of 1.0 ns at the slow corner.
-The lead gives the late SRAM read data more time and covers the SRAMs' input
-hold. It is inside the block, and flat timing checks both sides of it.
+the top's mean register arrival by 1.08 to 1.41 ns at the slow corner and 0.40
+to 0.57 ns at the fast one, inside the windows that the block plan derives
+(0.30 to 4.63 ns and 0.16 to 1.64 ns on this build). The lead gives the late
+SRAM read data more time and covers the SRAMs' input hold. It is inside the
+block, and flat timing checks both ends of its window.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in the
@@ -472,13 +472,13 @@ sign-off, and a weaker driver or a heavier load needs the timing run again.
 
 The chip's tree must therefore balance each partner's registers against the
 block's port registers, not against the clock pin. For ``clk`` that means
-counting the block as a sink 2.190 ns deep at the slow corner, 1.415 ns at the
-typical one and 0.984 ns at the fast one, and for ``ring_clk`` 0.754, 0.477 and
-0.323 ns. For example, the converter front end must launch ``ph0`` so that it
+counting the block as a sink 2.430 ns deep at the slow corner, 1.538 ns at the
+typical one and 1.051 ns at the fast one, and for ``ring_clk`` 0.773, 0.489 and
+0.330 ns. For example, the converter front end must launch ``ph0`` so that it
 arrives at most 3.1 ns after a ``clk`` edge reaches the block's phase registers,
-which at the slow corner is 2.190 ns after the edge at the ``clk`` pin. The
-block's own registers spread around that mean by up to 0.63 ns at the slow
-corner, and the sign-off checks the budgets against the real arrival at every
+which at the slow corner is 2.430 ns after the edge at the ``clk`` pin. The
+block's own registers lie from 0.136 ns before to 0.086 ns after that mean at
+the slow corner, and the sign-off checks the budgets against the real arrival at every
 port register. The Liberty views of ``fts_top`` carry the range of each clock
 pin's insertion delay as clock tree path arcs.
 
@@ -628,12 +628,13 @@ What was checked
      - Result
      - Limits of the check
    * - setup and hold, both modes, slow, typical and fast corners
-     - top +0.187 ns setup (slow) and +0.055 ns hold (fast), tile +0.200 ns
-       and +0.054 ns
+     - top +0.464 ns setup (slow) and +0.059 ns hold (fast), tile +0.200 ns
+       and +0.053 ns
      - extracted parasitics and 5% OCV. The kit's extraction rules are nominal,
        so maximum and minimum RC are their capacitance times 1.12 and 0.88.
    * - flat timing through both levels
-     - tile-to-tile hop +3.094 ns setup (slow), +0.723 ns hold (fast)
+     - tile-to-tile hop +2.900 ns setup (slow), +0.697 ns hold (fast); the
+       memory clock lead inside its window at both corners
      - the project's own check (``runs/own_checks.txt``)
    * - DRC
      - 0 markers of the kit's 862 KLayout rules at each level
@@ -646,13 +647,15 @@ What was checked
        tile is checked in its own run. The SRAMs are the kit's.
    * - antennas
      - 0 violations at each level
-     - the top's check skips the inputs of ``fts_tile``, because the tile's LEF
-       had no ``ANTENNAGATEAREA``
+     - the top reads the tile's abstract with the gate area behind each input
+       and the driver's diffusion on each output, written from the routed tile
+       by ``scripts/lef_antenna.py``. The tile's own wiring has no partial
+       metal areas in it.
    * - static IR drop
      - table above
      - ideal supplies at the assumed feed points
    * - power
-     - 79.40 mW for the top with its tiles
+     - 78.08 mW for the top with its tiles
      - workload at the typical corner, glitch power left out
    * - TopMetal2
      - no shape, so no TM2.bR pair
@@ -679,8 +682,9 @@ Hand-off views
 databases of both levels (the top after its sign-off ECO, the tile as signed
 off), and ``make check-views`` compares the Liberty and the LEF of ``fts_top``
 with the routed top (ports, arcs and insertion delay, pin names, layers and
-positions). Nothing under ``build/`` is committed. The file names below follow
-the make targets and are updated with them.
+positions). Nothing under ``build/`` is committed. Each view is checked as it
+is written, and ``make views-bad`` and ``make check-views-bad`` show each check
+failing on a planted fault.
 
 .. list-table::
    :header-rows: 1
@@ -704,19 +708,23 @@ the make targets and are updated with them.
      - ``fts_top`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
        fast (1.32 V, -40 C) corners, with the tiles and SRAMs timed inside
    * - netlist
-     - ``verilog/fts_top.v``, ``verilog/fts_top_pg.v``, ``verilog/fts_tile.v``,
-       ``verilog/fts_tile_pg.v``
+     - ``verilog/fts_top.v``, ``verilog/fts_top_pwr.v``, ``verilog/fts_tile.v``,
+       ``verilog/fts_tile_pwr.v``
      - both levels, without and with supply pins
    * - SPEF
-     - ``spef/fts_top_<corner>.spef``, ``spef/fts_tile_<corner>.spef``
+     - ``spef/fts_top_<corner>.spef``, ``spef/fts_tile_<corner>.spef``, with
+       the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
      - each level at each corner, from the sign-off's extraction
    * - SDC
-     - ``sdc/fts_top_func.sdc``, ``sdc/fts_top_shift.sdc``
-     - plain SDC of each mode, with the port delays resolved to numbers and a
-       reason beside every exception
+     - ``sdc/fts_top_<mode>_<corner>.sdc`` for the modes ``func`` and
+       ``shift`` at the three corners
+     - plain SDC that reads alone, with the port delays resolved to numbers
+       against the clock at the block's port (so one file per corner, since
+       the tree's delay differs by corner) and a reason beside every exception
    * - scan
      - ``scan/fts_top_scan_chains.txt``, ``scan/fts_tile_scan_chains.txt``
-     - the chain description, copied from ``views/``
+     - the chain description, as built from the final databases; the copies
+       in ``views/`` are compared with it by the sign-off
 
 To build them from a clean checkout, run ``make signoff`` (or the stages up to
 the top's ECO), then ``make views`` and ``make check-views``.

@@ -797,27 +797,111 @@ Clock plan
 ==========
 
 ``clk`` enters at the elbow, the notch's inner corner, next to the converter
-front end that sends it. The top's tree starts there. It is balanced to the
-tiles' internal sinks, which are reached through each tile's own tree, so the
-top treats each tile clock pin as a sink with the tile's insertion delay from
-its timing views, 1.09 ns at the slow corner and 0.47 ns at the fast corner for
-the routed tile. Clock gates are the kit's integrated gate
-``sg13g2_slgcp_1`` behind the wrapper ``fts_clock_gate``, with ``test_mode`` on
-``SCE``. The shadow and active setting banks are gated by their load enables.
+front end that sends it. The top's tree starts there and is built by region,
+because the memory rows leave only Metal5, which runs horizontally, over
+their area. A tree net that joins registers on both sides of a row is routed
+round the row's end and comes out several times longer than the tree builder
+estimates (``runs/fts_top_route/clock_tree.rst``).
 
-``ring_clk`` enters on the north edge at the spine between tile 1 and tile 2,
-and its tree stays in the spine, which holds the whole ring domain.
+The top's registers are therefore split into groups that never span a memory
+row: the hub in parts 500 um wide, the spine between tile 1 and tile 2, each
+channel between the memory rows, and the strips west and east of the memory
+column. Each group gets a tap buffer, and the tree builder builds a local tree
+below each tap only. The taps are fed by trunks of ``sg13g2_buf_16`` every
+250 um or less that run through free ground alone: along the hub's lower edge,
+down the strip east of the column (or west of it, for paths that start on that
+side) and along a channel from its mouth. The root at the port feeds three
+distributors, for the hub, the column and the west strip, so that no net
+exceeds the fanout limit of 8. Each tile clock pin has a tap of its own, aimed
+ahead of the top's registers by the tile's insertion delay, so that the tile's
+registers arrive with the top's. The tile's registers sit 1.05 ns behind its
+clock pin at the slow corner in flat timing.
 
-The SRAM read ports are the tightest paths. At the slow corner the 512x16 delivers
-its data about 6.5 ns after the clock and the 256x64 about 5.3 ns. Each read
-port is therefore captured by a register placed beside its output pins with no
-logic in between, and the macro clock may lead the capture registers by a
-planned amount, the SRAM clock lead of 1.0 ns at the slow corner. The
-memories' clock pins are taken off the net before the tree is built and hang on
-a branch of their own from the clock port, and the tree as built gives a lead
-of 1.08 ns (``runs/fts_top_route/record.rst``). The lead costs the same amount
-on the paths from the SRAM pin registers into the macro, which are short
-because those registers also sit at the pins. Flat timing checks both sides.
+Clock gates are the kit's integrated gate ``sg13g2_slgcp_1`` behind the
+wrapper ``fts_clock_gate``, with ``test_mode`` on ``SCE``. The shadow and
+active setting banks are gated by their load enables. Every gate stands beside
+the root, except the BIST bus gate, most of whose registers are on the west
+strip, which stands at the top of that strip. A ``sg13g2_buf_16`` beside each
+gate drives its branches, and the gated registers are split by region in the
+same way, each region's part with a tap of its own fed from the gate.
+
+The taps are balanced twice. After the tree is built, each group's mean
+latency at the slow corner is timed on the placement estimate, and every
+group that arrives early gets delay cells at its tap's input until it lies
+within 50 ps of the latest group. The sign-off ECO times the groups again on
+the sign-off's own extraction and adds delay where a group is more than 70 ps
+early. The smallest step, a ``sg13g2_buf_4`` before a tap, adds about 0.12 ns.
+The target is a spread of the top's register arrivals of at most 0.35 ns at the
+slow corner, with every tile register within 0.175 ns of the top's mean, which
+``make clock-report`` checks on the extracted final database.
+
+``ring_clk`` enters on the north edge at the spine between tile 1 and tile 2.
+Its 238 registers get one tree from the tree builder. Its uncertainty of
+1.2 ns also applies to hold, so every path between ring registers needs about
+six delay cells, and the ring domain takes most of the flow's hold repair.
+
+Memory clock lead
+-----------------
+
+The SRAM read ports are the tightest paths. At the slow corner the 512x16
+delivers its data about 6.5 ns after the clock and the 256x64 about 5.3 ns. Each
+read port is therefore captured by a register placed beside its output pins
+with no logic in between, and the memories' clock leads the top's registers.
+The memory clock pins are taken off the net before the tree is built and hang
+on a branch of their own from the clock port, with delay cells at its root
+that bring the lead to ``FTS_SRAM_CLOCK_LEAD`` (1.2 ns at the slow corner on
+the placement estimate).
+
+The lead L of a memory is the mean latency at the top's register clock pins
+less the latency at the memory's clock pins. A longer lead helps the memory
+inputs' hold and hurts the read capture's hold, so L must lie in a window at
+each corner:
+
+* Low end, from the memory inputs. A pin register launches at the registers'
+  latency and its data reaches the memory pin after its clock-to-output and the
+  wire, while the memory samples it L earlier and needs its hold time after
+  that. So L must be at least the memory's hold time plus the hold uncertainty
+  less the register's shortest clock-to-output and wire. With the Liberty
+  figures (hold up to 1.38 ns at the slow corner and 0.64 ns at the fast
+  corner at the largest slews, clock-to-output of ``sg13g2_sdfrbpq_1`` about
+  0.35 ns and 0.13 ns) this is at most about 1.05 ns at the slow corner and
+  0.55 ns at the fast corner.
+* High end, from the read capture. The memory launches L before the capture
+  register's clock, its earliest data comes out after its shortest access
+  time (5.15 ns and 1.88 ns for the 256x64, 6.36 ns and 2.32 ns for the
+  512x16), and the register needs its hold time plus the uncertainty. So L may
+  be at most the shortest access time plus the wire less the register's hold
+  time and the uncertainty, about 5.0 ns at the slow corner and 1.8 ns at the
+  fast corner.
+
+The setup checks of both sides bound L far outside this window. Flat timing
+finds each end exactly, per memory and corner, from the worst hold slack of
+the memory's input paths and of its read paths: the low end is L less the
+first, the high end L plus the second. It reports the lead of every memory and
+fails where one lies outside its window. On the release run (``runs/release.rst``) the
+leads and windows are, in ns:
+
+========  ============  ==============  ============  ==============
+Memory    Lead, slow    Window, slow    Lead, fast    Window, fast
+========  ============  ==============  ============  ==============
+u_cmem0   1.300         0.293 to 4.659  0.549         0.132 to 1.652
+u_cmem1   1.298         0.155 to 4.660  0.548         0.078 to 1.654
+u_cmem2   1.085         -0.213 to 4.665 0.400         -0.070 to 1.654
+u_cmem3   1.080         -0.133 to 4.632 0.396         -0.040 to 1.638
+u_dmem0   1.369         0.232 to 5.746  0.542         0.138 to 2.046
+u_dmem1   1.405         0.297 to 5.786  0.572         0.161 to 2.076
+u_dmem2   1.370         0.177 to 5.742  0.543         0.086 to 2.043
+u_dmem3   1.394         0.271 to 5.711  0.563         0.154 to 2.054
+========  ============  ==============  ============  ==============
+
+The measured low ends lie below the Liberty estimate because the pin registers'
+paths are longer than a bare clock-to-output and hold repair has added delay
+cells on the inputs of ``u_cmem2`` and ``u_cmem3``, which hang late on the
+branch and lead least.
+
+The lead is chosen so that the fast corner, where the window is narrowest,
+keeps margin at both ends: about 0.4 ns above the low end and 1.1 ns below
+the high end.
 
 
 Floorplan
