@@ -22,10 +22,13 @@ $(TOP_WORK)/fts_tile_ports.v: $(TILE_RESULTS)/fts_tile_slow.lib
 	yosys -q -p 'read_liberty -lib $<; write_verilog -blackboxes $@'
 
 # Sign-off ECO rounds
-# The routed top is repaired on the sign-off's own extraction, in two rounds:
-# the second mends what the first one's new buffers, diodes and routes left.
-# Sign-off reads the last round, the flow variant eco.
-TOP_ECO_ROUNDS := eco1 eco
+# The routed top is repaired on the sign-off's own extraction, in three
+# rounds: each later one mends what the one before left with its new buffers,
+# diodes and routes. With two, a rebuild of the release run left one flop
+# output at 300.2 fF against its limit of 300 fF, which the second round's
+# reroutes had pushed over. Sign-off reads the last round, the flow variant
+# eco.
+TOP_ECO_ROUNDS := eco1 eco2 eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/eco
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 
