@@ -1111,7 +1111,8 @@ order east to west.
 
 The top's pins are placed by script. ``place_pins`` crashes with region
 constraints on a polygon die, so the pins on the notch's edges are put on tracks
-directly.
+directly. The stretches below are those of the routed top (pin centres, read
+from its final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -1124,32 +1125,32 @@ directly.
    * - ``ph0``, ``ph1`` (16)
      - notch, west-facing edge
      - Metal3
-     - y 244.9 to 304.5, level with the delay memories' write pins
+     - y 260.0 to 319.6, level with the delay memories' write pins
    * - ``clk``, ``rst_n``
      - notch, north-facing edge, at the elbow
      - Metal4
-     - x 1,130.4 and 1,138.6
+     - x 1,124.2 and 1,132.3
    * - ``dac0_*``, ``dac1_*`` (64)
      - notch, north-facing edge
      - Metal4
-     - x 1,166.4 to 1,422.7, 4 um apart
+     - x 1,160.2 to 1,416.5, 4 um apart
    * - ``ring_in``, ``ring_in_valid``, ``ring_in_start``, ``ring_clk``,
        ``ring_rst_n`` (36)
-     - north, over the spine, west of x = 1,126.56
+     - north, over the spine, west of x = 1,120.32
      - Metal4
-     - x 1,094.4 to 1,124.6
+     - x 990.7 to 1,118.4
    * - ``chirp``, ``ring_out``, ``ring_out_valid``, ``ring_out_start`` (35)
-     - north, over the spine, east of x = 1,126.56
+     - north, over the spine, east of x = 1,120.32
      - Metal4
-     - x 1,128.5 to 1,158.7
+     - x 1,122.2 to 1,250.4
    * - ``bist_*`` (210)
      - west, along the southwest quarter
      - Metal3
-     - y 20.2 to 1,147.9, inputs to the south, outputs to the north
+     - y 20.2 to 1,253.7, inputs to the south, outputs to the north
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (14)
      - west, at the hub
      - Metal3
-     - y 1,188.2 to 1,367.9
+     - y 1,294.0 to 1,473.8
 
 ``clk`` and ``rst_n`` enter at the elbow, where the top's clock tree starts.
 
