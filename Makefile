@@ -27,10 +27,12 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile
 FORCE:
 
 # A variable given on make's command line reaches ORFS too, so it is part of
-# every record, except the project's own that only choose what runs. The
-# record also names the ORFS install and the kit.
+# every record, except the project's own that only choose what runs. Flags
+# after the first in SIGNOFF_FLAGS stand as words of their own in
+# MAKEOVERRIDES, so words that begin with -- are left out too. The record
+# also names the ORFS install and the kit.
 FLOW_RECORD := FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT SIGNOFF_FLAGS),$(MAKEOVERRIDES)))
+               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT SIGNOFF_FLAGS) --%,$(MAKEOVERRIDES)))
 
 # Value of a variable in an ORFS design configuration
 config_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(1) --eval 'value: ; @echo $$($(2))' value)
@@ -279,6 +281,10 @@ runs/%.png:
 	ODB=$< DUMP=build/$(*F).dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl > build/$(*F).dump.log 2>&1
 	python3 scripts/layout_picture.py build/$(*F).dump $@ 900
 
+# A small copy of the top's picture for the README
+runs/fts_top_route/fts_top_small.png: runs/fts_top_route/fts_top_route.png
+	python3 scripts/layout_picture.py build/fts_top_route.dump $@ 360
+
 # The flow's own final pictures: routing and the global router's congestion
 ROUTE_PICTURES := final_routing final_congestion
 runs/fts_tile_route/final_%.png: $(TILE_WORK)/reports/$(PLATFORM)/fts_tile/base/final_%.webp.png
@@ -287,7 +293,7 @@ runs/fts_top_route/final_%.png: $(TOP_WORK)/reports/$(PLATFORM)/fts_top/eco/fina
 	cp $< $@
 
 .PHONY: pictures
-pictures: runs/fts_tile_route/fts_tile_route.png runs/fts_top_route/fts_top_route.png \
+pictures: runs/fts_tile_route/fts_tile_route.png runs/fts_top_route/fts_top_route.png runs/fts_top_route/fts_top_small.png \
           $(foreach picture,$(ROUTE_PICTURES),runs/fts_tile_route/$(picture).png runs/fts_top_route/$(picture).png)
 
 clean:

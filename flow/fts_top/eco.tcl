@@ -225,6 +225,42 @@ dict for {name pin} $loaded_outputs {
   }
 }
 
+# Near misses of the load limit
+# report_check_types -violators leaves out a pin whose miss lies within its
+# rounding (one flop output at 300.2 fF against 300 fF went unlisted), so
+# while the worst load lies within 1% of its limit, its driver gets a buffer
+# halfway to its loads, one net at a time.
+for {set near 0} {$near < 20} {incr near} {
+  if {[sta::max_capacitance_check_slack] > 0.003} break
+  with_output_to_variable lines {
+    report_check_types -max_capacitance -verbose
+  }
+  if {![regexp {Pin (\S+) [v^]} $lines -> name]} break
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} break
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[sta::pin_direction $pin] ne "output" || [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} break
+  lassign [$iterm getAvgXY] found x y
+  set loads {}
+  set load_x 0
+  set load_y 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load eq $iterm} continue
+    lappend loads $load
+  }
+  foreach load $loads {
+    lassign [$load getAvgXY] found pin_x pin_y
+    set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+    set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+  }
+  set load_pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+  puts [format "ECO output %s: %.4f pF of slack, buffer halfway to its loads" $name [sta::max_capacitance_check_slack]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+    -location [list [expr {($x + $load_x) / 2.0 / $units}] [expr {($y + $load_y) / 2.0 / $units}]] \
+    -buffer_name eco_near_$count -net_name eco_near_${count}_net
+  incr count
+}
+
 # Repair on the extracted nets
 # Only the first round runs repair_design. Its buffers are judged by
 # estimate, and the next extraction found some of them over the slew limit,
