@@ -225,17 +225,19 @@ dict for {name pin} $loaded_outputs {
   }
 }
 
-# Near misses of the load limit
+# Near miss of the load limit
 # report_check_types -violators leaves out a pin whose miss lies within its
 # rounding (one flop output at 300.2 fF against 300 fF went unlisted), so
-# while the worst load lies within 1% of its limit, its driver gets a buffer
-# halfway to its loads, one net at a time.
-for {set near 0} {$near < 20} {incr near} {
+# when the worst load lies within 1% of its limit, its driver gets a buffer
+# halfway to its loads. The net keeps its extracted load in this session, so
+# one net is mended a round.
+for {set near 0} {$near < 1} {incr near} {
   if {[sta::max_capacitance_check_slack] > 0.003} break
   with_output_to_variable lines {
     report_check_types -max_capacitance -verbose
   }
   if {![regexp {Pin (\S+) [v^]} $lines -> name]} break
+  if {[dict exists $loaded_outputs $name]} break
   set pin [get_pins -quiet $name]
   if {$pin eq ""} break
   set iterm [sta::sta_to_db_pin $pin]
