@@ -302,20 +302,20 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - Run
    * - ``fts_top``
      - VDD
-     - 0.052
-     - 0.627
+     - 0.044
+     - 0.531
      - ``sram_clock_coefficient`` (921.84, 922.83)
      - top sign-off, check ``ir``
    * - ``fts_top``
      - VSS
-     - 0.063
-     - 0.761
-     - ``u_regs/wire9843`` (899.96, 925.80)
+     - 0.051
+     - 0.613
+     - ``wire9862`` (892.76, 925.80)
      - top sign-off, check ``ir``
    * - ``fts_tile``
      - VDD
      - 0.065
-     - 0.773
+     - 0.775
      - ``clkbuf_leaf_85_clk_regs`` (467.96, 30.69)
      - tile sign-off, check ``ir``
    * - ``fts_tile``
@@ -325,7 +325,7 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - ``clkbuf_leaf_126_clk_regs`` (214.52, 26.16)
      - tile sign-off, check ``ir``
 
-Added through both levels, the drop is 0.117% on VDD and 0.120% on VSS, against
+Added through both levels, the drop is 0.109% on VDD and 0.108% on VSS, against
 1.5% for each level. The chip's own grid and package come on top of that.
 
 Power is measured on the bench's workload (168.8 us with ``clk`` at 115 MHz and
@@ -342,16 +342,16 @@ top's own cells only.
      - ``fts_top``
      - ``fts_tile``
    * - total
-     - 78.08
+     - 77.93
      - 10.72
    * - clock network
-     - 12.24
+     - 12.15
      - 3.24
    * - registers
-     - 7.91
+     - 7.88
      - 5.22
    * - combinational logic
-     - 2.04
+     - 2.00
      - 2.25
    * - macros (four tiles at 10.72 each and eight SRAMs)
      - 55.89
@@ -380,29 +380,29 @@ with the insertion delay below.
      - Fast
      - Run
    * - ``clk``, mean over the top's registers
-     - 2.430
-     - 1.538
-     - 1.051
+     - 2.412
+     - 1.528
+     - 1.045
      - top sign-off
    * - ``clk``, top registers, least to most
-     - 2.294 to 2.516
+     - 2.272 to 2.528
      -
-     - 0.969 to 1.092
+     - 0.961 to 1.087
      - own checks
    * - ``clk``, tile registers through the tiles' trees
-     - 2.253 to 2.495
+     - 2.251 to 2.498
      -
-     - 0.960 to 1.071
+     - 0.959 to 1.070
      - own checks
    * - ``clk``, tile clock pins
-     - 1.366 to 1.399
+     - 1.364 to 1.399
      -
-     - 0.582 to 0.609
+     - 0.581 to 0.607
      - own checks
    * - ``clk``, SRAM clock pins
-     - 0.841 to 1.166
+     - 0.846 to 1.031
      -
-     - 0.398 to 0.575
+     - 0.404 to 0.486
      - own checks
    * - ``clk``, the tile's own tree, mean (its timing views)
      - 1.017
@@ -410,22 +410,22 @@ with the insertion delay below.
      - 0.442
      - tile views
    * - ``ring_clk``, mean over the ring registers
-     - 0.773
-     - 0.489
-     - 0.330
+     - 0.750
+     - 0.474
+     - 0.321
      - top sign-off
    * - ``ring_clk``, ring registers, least to most
-     - 0.642 to 0.794
+     - 0.735 to 0.767
      -
-     - 0.270 to 0.342
+     - 0.309 to 0.330
      - own checks
 
 "Own checks" is the clock report in ``runs/own_checks.txt``, and "tile views" the
 lines ``Insertion delay of clk`` in the tile's views logs (``6_9_views_*.log``).
 The SRAM clocks hang on a branch of their own from the ``clk`` pin, so they lead
-the top's mean register arrival by 1.08 to 1.41 ns at the slow corner and 0.40
-to 0.57 ns at the fast one, inside the windows that the block plan derives
-(0.30 to 4.63 ns and 0.16 to 1.64 ns on this build). The lead gives the late
+the top's mean register arrival by 1.20 to 1.38 ns at the slow corner and 0.48
+to 0.56 ns at the fast one, inside the windows that the block plan derives
+(0.54 to 4.61 ns and 0.23 to 1.63 ns on this build). The lead gives the late
 SRAM read data more time and covers the SRAMs' input hold. It is inside the
 block, and flat timing checks both ends of its window.
 
@@ -472,12 +472,12 @@ sign-off, and a weaker driver or a heavier load needs the timing run again.
 
 The chip's tree must therefore balance each partner's registers against the
 block's port registers, not against the clock pin. For ``clk`` that means
-counting the block as a sink 2.430 ns deep at the slow corner, 1.538 ns at the
-typical one and 1.051 ns at the fast one, and for ``ring_clk`` 0.773, 0.489 and
-0.330 ns. For example, the converter front end must launch ``ph0`` so that it
+counting the block as a sink 2.412 ns deep at the slow corner, 1.528 ns at the
+typical one and 1.045 ns at the fast one, and for ``ring_clk`` 0.750, 0.474 and
+0.321 ns. For example, the converter front end must launch ``ph0`` so that it
 arrives at most 3.1 ns after a ``clk`` edge reaches the block's phase registers,
-which at the slow corner is 2.430 ns after the edge at the ``clk`` pin. The
-block's own registers lie from 0.136 ns before to 0.086 ns after that mean at
+which at the slow corner is 2.412 ns after the edge at the ``clk`` pin. The
+block's own registers lie from 0.140 ns before to 0.116 ns after that mean at
 the slow corner, and the sign-off checks the budgets against the real arrival at every
 port register. The Liberty views of ``fts_top`` carry the range of each clock
 pin's insertion delay as clock tree path arcs.
@@ -628,12 +628,12 @@ What was checked
      - Result
      - Limits of the check
    * - setup and hold, both modes, slow, typical and fast corners
-     - top +0.464 ns setup (slow) and +0.059 ns hold (fast), tile +0.200 ns
-       and +0.053 ns
+     - top +0.203 ns setup (slow) and +0.053 ns hold (fast), tile +0.187 ns
+       and +0.055 ns
      - extracted parasitics and 5% OCV. The kit's extraction rules are nominal,
        so maximum and minimum RC are their capacitance times 1.12 and 0.88.
    * - flat timing through both levels
-     - tile-to-tile hop +2.900 ns setup (slow), +0.697 ns hold (fast); the
+     - tile-to-tile hop +2.935 ns setup (slow), +0.687 ns hold (fast); the
        memory clock lead inside its window at both corners
      - the project's own check (``runs/own_checks.txt``)
    * - DRC
@@ -655,7 +655,7 @@ What was checked
      - table above
      - ideal supplies at the assumed feed points
    * - power
-     - 78.08 mW for the top with its tiles
+     - 77.93 mW for the top with its tiles
      - workload at the typical corner, glitch power left out
    * - TopMetal2
      - no shape, so no TM2.bR pair

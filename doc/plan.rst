@@ -884,14 +884,14 @@ leads and windows are, in ns:
 ========  ============  ==============  ============  ==============
 Memory    Lead, slow    Window, slow    Lead, fast    Window, fast
 ========  ============  ==============  ============  ==============
-u_cmem0   1.300         0.293 to 4.659  0.549         0.132 to 1.652
-u_cmem1   1.298         0.155 to 4.660  0.548         0.078 to 1.654
-u_cmem2   1.085         -0.213 to 4.665 0.400         -0.070 to 1.654
-u_cmem3   1.080         -0.133 to 4.632 0.396         -0.040 to 1.638
-u_dmem0   1.369         0.232 to 5.746  0.542         0.138 to 2.046
-u_dmem1   1.405         0.297 to 5.786  0.572         0.161 to 2.076
-u_dmem2   1.370         0.177 to 5.742  0.543         0.086 to 2.043
-u_dmem3   1.394         0.271 to 5.711  0.563         0.154 to 2.054
+u_cmem0   1.273         0.537 to 4.606  0.533         0.229 to 1.625
+u_cmem1   1.274         0.360 to 4.614  0.533         0.161 to 1.629
+u_cmem2   1.266         0.111 to 4.678  0.529         0.079 to 1.665
+u_cmem3   1.197         -0.003 to 4.615 0.479         0.015 to 1.648
+u_dmem0   1.367         0.323 to 5.785  0.547         0.155 to 2.075
+u_dmem1   1.379         0.346 to 5.789  0.558         0.162 to 2.075
+u_dmem2   1.365         0.313 to 5.794  0.546         0.150 to 2.076
+u_dmem3   1.382         0.378 to 5.786  0.560         0.174 to 2.073
 ========  ============  ==============  ============  ==============
 
 The measured low ends lie below the Liberty estimate because the pin registers'
@@ -900,7 +900,7 @@ cells on the inputs of ``u_cmem2`` and ``u_cmem3``, which hang late on the
 branch and lead least.
 
 The lead is chosen so that the fast corner, where the window is narrowest,
-keeps margin at both ends: about 0.4 ns above the low end and 1.1 ns below
+keeps margin at both ends: at least 0.3 ns above the low end and 1.1 ns below
 the high end.
 
 

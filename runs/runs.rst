@@ -30,6 +30,7 @@ clean checkout, tile                   tile    sign-off PASS   +0.200    0      
 clean checkout, two ECO rounds         top     sign-off PASS   +0.187    0         +0.055     0         0      375,290      fts_top_signoff.txt
 tree by region, try 4, trial           top     final, no ECO   -         -         -          0         0      -            fts_top_route/clock_tree.rst
 tree by region, try 5, trial           top     ECO round 1     +0.221    0         +0.022     0         0      -            fts_top_route/clock_tree.rst
-release, tile                          tile    sign-off PASS   +0.200    0         +0.053     0         0      222,930      release.rst
-release, top, two ECO rounds           top     sign-off PASS   +0.464    0         +0.059     0         0      370,598      release.rst
+release, tile                          tile    sign-off PASS   +0.187    0         +0.055     0         0      222,930      release.rst
+release start 1, top, two ECO rounds   top     sign-off FAIL   +0.464    0         +0.059     0         0      370,598      release.rst
+release, top, three ECO rounds         top     sign-off PASS   +0.203    0         +0.053     0         0      367,953      release.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -21,16 +21,16 @@ fts_top,bench_chain_latency_cycles,15
 fts_top,bench_cycles,19385
 fts_top,bench_latency_cycles,15
 fts_top,bench_out_samples_per_cycle,1
-fts_top,cell_area_um2,375290
+fts_top,cell_area_um2,367953
 fts_top,core_area_um2,5.6068e+06
 fts_top,die_area_um2,5.70852e+06
 fts_top,excepted_endpoints,1004
 fts_top,exceptions,18
-fts_top,hold_slack_ns,0.05478
+fts_top,hold_slack_ns,0.053014
 fts_top,max_delays_ns,48.695
 fts_top,period_ns,8.695
-fts_top,power_mw,79.3951
-fts_top,setup_slack_ns,0.186937
+fts_top,power_mw,77.9307
+fts_top,setup_slack_ns,0.203109
 fts_top,synth_cells,13835
 fts_top,timed_endpoints,12330
-fts_top,wire_length_um,2.67449e+06
+fts_top,wire_length_um,2.61439e+06

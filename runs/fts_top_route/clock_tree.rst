@@ -88,38 +88,39 @@ latency at the register clock pins (ns):
 ==========================================  ===============  ===============
 Figure                                      28e58ce          release run
 ==========================================  ===============  ===============
-top registers, slow corner                  1.900 to 2.822   2.294 to 2.516
-spread, slow corner (target 0.35)           0.922            0.222
-top registers, fast corner                  0.833 to 1.369   0.969 to 1.092
-spread, fast corner                         0.536            0.123
-tile registers from the top's mean, slow    -0.339 to -0.043 -0.177 to +0.065
-tile registers from the top's mean, fast    -0.167 to -0.080 -0.090 to +0.020
-hold delay cells, tree stage                2,081            1,986
-hold delay cells, final database            2,539            2,215
-memory lead, slow (flat timing)             1.09 to 1.31     1.08 to 1.41
-memory lead, fast (flat timing)             0.47 to 0.59     0.40 to 0.57
-tile-to-tile hop, setup slow / hold fast    +3.09 / +0.72    +2.90 / +0.70
-top setup / hold at sign-off                +0.187 / +0.055  +0.464 / +0.059
+top registers, slow corner                  1.900 to 2.822   2.272 to 2.528
+spread, slow corner (target 0.35)           0.922            0.255
+top registers, fast corner                  0.833 to 1.369   0.961 to 1.087
+spread, fast corner                         0.536            0.126
+tile registers from the top's mean, slow    -0.339 to -0.043 -0.161 to +0.086
+tile registers from the top's mean, fast    -0.167 to -0.080 -0.086 to +0.025
+hold delay cells, tree stage                2,081            1,968
+hold delay cells, final database            2,539            2,118
+memory lead, slow (flat timing)             1.09 to 1.31     1.20 to 1.38
+memory lead, fast (flat timing)             0.47 to 0.59     0.48 to 0.56
+tile-to-tile hop, setup slow / hold fast    +3.09 / +0.72    +2.94 / +0.69
+top setup / hold at sign-off                +0.187 / +0.055  +0.203 / +0.053
 ==========================================  ===============  ===============
 
-The tile registers lie within 0.35 ns of the top's mean at both corners. A
-stricter reading, within half of that (0.175 ns), is missed by 2 ps at the slow
-corner: the tiles' own trees spread their registers over 0.209 ns, and the
-tiles' pins arrive about 0.02 ns early, because the taps are aimed at a tile
-insertion delay of 1.05 ns where the flat figure of this build is 1.03 ns.
+The tile registers lie within 0.175 ns (half the spread limit) of the top's
+mean at both corners. On the first start of the release run, whose top was
+placed and routed once more since, they reached 0.177 ns early at the slow
+corner: the tiles' own trees spread their registers over 0.211 ns, and the
+taps are aimed at a tile insertion delay of 1.05 ns where the flat figure is
+1.03 ns, so the tiles arrive a little early.
 
 Hold delay cells
 ----------------
 
-Hold repair after the tree added 1,986 delay cells (``[INFO RSZ-0032]`` in the
-tree stage's log), and the final database holds 2,215 (2,539 before), counted
-as the cells that the repairs named for hold. 1,447 of them are in the ring
+Hold repair after the tree added 1,968 delay cells (``[INFO RSZ-0032]`` in the
+tree stage's log), and the final database holds 2,118 (2,539 before), counted
+as the cells that the repairs named for hold. 1,467 of them are in the ring
 domain, whose hold uncertainty of 1.2 ns the specification sets: about six
 ``sg13g2_dlygate4sd3_1`` on each path between its 238 registers, however well
-its tree is balanced. The compute domain's share fell from about 1,070 to 768.
-Of those, 165 stand at memory inputs (33 before): the two coefficient memories
-nearest the hub, ``u_cmem2`` and ``u_cmem3``, hang late on the memory branch
-and lead by only 1.08 ns at the slow corner and 0.40 ns at the fast one,
-against 1.30 to 1.41 ns and 0.54 to 0.57 ns for the others, so their inputs
-needed delay at the fast corner. A branch that reaches every memory at the
-same time would remove them; it was not built in this run.
+its tree is balanced. The compute domain's share fell from about 1,070 to 651.
+Of those, 126 stand at memory inputs (33 before): the coefficient memories
+nearest the hub, ``u_cmem2`` and ``u_cmem3``, hang late on the memory branch,
+and on the first start of the release run they led by only 1.08 ns at the slow
+corner and 0.40 ns at the fast one, so the tree stage gave their inputs delay
+at the fast corner. A branch that reaches every memory at the same time would
+remove them; it was not built.

@@ -9,29 +9,60 @@ one hardened tile (`fts_tile`, four range bins) placed four times and a top
 (`fts_top`) that holds the tiles, eight SRAMs, the crossbar, the reduction, the
 sequencer and the register-ring node.
 
-![fts_top routed](runs/fts_top_route/fts_top_route.png)
+![fts_top routed](runs/fts_top_route/fts_top_small.png)
 
-Both levels are routed to GDS and signed off by the sign-off command. `make
-signoff` from a clean checkout gives SIGNOFF PASS for the tile
-(runs/fts_tile_signoff.txt) and for the top after its two-round sign-off ECO
-(runs/fts_top_signoff.txt), and the top's figures are recorded in
-runs/signoff.csv. The RTL is frozen (runs/rtl_freeze.rst, with the top's
-changes after the freeze).
+Release 1.0 is the build of commit c310a4e in a clean checkout with an empty
+`build/` (runs/release.rst): both levels built to GDS from the committed files,
+the top's three-round sign-off ECO, both levels' sign-off runs with the release
+bars (`signoff run --release`), the project's own checks and the hand-off views
+with their check. It took six starts in one checkout, and every flow stage of
+the final build was made from inputs equal in content to that commit's, as the
+stages' records show. It gives SIGNOFF PASS with the release bars at both levels
+(runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt), with nothing in
+`signoff/pending`. The figures below
+are that run's. The RTL is frozen (runs/rtl_freeze.rst, with the top's changes
+after the freeze).
 
 ## Targets
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release run | Source |
 |---|---|---|---|
-| Compute clock, slow corner setup | 8.695 ns, WNS >= 0 at sign-off | tile +0.20 ns (hold +0.05 ns); top +0.19 ns (hold +0.05 ns) | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
+| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.187 ns, top +0.203 ns | sign-off `slack` |
+| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.053 ns | sign-off `slack` |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +3.09 ns setup (slow), +0.72 ns hold (fast), flat on both routed levels | runs/own_checks.txt |
-| Tile utilization | 58% final | 57.7% routed (476 x 835 um) | runs/own_checks.txt, runs/rtl_freeze.rst |
-| Channels between tiles | at most 30 um | 20.16 um | runs/own_checks.txt |
-| Static IR drop | 1.5% per level | both levels pass at sign-off | runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt |
-| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,835 top (flow synthesis) | runs/sizing.rst, runs/fts_top_signoff.txt |
-| Mutants | 85% and 70% | top 29/30 and 16/20, tile 26/30 and 18/20 | runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | bench |
+| Tile-to-tile hop | one cycle, setup and hold flat | +2.935 ns setup (slow), +0.687 ns hold (fast) | own flat timing |
+| Tile outline | 476.16 x 835.38 um, at most 397,800 um2 | 397,775 um2, 57.7% utilization | sign-off `goals` |
+| Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
+| Channels between tiles | at most 30 um | 20.16 um | own target check |
+| Static IR drop | 1.5% per level | tile 0.065% (0.78 mV), top 0.051% (0.61 mV) | sign-off `ir` |
+| Power at the workload | reported | top 77.9 mW (memories 55.9 mW, clock 12.2 mW), each tile 10.7 mW | sign-off `power` |
+| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.255 ns (2.272 to 2.528 ns); tile registers -0.161 to +0.086 ns from the top's mean | own clock report |
+| Hold delay cells | count, cause above 500 | 2,118 in the final top, 1,467 of them in the ring domain (1.2 ns hold uncertainty) | runs/fts_top_route/clock_tree.rst |
+| Memory clock lead | inside its window at each corner | slow 1.20 to 1.38 ns in 0.54 to 4.61 ns; fast 0.48 to 0.56 ns in 0.23 to 1.63 ns | own flat timing |
+| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,835 top at synthesis; 75,135 placed in all | sign-off `size`, `levels` |
+| Mutants | 85% and 70% | top 30/30 and 16/20, tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
+| Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
+
+"Own" checks are the project's scripts, run by `make own-checks`
+(runs/own_checks.txt); each fails on its bad input (runs/own_checks_bad.txt).
+
+## Hand-off views
+
+`make views` writes the set for chip integration into `build/views/` from the
+final databases, and `make check-views` compares the top's Liberty and abstract
+with the routed top (runs/views_check.txt). `make signoff` ends with both.
+doc/integration.rst tells the chip team what the block needs and gives.
+
+| View | Files under `build/views/` |
+|---|---|
+| GDS | `gds/fts_top.gds` (tiles and memories merged, as DRC and LVS read it), `gds/fts_tile.gds` |
+| LEF | `lef/fts_top.lef` (the L with the notch free, pins, TopMetal1 supply straps, antenna areas), `lef/fts_tile.lef` |
+| Liberty | `lib/fts_top_slow.lib`, `lib/fts_top_typ.lib`, `lib/fts_top_fast.lib`, one corner a session, tiles and memories timed inside |
+| Netlist | `verilog/fts_top.v`, `verilog/fts_top_pwr.v`, `verilog/fts_tile.v`, `verilog/fts_tile_pwr.v` |
+| SPEF | `spef/fts_top_CORNER.spef`, `spef/fts_tile_CORNER.spef`, from the sign-off's extraction |
+| SDC | `sdc/fts_top_MODE_CORNER.sdc` for `func` and `shift`, plain, port delays resolved |
+| Scan | `scan/fts_top_scan_chains.txt`, `scan/fts_tile_scan_chains.txt` (the committed copies in `views/` are compared by the sign-off) |
 
 ## Layout of the repository
 
@@ -40,11 +71,12 @@ changes after the freeze).
 | `rtl/` | SystemVerilog, one module per file; `fts_pkg.sv` holds `N_BINS_DEFAULT` |
 | `tb/`, `tests/cases/` | self-checking testbench and its cases, generated by `model/gen_cases.py` |
 | `model/` | cycle-exact Python reference model |
-| `doc/` | specification (`plan.rst`), interface, design review table |
+| `doc/` | specification (`plan.rst`), interface, design review table, integration notes (`integration.rst`) |
 | `flow/` | Tcl flow library (`lib/`) and per-level setup, floorplan, grid, clock and constraints by mode |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `runs/` | run records and layout pictures |
+| `views/` | scan chain descriptions of both levels, generated by `scripts/scan_chains.py` |
 
 ## Building and testing
 
@@ -58,19 +90,20 @@ floorplan check, the tile's placed views, and the top through placement with its
 early run. `make place-tile`, `make place-top` and their neighbours run single
 stages; `build/` holds every result and may be a link to a cache folder.
 
-`make signoff` builds both levels to GDS and runs the full sign-off on each,
-then the project's own checks (`make own-checks`, with `make own-checks-bad`
-showing each of them fail on its bad input). The top's last stage is its
-sign-off ECO (`make eco-top`), which repairs the routed top in two rounds on
-the sign-off's own extraction. `make scan-chains-tile scan-chains-top` writes the scan chain
-descriptions for integration into `views/`, and `make pictures` the layout
-pictures in `runs/`. Each flow stage keeps a record of its inputs' content in
-`build/` and runs again only when that content changes or an earlier stage ran,
-so a new checkout over a kept `build/` runs nothing (runs/content_stamps.rst). A
-build made before these records existed is taken over once with `make
-adopt-build`. On 8 threads the tile takes about 10 minutes to GDS, the
-top 20 minutes and its ECO 20; a full sign-off run takes about 10 minutes for
-the tile and 25 for the top.
+`make signoff` builds the tile and its views, then runs the tile's sign-off
+beside the top's flow to GDS and its sign-off ECO (`make eco-top`, three rounds on
+the sign-off's own extraction), the top's sign-off, the project's own checks
+(`make own-checks`; `make own-checks-bad` shows each failing on its bad input)
+and the hand-off views with their check. `SIGNOFF_FLAGS` passes flags such as
+`--record` and `--release` to both sign-off runs. `make scan-chains-tile
+scan-chains-top` renews the committed scan chain descriptions in `views/`, and
+`make pictures` the layout pictures in `runs/`. Each flow stage keeps a record
+of its inputs' content in `build/` and runs again only when that content
+changes or an earlier stage ran, so a new checkout over a kept `build/` runs
+nothing (runs/content_stamps.rst). On 8 threads the tile takes about 10
+minutes to GDS, the top 25 minutes and its ECO 20; a sign-off run takes about
+5 minutes for the tile and 25 for the top, and the whole of `make signoff`
+about 2 hours.
 
 Tools needed, all found on the path: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts as signed off), OpenROAD and
@@ -78,18 +111,26 @@ OpenROAD-flow-scripts (`FLOW_HOME`, default /opt/orfs/flow), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit
 in `PDK_ROOT`.
 
-## Open items
+## Open items and what was not checked
 
-- The sign-off's DRC notes that density rules were not checked, and that the
-  tiles and the kit's memories are black boxes inside the top's DRC and LVS
-  (each tile is checked in its own run).
-- The top's register tree spreads its arrivals by 0.92 ns at the slow corner,
-  and the flow adds about 2,100 hold delay cells against that spread. Timing
-  closes with them (runs/fts_top_route/record.rst).
+- The sign-off's DRC does not check density at block level, and no fill is
+  inserted. The top's TopMetal1 straps cover about 15% of its area, under the
+  kit's 25% minimum (TM1.c), which the chip's fill must make up.
+- The tiles and the kit's memories are black boxes inside the top's DRC and
+  LVS; each tile passes its own run.
+- The top's GDS holds the kit's cells twice over where the tile's GDS brings
+  its own copies: identical shapes on top of each other, which DRC and LVS
+  accept.
+- Ten mutant survivors (top 96, 106, 108, 110; tile 1, 6, 22, 27, 96, 99) are
+  argued from the specification in runs/bench_mutants.rst; the arguments are
+  worked by hand, not proved by a tool.
+- Hold repair leaves 2,118 delay cells in the top, 1,467 of them in the ring
+  domain, whose 1.2 ns hold uncertainty needs about six on every path
+  (runs/fts_top_route/clock_tree.rst). 126 stand at the inputs of two
+  coefficient memories that hang late on the memory clock branch.
+- The views' check compares the top's Liberty with the layout by the same
+  timer that wrote it, so it catches wrong conditions, not a different method;
+  the Liberty views are of the functional mode only.
 
-The project's own checks pass on the final data of both levels
-(runs/own_checks.txt), and each fails on its bad input
-(runs/own_checks_bad.txt).
-
-`signoff/pending` lists every check that does not pass yet, with its figure and
-cause.
+`signoff/pending` lists every check that does not pass, with its figure and
+cause; it is empty.
