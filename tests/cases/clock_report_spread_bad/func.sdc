@@ -1,4 +1,4 @@
-# fts_top functional constraints with 0.6 ns more in the tap of one part of
+# fts_top functional constraints with 1 pF more on the tap net of one part of
 # the hub, as if its branch had been routed round a memory row
 source flow/fts_top/func.sdc
-set_annotated_delay -cell -from [get_pins clock_tap_hub1/A] -to [get_pins clock_tap_hub1/X] 0.6
+set_load 1.0 [get_nets clock_tap_hub1_net]
