@@ -63,7 +63,7 @@ TILE_INPUTS_gpl := flow/lib/post_global_place.tcl
 TILE_INPUTS_place := flow/lib/place_repair.tcl flow/lib/check_design.tcl
 TILE_INPUTS_cts := flow/fts_tile/clock.mk flow/fts_tile/clock.tcl
 TILE_INPUTS_route := flow/fts_tile/route.mk flow/fts_tile/route.tcl
-TILE_INPUTS_final :=
+TILE_INPUTS_final := scripts/gds_dates.py
 TILE_INPUTS_views := flow/lib/views.tcl flow/fts_tile/func.sdc scripts/lef_antenna.py
 TILE_SETTINGS_views = $(TILE_VIEW_CORNERS)
 
@@ -113,9 +113,13 @@ $(TILE_WORK)/route.stamp: $(TILE_WORK)/cts.stamp $(TILE_WORK)/route.hash
 	$(TILE_FLOW) do-route
 	cp $(@:.stamp=.hash) $@
 
+# The GDS writer dates the library and each structure with the time of the
+# run; scripts/gds_dates.py gives them one fixed date, so that a rebuild of the
+# same layout gives the same file.
 $(TILE_WORK)/final.stamp: $(TILE_WORK)/route.stamp $(TILE_WORK)/final.hash
 	$(call clear_tile,6_*)
 	$(TILE_FLOW) do-finish do-gds
+	scripts/gds_dates.py $(TILE_RESULTS)/6_1_merged.gds $(TILE_RESULTS)/6_final.gds
 	cp $(@:.stamp=.hash) $@
 
 synth-tile: $(TILE_WORK)/synth.stamp

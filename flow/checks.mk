@@ -9,7 +9,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 .PHONY: own-checks own-checks-bad flat-timing clock-report scan-sim xsim check-targets check-floorplan \
-        bad-flat-timing bad-clock-report bad-scan-sim bad-xsim bad-check-targets bad-check-floorplan
+        limit-margins bad-flat-timing bad-clock-report bad-scan-sim bad-xsim bad-check-targets \
+        bad-check-floorplan bad-limit-margins
 
 # Newest database of a level: routed, with its clock tree, or placed
 newest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
@@ -65,6 +66,29 @@ scan-sim: $(CHECK_VIEW_FILES)
 xsim:
 	python3 scripts/xsim.py --out $(CHECKS)/xsim
 
+# Margins to the slew and load limits, on sign-off's netlist and extraction
+# of each level, one session a level, mode and corner. Each fails when a pin
+# lies within MARGIN_PERCENT of its limit.
+MARGIN_PERCENT := 5
+MARGIN_CORNERS := slow typ fast
+
+limit-margins:
+	mkdir -p $(CHECKS)/limit_margins
+	@status=0; \
+	for level in fts_tile fts_top; do \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(MARGIN_CORNERS); do \
+	      log=$(CHECKS)/limit_margins/$${level}_$${mode}_$$corner.log; \
+	      MARGIN_LEVEL=$$level MARGIN_MODE=$$mode MARGIN_CORNER=$$corner MARGIN_PERCENT=$(MARGIN_PERCENT) \
+	        MARGIN_TILE_VIEWS=$(TILE_RESULTS) MARGIN_OUT=$(CHECKS)/limit_margins \
+	        sta -no_splash -exit -threads $(CHECK_THREADS) scripts/limit_margins.tcl > $$log 2>&1 || status=1; \
+	      grep -E '^(slew|capacitance|  within|Error|LIMIT MARGINS)' $$log || true; \
+	      grep -q '^LIMIT MARGINS PASS' $$log || status=1; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
 # The hop comes from the flat timing logs, so flat-timing runs first.
 check-targets:
 	python3 scripts/check_targets.py --tile-db "$(TILE_DB)" --top-db "$(TOP_DB)" --top-gds $(dir $(TOP_DB))6_final.gds \
@@ -83,7 +107,7 @@ check-floorplan:
 
 own-checks:
 	@failed=""; \
-	for check in xsim scan-sim flat-timing clock-report check-targets check-floorplan; do \
+	for check in xsim scan-sim flat-timing clock-report limit-margins check-targets check-floorplan; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -122,13 +146,16 @@ bad-check-targets:
 	$(PYTHON_EXE) tests/cases/check_targets_bad/top_metal2.py $(CHECKS)/bad/top_metal2.gds
 	$(call expect_failure,check_targets,FAIL  TopMetal2 spacing,python3 scripts/check_targets.py --tile-db "$(TILE_DB)" --top-db "$(TOP_DB)" --top-gds $(CHECKS)/bad/top_metal2.gds --flat-timing $(CHECKS)/flat_timing)
 
+bad-limit-margins:
+	$(call expect_failure,limit_margins,capacitance: 1 pins within,env MARGIN_LEVEL=fts_tile MARGIN_MODE=func MARGIN_CORNER=slow MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_SDC=tests/cases/limit_margins_bad/func.sdc MARGIN_TILE_VIEWS=$(TILE_RESULTS) MARGIN_OUT=$(CHECKS)/bad/limit_margins sta -no_splash -exit -threads $(CHECK_THREADS) scripts/limit_margins.tcl)
+
 bad-check-floorplan:
 	$(call expect_failure,check_floorplan_tile,FAIL  layers,scripts/check_floorplan.py tests/cases/check_floorplan_bad/config.mk $(TILE_DB))
 	$(call expect_failure,check_floorplan_top,FAIL  layers,scripts/check_floorplan.py tests/cases/check_floorplan_top_bad/config.mk $(TOP_DB))
 
 own-checks-bad:
 	@failed=""; \
-	for check in xsim scan-sim flat-timing clock-report check-targets check-floorplan; do \
+	for check in xsim scan-sim flat-timing clock-report limit-margins check-targets check-floorplan; do \
 	  echo "== bad $$check"; \
 	  $(MAKE) --no-print-directory bad-$$check || failed="$$failed $$check"; \
 	done; \

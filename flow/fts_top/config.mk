@@ -3,7 +3,8 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = fts_top
 export DESIGN_NICKNAME = fts_top
 export WORK_HOME = build/fts_top
-export NUM_CORES ?= 4
+# Runs repeat exactly only at one thread count.
+export NUM_CORES = 8
 
 TOP_FLOW = flow/fts_top
 
@@ -85,6 +86,7 @@ export PLACE_DENSITY = 0.55
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/memory_registers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_registers.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/check_design.tcl
 

@@ -126,39 +126,67 @@ dict for {net pins} $slow_pins {
   incr count
 }
 
-# Slew and load misses on the extracted nets
+# Slew and load limits on the extracted nets, with a margin
 # repair_design below judges every net it changes by estimate, which for a
-# long net reads far below the extracted figure, so these misses are mended
-# here first. A memory input with a slow edge gets a buffer just outside its
-# pin edge, a memory output with too much load gets its capture register
-# moved beside the pin (or a buffer there), and any other overloaded output,
-# or one whose net reaches a cell input with a slow edge, a buffer halfway
-# along its net.
-with_output_to_variable lines {
-  report_check_types -max_slew -max_capacitance -violators
+# long net reads far below the extracted figure, so the pins that lie within
+# FTS_ECO_MARGIN percent of a slew or load limit on the extraction are mended
+# here first, missed limits among them. The margin is twice the one that the
+# own check of the limits asks at sign-off, so that a later round's reroutes
+# or a rebuild's small changes keep clear of the limits. A memory input with
+# a slow edge gets a buffer just outside its pin edge, a memory output with
+# too much load gets its read register moved beside the pin (or a buffer
+# there), and any other overloaded output, or one whose net reaches a cell
+# input with a slow edge, a buffer halfway along its net.
+set eco_margin $::env(FTS_ECO_MARGIN)
+set pin_count [llength [get_pins -hierarchical *]]
+
+# Pins within the margin of a kind of limit: {name pin} pairs, worst first.
+# report_check_types lists every pin with its limit, value and slack; a line
+# that does not read so stops the round.
+proc pins_within_margin {kind margin pin_count} {
+  sta::redirect_string_begin
+  report_check_types -max_$kind -max_count [expr {$pin_count + 1}] -digits 6
+  set lines [split [sta::redirect_string_end] \n]
+  set rows {}
+  set in_table 0
+  foreach line $lines {
+    set line [string trimright $line]
+    if {$line eq "" || $line eq "max $kind" || [string match "Pin *" $line]} continue
+    if {[regexp {^-+$} $line]} { set in_table 1; continue }
+    if {!$in_table || ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)$} $line -> name limit value slack]} {
+      error "ECO: unparsed $kind line: $line"
+    }
+    if {$limit <= 0} { error "ECO: $kind limit of $name is $limit" }
+    set percent [expr {100.0 * $slack / $limit}]
+    if {$percent < $margin} {
+      puts [format "ECO %s %s: %.4f of %.4f, %.2f%% of the limit in hand" $kind $name $value $limit $percent]
+      lappend rows [list $percent $name]
+    }
+  }
+  lmap row [lsort -real -index 0 $rows] { lindex $row 1 }
 }
-set section ""
+
 set slow_inputs {}
 set loaded_outputs {}
-foreach line [split $lines \n] {
-  if {[regexp {^max (slew|capacitance)} $line -> section]} continue
-  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-  set memory [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]
-  if {$section eq "slew" && $memory && [sta::pin_direction $pin] eq "input"} {
-    dict set slow_inputs $name $pin
-  } elseif {$section eq "slew" && [sta::pin_direction $pin] eq "input"} {
-    # A slow edge at a cell input is mended at the net's driver.
-    foreach driver [[$iterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-      dict set loaded_outputs $driver_name [get_pins $driver_name]
+foreach section {slew capacitance} {
+  foreach name [pins_within_margin $section $eco_margin $pin_count] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set memory [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]
+    if {$section eq "slew" && $memory && [sta::pin_direction $pin] eq "input"} {
+      dict set slow_inputs $name $pin
+    } elseif {$section eq "slew" && [sta::pin_direction $pin] eq "input"} {
+      # A slow edge at a cell input is mended at the net's driver.
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        dict set loaded_outputs $driver_name [get_pins $driver_name]
+      }
+    } elseif {[sta::pin_direction $pin] eq "output"} {
+      dict set loaded_outputs $name $pin
     }
-  } elseif {[sta::pin_direction $pin] eq "output"} {
-    dict set loaded_outputs $name $pin
   }
 }
 
@@ -211,7 +239,11 @@ dict for {name pin} $loaded_outputs {
   }
   lassign [beside_pin $iterm] x y
   set register [[lindex $loads 0] getInst]
-  if {[llength $loads] == 1 && [[$register getMaster] isSequential]} {
+  # A register that already stands beside the pin, as the placement stage
+  # puts it, gets a buffer at the pin instead.
+  lassign [$register getLocation] register_x register_y
+  set far [expr {abs($register_x - $x * $units) + abs($register_y - $y * $units) > 10 * $units}]
+  if {[llength $loads] == 1 && [[$register getMaster] isSequential] && $far} {
     puts "ECO memory output $name: [$register getName] moved beside the pin"
     set master [$register getMaster]
     $register setLocation [expr {round($x * $units - [$master getWidth] / 2.0)}] \
@@ -223,44 +255,6 @@ dict for {name pin} $loaded_outputs {
       -buffer_name eco_memory_out_$count -net_name eco_memory_out_${count}_net
     incr count
   }
-}
-
-# Near miss of the load limit
-# report_check_types -violators leaves out a pin whose miss lies within its
-# rounding (one flop output at 300.2 fF against 300 fF went unlisted), so
-# when the worst load lies within 1% of its limit, its driver gets a buffer
-# halfway to its loads. The net keeps its extracted load in this session, so
-# one net is mended a round.
-for {set near 0} {$near < 1} {incr near} {
-  if {[sta::max_capacitance_check_slack] > 0.003} break
-  with_output_to_variable lines {
-    report_check_types -max_capacitance -verbose
-  }
-  if {![regexp {Pin (\S+) [v^]} $lines -> name]} break
-  if {[dict exists $loaded_outputs $name]} break
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} break
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[sta::pin_direction $pin] ne "output" || [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} break
-  lassign [$iterm getAvgXY] found x y
-  set loads {}
-  set load_x 0
-  set load_y 0
-  foreach load [[$iterm getNet] getITerms] {
-    if {$load eq $iterm} continue
-    lappend loads $load
-  }
-  foreach load $loads {
-    lassign [$load getAvgXY] found pin_x pin_y
-    set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
-    set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
-  }
-  set load_pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
-  puts [format "ECO output %s: %.4f pF of slack, buffer halfway to its loads" $name [sta::max_capacitance_check_slack]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
-    -location [list [expr {($x + $load_x) / 2.0 / $units}] [expr {($y + $load_y) / 2.0 / $units}]] \
-    -buffer_name eco_near_$count -net_name eco_near_${count}_net
-  incr count
 }
 
 # Repair on the extracted nets

@@ -29,6 +29,9 @@ $(TOP_WORK)/fts_tile_ports.v: $(TILE_RESULTS)/fts_tile_slow.lib
 # reroutes had pushed over. Sign-off reads the last round, the flow variant
 # eco.
 TOP_ECO_ROUNDS := eco1 eco2 eco
+# Each round mends every pin within this percentage of a slew or load limit
+# on the extraction, twice the margin that the own check asks at sign-off.
+TOP_ECO_MARGIN := 10
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/eco
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 
@@ -40,14 +43,14 @@ TOP_INPUTS_synth := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl parasitics
                     $(addprefix flow/lib/,pins.tcl scan.tcl checks.tcl fanout.tcl)
 TOP_INPUTS_floorplan := $(addprefix flow/fts_top/,floorplan.tcl io.tcl tracks.tcl pdn.tcl) \
                         flow/lib/scan_replace.tcl
-TOP_INPUTS_place := flow/fts_top/scan_stitch.tcl flow/fts_top/port_registers.tcl \
+TOP_INPUTS_place := flow/fts_top/scan_stitch.tcl flow/fts_top/memory_registers.tcl flow/fts_top/port_registers.tcl \
                     flow/lib/place_repair.tcl flow/lib/check_design.tcl
 TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl)
 TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
                       hold_mend.tcl route_done.tcl)
-TOP_INPUTS_final := flow/fts_top/final.tcl $(TILE_RESULTS)/6_final.gds
-TOP_INPUTS_eco := flow/fts_top/eco.tcl flow/fts_top/route_setup.tcl flow/fts_top/clock_balance.tcl
-TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS)
+TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py $(TILE_RESULTS)/6_final.gds
+TOP_INPUTS_eco := flow/fts_top/eco.tcl scripts/gds_dates.py flow/fts_top/route_setup.tcl flow/fts_top/clock_balance.tcl
+TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS) margin=$(TOP_ECO_MARGIN)
 
 $(TOP_WORK)/%.hash: FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) \
@@ -102,6 +105,7 @@ $(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_WORK)/route.hash
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_WORK)/final.hash
 	$(call clear_top,6_*)
 	$(TOP_FLOW) do-finish do-gds
+	scripts/gds_dates.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	cp $(@:.stamp=.hash) $@
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/final.stamp $(TOP_WORK)/eco.hash
@@ -113,13 +117,14 @@ $(TOP_WORK)/eco.stamp: $(TOP_WORK)/final.stamp $(TOP_WORK)/eco.hash
 	  mkdir -p $$results; \
 	  cp $(TOP_WORK)/results/$(PLATFORM)/fts_top/$$source/6_final.odb $$results/6_0_routed.odb; \
 	  cp $(TOP_WORK)/results/$(PLATFORM)/fts_top/$$source/6_final.sdc $$results/6_0_routed.sdc; \
-	  FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics FTS_ECO_FIRST_ROUND=$$first $(TOP_FLOW) FLOW_VARIANT=$$round \
+	  FTS_ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics FTS_ECO_FIRST_ROUND=$$first FTS_ECO_MARGIN=$(TOP_ECO_MARGIN) $(TOP_FLOW) FLOW_VARIANT=$$round \
 	    RUN_SCRIPT=flow/fts_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
 	  cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	  $(TOP_FLOW) FLOW_VARIANT=$$round do-6_report || exit 1; \
 	  source=$$round; first=0; \
 	done
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
 	cp $(@:.stamp=.hash) $@
 
 synth-top: $(TOP_WORK)/synth.stamp

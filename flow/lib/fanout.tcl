@@ -25,8 +25,12 @@ proc build_buffer_tree {port {fanout 8} {buffer sg13g2_buf_8}} {
   set master [[ord::get_db] findMaster $buffer]
   set root [[$block findBTerm $port] getNet]
 
-  # Loads behind the present buffers, which are removed
+  # Loads behind the present buffers, which are removed. The nets between
+  # them go in the order found: a database handle names a memory address, so
+  # an order keyed by handles would change from one run to the next and with
+  # it the numbering of the nets that take the freed places.
   set loads {}
+  set obsolete {}
   set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -40,15 +44,15 @@ proc build_buffer_tree {port {fanout 8} {buffer sg13g2_buf_8}} {
           lappend nets $output
         }
         odb::dbInst_destroy $inst
-        if {$output ne "NULL" && $output ne $root} {
-          set pending($output) 1
+        if {$output ne "NULL" && $output ne $root && $output ni $obsolete} {
+          lappend obsolete $output
         }
       } else {
         lappend loads $iterm
       }
     }
   }
-  foreach net [array names pending] {
+  foreach net $obsolete {
     foreach iterm [$net getITerms] {
       $iterm disconnect
     }
