@@ -3,17 +3,21 @@ Bench and mutants
 
 The bench's eleven runs pass bit-exactly against the model on the RTL. The sign-off
 command's mutant check draws 30 mutants over all modules and 20 in control logic, and
-it draws the same mutants in every run. The final sign-off column comes from the
-recorded sign-off of each level, and the last column from ``signoff run
-signoff/NAME.toml --only design,bench,coverage,mutants`` on the working tree, with the
-bench, its cases and the model as they stand now.
+it draws the same mutants in every run. The release column comes from the full
+sign-off runs of release 1.0 (``signoff run --release`` on the build of commit c310a4e,
+runs/release.rst), and the middle column from ``signoff run signoff/NAME.toml --only
+design,bench,coverage,mutants`` on the working tree while the bench was changed.
 
-=========  ======================  ======================  ===========================================
-Level      First draw              Final sign-off          ``signoff run --only`` on the working tree
-=========  ======================  ======================  ===========================================
-fts_top    23/30, control 13/20    29/30, control 16/20    30/30, control 16/20
-fts_tile   26/30, control 15/20    26/30, control 18/20    26/30, control 18/20
-=========  ======================  ======================  ===========================================
+=========  ======================  ===========================================  ======================
+Level      First draw              ``signoff run --only`` on the working tree   Release 1.0 sign-off
+=========  ======================  ===========================================  ======================
+fts_top    23/30, control 13/20    30/30, control 16/20                         30/30, control 16/20
+fts_tile   26/30, control 15/20    26/30, control 18/20                         26/30, control 18/20
+=========  ======================  ===========================================  ======================
+
+In the release run the top's control draw had one more mutant proved equivalent by the
+command and one set aside, and the tile's full draw one proved equivalent; those do not
+count as caught.
 
 Coverage stays where it was: 99.3% of the lines and branches at the top (900 of 906
 lines, 531 of 535 branches) and 100% of both in the tile. All eleven runs together take
@@ -151,7 +155,7 @@ Unchecked
 
 The arguments are worked by hand from the specification and the RTL, and the command's
 own proof left these mutants undecided, so no formal tool has shown them equivalent.
-``signoff run --only gatesim`` passes with the changed bench on both levels (22 of 22
-items each). The other checks of the final sign-off records (``runs/fts_top_signoff.txt``,
-``runs/fts_tile_signoff.txt``) were not run again, and those records still show the
-figures from before this round.
+The bench as changed in this round ran in full in the release 1.0 sign-off of both
+levels (runs/fts_top_signoff.txt, runs/fts_tile_signoff.txt): the bench, coverage,
+gate-level simulation (22 of 22 items at each level) and mutant checks passed there,
+with the draws in the table above.

@@ -1,0 +1,132 @@
+Rebuilds: why a build did not repeat, and margins to the limits
+================================================================
+
+This record follows release 1.0 (commit c310a4e, runs/release.rst). Each
+section is one run that decided something, in the order they ran; runs/runs.rst
+has a row for each.
+
+1. Clean rebuild of release 1.0 (the first run of this work)
+------------------------------------------------------------
+
+A clean checkout of 9fa6c16, whose flow inputs are equal to c310a4e's (later
+commits change only records, pictures and one bad-input case), with an empty
+``build/`` and the specification's limits beside it, ran
+``make signoff SIGNOFF_FLAGS=--release`` as one command on 15 cores, in 69
+minutes. The tile gave SIGNOFF PASS (30 checks), but not with the release
+run's figures. The top gave SIGNOFF FAIL::
+
+    FAIL  electrical   17 of 19 items passed, 74 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cmem3/u_macro/A_DOUT[3] 64.27 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_cmem3/u_macro/A_DOUT[3] 64.27 fF (at most 64)
+    FAIL  rebuilt      0 of 1 items passed, 0 s
+            fail views/fts_top_scan_chains.txt: differs from build/scan/fts_top_scan_chains.txt
+    FAIL  record       19 of 20 items passed, 0 s
+            fail setup_slack_ns: 0.81368, recorded as 0.20311 (within 0.174)
+    SIGNOFF FAIL fts_top (not signed off): 29 passed; failed: electrical, rebuilt, record; not applicable: frozen, faults
+
+=============================  ===============================  ===========================
+Figure                         Release run (runs/signoff.csv)   Clean rebuild of 9fa6c16
+=============================  ===============================  ===========================
+tile setup / hold (ns)         +0.1868 / +0.0551                +0.1826 / +0.0549
+tile wire length (um)          515,590                          515,820
+tile synthesized cells         16,083                           16,083
+top setup / hold (ns)          +0.2031 / +0.0530                +0.8137 / +0.0577
+top cell area (um2)            367,950                          366,970
+top wire length (um)           2,614,400                        2,630,700
+top power (mW)                 77.93                            77.80
+top scan chain 4               as committed in views/           1,907 flops, another order
+=============================  ===============================  ===========================
+
+The stage databases' hashes (sha1, first 20 hex digits) of the rebuild equal
+those of the release build, kept in its own folder, up to the power grid at
+both levels (``2_4_floorplan_pdn``: tile 0af19bc314f67cbd71b2, top
+2c2eaa343983a6409e39), and differ from global placement on
+(``3_3_place_gp``: tile 905939c1ebd1e15f191b in the release build,
+fdf2a5db9e4d1c8be7bd in the rebuild).
+
+2. Global placement of the tile twice from one saved floorplan
+--------------------------------------------------------------
+
+Two clones of 9fa6c16 each got a copy of the release build's tile up to its
+floorplan, and ran the global placement stage (``make gpl-tile``) side by
+side, each at the flow's 8 threads on seven cores of its own.
+
+- ``3_1`` and ``3_2`` equal their input. ``3_3_place_gp.odb`` differed:
+  0a4e39e31657914a2a80 against e767f6471fd51be29d0d, and neither equals the
+  release build's.
+- The two logs are equal line for line but for the elapsed times: every
+  iteration of the placer, its overflow and wire length repeat.
+- The DEF written from each database is equal, and so is the DEF of the next
+  two stages (``3_4``, ``3_5``) run on from each. The databases differ in
+  their object numbering: a dump of every net with its id and pins shows net
+  421 as ``rst_n_tree_0_72_net`` in one and ``rst_n_tree_0_65_net`` in the
+  other.
+
+Cause: the reset's buffer tree, built in the stage's hook
+(``build_buffer_tree`` in flow/lib/fanout.tcl), removes the synthesis
+buffers' nets in the order of a Tcl array keyed by their database handles.
+A handle's text holds the object's memory address, which changes from one
+process to the next, so the nets were freed in another order in each run, and
+the new tree's nets took the freed numbers in another order. The placement
+was the same, but later stages that walk nets by number (clock tree, routing)
+can take another path from there.
+
+Fix: the nets go in a list in the order found, and are freed in that order.
+The stage was then run again in both clones: ``3_3_place_gp.odb`` was
+1612342415dd7364c8b6 in both.
+
+3. The tile to its views, twice
+-------------------------------
+
+With that fix, both clones ran on from the global placement to the routed
+tile's views and scan chain description (``make views-tile``), side by side
+as above. Every stage's database was equal in both (``3_4`` 75c624f355a2a6b9b637,
+``4_1_cts`` 9746bff06b44a657b4d2, ``5_2_route`` 17b996df967fe9e49595,
+``6_final`` 7a2b57dd9f9978545c0a), and so were the three Liberty views, both
+abstracts and the scan chain description. Only ``6_final.gds`` differed.
+
+Cause: the flow's GDS writer dates the library record (BGNLIB) and each
+structure record (BGNSTR) with the time of the run. A record-by-record
+comparison of the two files found 53 differing records, all of those two
+kinds, and nothing else.
+
+Fix: scripts/gds_dates.py gives those records one fixed date
+(1970-01-01 00:00:00), in place, after every GDS that the flow writes (the
+tile's final stage, the top's final stage and its ECO). With it the two
+tiles' GDS files were equal (0a2750a9721df4cdb4ec). The script refuses a
+stream that does not parse as whole records (tried on a GDS cut after
+1,000 bytes: "a record of 44 bytes at byte 970").
+
+4. The limit margins of the release 1.0 build
+---------------------------------------------
+
+``make limit-margins`` (scripts/limit_margins.tcl, margin 5%) on the release
+1.0 build's sign-off data, both levels, both modes, three corners. The tile
+keeps at least 43% of every limit in hand. The top fails at the slow corner
+in both modes; its typical and fast corners pass::
+
+    slew          66371 pins, least slack   0.64% of the limit: u_cmem0/u_macro/A_BIST_BM[31] 0.5914 ns (at most 0.5952)
+    capacitance   19496 pins, least slack   0.96% of the limit: u_sequencer/capture[224]$_DFF_P_/Q 0.2971 pF (at most 0.3000)
+    LIMIT MARGINS FAIL fts_top func slow: slew: 4 pins within 5% of their limits; capacitance: 7 pins within 5% of their limits
+
+The pins within 5% are memory inputs with slow edges (three bit-mask inputs of
+coefficient memory 0, a data input of coefficient memory 3), a coefficient
+memory output (``u_cmem3/u_macro/A_DOUT[49]``, 63.3 fF of 64 fF) and cell
+outputs driving long nets up to 297 fF of 300 fF. ``make bad-limit-margins``
+shows the check failing on its bad input (0.28 pF of wire on one of the
+tile's coefficient register outputs)::
+
+    LIMIT MARGINS FAIL fts_tile func slow: capacitance: 1 pins within 5% of their limits
+    limit_margins: failed on its bad input
+
+Changes from this:
+
+- Placement (flow/fts_top/memory_registers.tcl, before repair): every
+  register that a memory output drives alone, 384 of them, goes beside its
+  pin, in two rows 17 and 21 um outside the pin edge. In release 1.0 the
+  placer had left some 90 to 200 um away, with a repair buffer on the way.
+- Sign-off ECO (flow/fts_top/eco.tcl): each round mends every pin within 10%
+  of a slew or load limit on the sign-off's extraction, not only the listed
+  misses. This replaces the loop that mended one near miss of the load limit a
+  round. A memory read register that already stands beside its pin gets a
+  buffer at the pin instead of a move.

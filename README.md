@@ -23,6 +23,15 @@ stages' records show. It gives SIGNOFF PASS with the release bars at both levels
 are that run's. The RTL is frozen (runs/rtl_freeze.rst, with the top's changes
 after the freeze).
 
+**A clean rebuild of release 1.0 failed at the top.** A clean checkout of
+9fa6c16 (flow inputs equal to c310a4e's), built with one
+`make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS for the tile and
+SIGNOFF FAIL for the top on three checks: `electrical` (a coefficient memory's
+output at 64.27 fF against 64 fF), `rebuilt` (the top's scan chain description
+differed from the committed one) and `record` (setup slack +0.814 ns against
+the recorded +0.203 ns). The build did not repeat from global placement on
+(runs/rebuild.rst).
+
 ## Targets
 
 | Target | Specification | Release run | Source |
@@ -36,7 +45,7 @@ after the freeze).
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
 | Static IR drop | 1.5% per level | tile 0.065% (0.78 mV), top 0.051% (0.61 mV) | sign-off `ir` |
-| Power at the workload | reported | top 77.9 mW (memories 55.9 mW, clock 12.2 mW), each tile 10.7 mW | sign-off `power` |
+| Power at the workload | reported | top 77.9 mW: the four tiles 42.9 mW (10.7 mW each), the four delay memories 12.5 mW, the four coefficient memories 0.5 mW, the top's own cells 22.0 mW (12.2 mW of it clock) | sign-off `power` and its instance report |
 | Top register clock arrivals | spread at most 0.35 ns (slow) | 0.255 ns (2.272 to 2.528 ns); tile registers -0.161 to +0.086 ns from the top's mean | own clock report |
 | Hold delay cells | count, cause above 500 | 2,118 in the final top, 1,467 of them in the ring domain (1.2 ns hold uncertainty) | runs/fts_top_route/clock_tree.rst |
 | Memory clock lead | inside its window at each corner | slow 1.20 to 1.38 ns in 0.54 to 4.61 ns; fast 0.48 to 0.56 ns in 0.23 to 1.63 ns | own flat timing |
