@@ -86,7 +86,6 @@ export PLACE_DENSITY = 0.55
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(TOP_FLOW)/memory_registers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_registers.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/check_design.tcl
 

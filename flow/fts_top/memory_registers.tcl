@@ -1,11 +1,12 @@
-# Memory read registers beside the memories' output pins, ahead of repair
+# Memory read registers beside the memories' output pins, after global placement
 # A memory's outputs may carry 64 fF at most. The global placer pulls each
 # read register towards the logic that it feeds, so some of them stood up to
 # 200 um from their memory, and the output's net, with the detour round the
 # memory's corner, ended at its limit after routing (a rebuild of release 1.0
 # found one at 64.27 fF). Each register that a memory output drives alone is
-# moved here beside its pin, before repair and legalization: its own output
-# then takes the long wire, which repair can buffer. The registers stand in
+# moved here beside its pin, before the scan chains and the buffer trees are
+# built by placement and before repair and legalization: its own output then
+# takes the long wire, which repair can buffer. The registers stand in
 # two rows 17 um outside the pin edge, alternately, since the output pins
 # lie closer together than a scan flop is wide.
 
