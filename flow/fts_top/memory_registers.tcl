@@ -3,12 +3,15 @@
 # read register towards the logic that it feeds, so some of them stood up to
 # 200 um from their memory, and the output's net, with the detour round the
 # memory's corner, ended at its limit after routing (a rebuild of release 1.0
-# found one at 64.27 fF). Each register that a memory output drives alone is
-# moved here beside its pin, before the scan chains and the buffer trees are
-# built by placement and before repair and legalization: its own output then
-# takes the long wire, which repair can buffer. The registers stand in
-# two rows 17 um outside the pin edge, alternately, since the output pins
-# lie closer together than a scan flop is wide.
+# found one at 64.27 fF). Each register that a memory output drives alone
+# and that the placer left more than 40 um from its pin (95 of 384 in the
+# release 1.0 build, up to 415 um away) is moved here beside the pin, before
+# the scan chains and the buffer trees are built by placement and before
+# repair and legalization: its own output then takes the long wire, which
+# repair can buffer. The registers stand in two rows 17 and 21 um outside the
+# pin edge, alternately, since the output pins lie closer together than a
+# scan flop is wide. Moving all 384 crowded the channels between the
+# memories, and global routing overflowed at their ends.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -54,6 +57,11 @@ foreach memory [$block getInsts] {
       lappend left $name
       continue
     }
+    lassign [$register getLocation] register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) <= 40 * $units} {
+      incr index
+      continue
+    }
     set master [$register getMaster]
     set offset [expr {round((17.0 + ($index % 2) * 4.0) * $units)}]
     if {$y - [$box yMin] < [$box yMax] - $y} {
@@ -71,7 +79,7 @@ foreach memory [$block getInsts] {
     incr index
   }
 }
-puts "Memory read registers moved beside their pins: $moved"
+puts "Memory read registers moved beside their pins: $moved, more than 40 um away"
 if {[llength $left]} {
   puts "Memory outputs without a register of their own, left as placed: [llength $left], [lindex $left 0] first"
 }
