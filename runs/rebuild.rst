@@ -130,3 +130,51 @@ Changes from this:
   misses. This replaces the loop that mended one near miss of the load limit a
   round. A memory read register that already stands beside its pin gets a
   buffer at the pin instead of a move.
+
+5. Both levels from two clean checkouts, first try
+--------------------------------------------------
+
+Two clean checkouts of f0c87d9, each with an empty build folder, built the
+tile to its views and the top to its ECO side by side (``make views-tile``,
+then ``make build/scan/fts_top_scan_chains.txt``), each at the flow's 8
+threads on seven cores of its own (scripts/stage_hashes.py compares the two
+builds).
+
+- Tile: every stage equal, the GDS and the views too, except the global
+  route stage's database ``5_1_grt.odb`` (cfdb8276beb892b8070b against
+  4e8f4db98cade31d2a19). The detailed route that follows it was equal again
+  (17b996df967fe9e49595), and so was everything after.
+- Top: equal through the clock tree (``4_1_cts`` 28646f6cc9d2320a5626); then
+  global routing failed in both with the same overflow of 90 (GRT-0116), so
+  the top's flow stopped there in both.
+
+**The tile's global route stage.** A dump of both databases' nets, pins,
+guides and wires is equal; the route guide files are equal. A dump of the
+preferred access points of every cell pin differs in two lines only: the
+access points of the two antenna cells ``ANTENNA_1`` and ``ANTENNA_2``, at
+the same places, have their numbers (2632 and 2640) swapped. The stage runs
+the detailed router's pin access analysis, on the flow's 8 threads, and the
+threads number the access points in the order in which they finish. The stage
+was then run three times in one checkout from the same saved input
+(``4_1_cts.odb`` 9746bff06b44a657b4d2, ``do-5_1_grt`` of the installed flow)::
+
+    run 1 cfdb8276beb892b8070b
+    run 2 cfdb8276beb892b8070b
+    run 3 4e8f4db98cade31d2a19
+
+So this installed tool stage does not repeat in its object numbering. The
+detailed router works its pin access out again, and the results after it
+were equal in every build here.
+
+**The top's global route.** The congestion report names the coefficient read
+registers' outputs (``coef_capture[...]``), the scan-enable tree's leaves and
+scan chain nets in the channels between the memories. The read registers
+had been moved beside their pins before repair, after the scan chains and
+the scan-enable tree had been built by placement, so each moved register's
+chain and enable leaf reached back to where the placer had put it. Moved
+right after global placement instead, ahead of the chains and the tree,
+the overflow fell to 8, all at the west ends of the channel between
+coefficient memories 2 and 3 and at the pins' edges of those two memories.
+Moving all 384 read registers crowded that channel; only those that global
+placement left more than 40 um from their pin are now moved (95 of 384 in
+the release 1.0 build, up to 415 um away).
