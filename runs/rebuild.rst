@@ -121,10 +121,11 @@ tile's coefficient register outputs)::
 
 Changes from this:
 
-- Placement (flow/fts_top/memory_registers.tcl, before repair): every
-  register that a memory output drives alone, 384 of them, goes beside its
-  pin, in two rows 17 and 21 um outside the pin edge. In release 1.0 the
-  placer had left some 90 to 200 um away, with a repair buffer on the way.
+- Placement: the memory outputs whose read registers global placement
+  leaves far from their pins are mended at placement. The first way tried,
+  moving the registers beside their pins, overflowed global routing
+  (sections 5 and 6); the flow now puts a buffer beside each such pin
+  (flow/fts_top/memory_outputs.tcl, section 6).
 - Sign-off ECO (flow/fts_top/eco.tcl): each round mends every pin within 10%
   of a slew or load limit on the sign-off's extraction, not only the listed
   misses. This replaces the loop that mended one near miss of the load limit a
@@ -175,6 +176,30 @@ chain and enable leaf reached back to where the placer had put it. Moved
 right after global placement instead, ahead of the chains and the tree,
 the overflow fell to 8, all at the west ends of the channel between
 coefficient memories 2 and 3 and at the pins' edges of those two memories.
-Moving all 384 read registers crowded that channel; only those that global
-placement left more than 40 um from their pin are now moved (95 of 384 in
-the release 1.0 build, up to 415 um away).
+Section 6 follows this up.
+
+6. Read registers or buffers at the memory outputs
+--------------------------------------------------
+
+Both checkouts then moved only the read registers that global placement left
+more than 40 um from their pins (95 of 384). Both builds again stopped at
+global routing with the same overflow of 8: two gcells at the west mouth of
+the channel between coefficient memories 2 and 3, and six where single nets
+(``u_regs/_0178_``, ``coef_capture[87]``, ``net6965``) cross the edge of
+coefficient memories 2 and 3 in gcells with no vertical track.
+
+Where global placement puts those registers, in the release 1.0 build:
+coefficient memory 3's pins face north, and 21 of its registers stood in the
+channel south of it, 130 to 170 um below its pins; memory 1's pins face
+south, and 30 of its registers stood north of it in that same channel, up
+to 330 um away. The feed logic that the registers drive stands there. So a
+moved register hands the long route round the memory to its own output, and
+brings its scan chain, scan enable and clock with it into the crowded
+channels.
+
+The flow now leaves the registers where the placer put them and puts a
+buffer (``sg13g2_buf_4``, load limit far above 64 fF) beside each memory
+output pin whose register lies more than 40 um away, right after global
+placement (flow/fts_top/memory_outputs.tcl). The memory then drives a few
+microns, and the buffer drives the long route, which repair can buffer
+further. On the release 1.0 build's global placement that gives 97 buffers.

@@ -1,5 +1,5 @@
-# Ring domain into the spine, memory read registers beside their pins, scan
-# chains of the top by placement, then the design checks
+# Ring domain into the spine, buffers at far memory outputs, scan chains of
+# the top by placement, then the design checks
 
 # Ring domain
 # The placer spreads the ring node over the hub towards the bridge. A fence
@@ -46,9 +46,8 @@ puts [format "Ring domain: %d cells moved into the spine, x %.1f to %.1f um, y %
   [expr {$spine_west / double($units)}] [expr {$spine_east / double($units)}] \
   [expr {$spine_south / double($units)}] [expr {$spine_north / double($units)}]]
 
-# Memory read registers beside their pins, before the chains and the buffer
-# trees are built by placement
-source flow/fts_top/memory_registers.tcl
+# Buffers beside the memory outputs whose read registers lie far away
+source flow/fts_top/memory_outputs.tcl
 
 # Scan chains
 # The tiles and the memories have clocked pins, so all_registers lists them
