@@ -203,3 +203,43 @@ output pin whose register lies more than 40 um away, right after global
 placement (flow/fts_top/memory_outputs.tcl). The memory then drives a few
 microns, and the buffer drives the long route, which repair can buffer
 further. On the release 1.0 build's global placement that gives 97 buffers.
+
+7. Both levels twice, to the end of the ECO
+-------------------------------------------
+
+The two checkouts of section 5 went on, each pulled to the commit that puts
+buffers at the far memory outputs (e83d87b) and run again by stages; the
+stages' content records started the top again from synthesis (its
+configuration had changed) and kept the tile, whose inputs had not. Then both
+ran through the top's three ECO rounds and the scan chain descriptions, side
+by side as before. scripts/stage_hashes.py on the two builds::
+
+    fts_tile  5_1_grt.odb                  cfdb8276beb892b8070b  4e8f4db98cade31d2a19  DIFFERS
+    fts_tile  5_2_route.odb                17b996df967fe9e49595  17b996df967fe9e49595
+    fts_tile  6_final.odb                  7a2b57dd9f9978545c0a  7a2b57dd9f9978545c0a
+    fts_tile  6_final.gds                  0a2750a9721df4cdb4ec  0a2750a9721df4cdb4ec
+    fts_tile  fts_tile_slow.lib            fb0c0876344ee35429ac  fb0c0876344ee35429ac
+    fts_tile  fts_tile_scan_chains.txt     9aacd24d007ab9d1a54a  9aacd24d007ab9d1a54a
+    fts_top   4_1_cts.odb                  22634a4888a76b1526b0  22634a4888a76b1526b0
+    fts_top   5_1_grt.odb                  35a56f0db09f5bf0f8b8  3aa9a61d5c13ce230224  DIFFERS
+    fts_top   5_2_route.odb                c218a66773dbae855c0b  c218a66773dbae855c0b
+    fts_top   6_final.odb                  e317ad8064a51147a7f3  e317ad8064a51147a7f3
+    fts_top   6_final.gds                  dd64730313a165e4b91f  dd64730313a165e4b91f
+    fts_top   eco1/6_final.odb             b85aed32fdf9b5ebe1e7  b85aed32fdf9b5ebe1e7
+    fts_top   eco2/6_final.odb             f5dedd3d3b05efc7a7cf  f5dedd3d3b05efc7a7cf
+    fts_top   eco/6_final.odb              4cd21d96eba0e9208cd7  4cd21d96eba0e9208cd7
+    fts_top   eco/6_final.gds              73d38949844f210690f4  73d38949844f210690f4
+    fts_top   fts_top_scan_chains.txt      2bb30e50dab5c8e1ee66  2bb30e50dab5c8e1ee66
+
+(Every row not shown, from synthesis on, is equal too.) The two builds are
+equal at every stage of both levels, the ECO rounds, the GDS files, the
+tile's views and both scan chain descriptions included, except the global
+route stage's database at each level, and they are equal again from the
+detailed route on. For the top's global route database, the dumps of nets,
+pins, guides and preferred access points are equal; the file of the second
+build is 16 bytes longer, with one more number in a list of access points,
+which fits the same cause as the tile's. Only the tile's stage was run again
+from one saved input (section 5).
+
+Not shown: that the build repeats at another thread count. The flow's
+stages run at 8 threads, fixed in both levels' configurations.
