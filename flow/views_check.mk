@@ -44,7 +44,7 @@ $(LIBERTY_VIEWS)/views.stamp: $(LIBERTY_INPUTS) $(LIBERTY_VIEWS)/fts_top_views.s
 	done; \
 	status=0; \
 	for job in $$jobs; do \
-	  if wait $${job%%:*}; then grep -h -E '^(Insertion|wrote)' $(LIBERTY_VIEWS)/fts_top_$${job#*:}.log; \
+	  if wait $${job%%:*}; then grep -h -E '^(Insertion|Clock tree path|wrote)' $(LIBERTY_VIEWS)/fts_top_$${job#*:}.log; \
 	  else tail -3 $(LIBERTY_VIEWS)/fts_top_$${job#*:}.log; echo "views-lib: $${job#*:} failed"; status=1; fi; \
 	done; \
 	echo "views-lib: $$((SECONDS - start)) s"; \

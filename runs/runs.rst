@@ -33,4 +33,11 @@ tree by region, try 5, trial           top     ECO round 1     +0.221    0      
 release, tile                          tile    sign-off PASS   +0.187    0         +0.055     0         0      222,930      release.rst
 release start 1, top, two ECO rounds   top     sign-off FAIL   +0.464    0         +0.059     0         0      370,598      release.rst
 release, top, three ECO rounds         top     sign-off PASS   +0.203    0         +0.053     0         0      367,953      release.rst
+clean rebuild of 1.0 (9fa6c16)         top     sign-off FAIL   +0.814    0         +0.058     0         0      366,970      rebuild.rst
+tile placement twice, handle order     tile    global place    -         -         -          -         -      -            rebuild.rst
+two clean builds, registers moved      top     global route    -         -         -          90        -      -            rebuild.rst
+registers moved after placement        top     global route    -         -         -          8         -      -            rebuild.rst
+two clean builds, output buffers       both    ECO, equal      -         -         -          0         -      -            rebuild.rst
+recorded clean build, tile             tile    sign-off PASS   +0.207    0         +0.053     0         0      222,930      rebuild.rst
+recorded clean build, top              top     sign-off PASS   +0.070    0         +0.052     0         0      367,538      rebuild.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

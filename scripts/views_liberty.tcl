@@ -52,5 +52,79 @@ foreach clock [all_clocks] {
   puts "Insertion delay of $name at $corner: [format %.3f [mean_clock_arrival $name]] ns"
 }
 file mkdir $::env(VIEWS_OUT)
-write_timing_model -library_name fts_top_$corner $::env(VIEWS_OUT)/fts_top_$corner.lib
-puts "wrote $::env(VIEWS_OUT)/fts_top_$corner.lib"
+set view $::env(VIEWS_OUT)/fts_top_$corner.lib
+write_timing_model -library_name fts_top_$corner $view
+
+# Clock insertion delays
+# write_timing_model can give a clock port a latest rising insertion delay
+# that is no register's: on the slow view of release 1.0.1 it wrote 1.319 ns
+# for clk, the arrival at one tile's clock pin, where the latest register
+# arrival is 2.406 ns (and its falling figure, 2.442 ns, is a register's).
+# Each clock port's earliest and latest arrival at every register and macro
+# clock pin of its clock is found here under the view's own conditions (no
+# derate, no uncertainty), as the views' check finds it on the layout, and
+# every clock tree path figure of the view that is more than 1 ps off is
+# replaced, with a line saying so.
+set_clock_uncertainty 0 [all_clocks]
+unset_timing_derate
+set insertion {}
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} { error "clock [get_name $clock] has [llength $sources] sources" }
+  set port [get_full_name [lindex $sources 0]]
+  set sinks [all_registers -clock_pins -clock $clock]
+  if {![llength $sinks]} { error "clock [get_name $clock] reaches no register" }
+  set fall_time [expr {[lindex [$clock waveform] 1] * 1e9}]
+  set early {rise 1e9 fall 1e9}
+  set late {rise -1e9 fall -1e9}
+  foreach pin $sinks {
+    foreach edge {rise fall} offset [list 0 $fall_time] {
+      set min [get_property $pin arrival_min_$edge]
+      set max [get_property $pin arrival_max_$edge]
+      if {$min ne "" && $min - $offset < [dict get $early $edge]} { dict set early $edge [expr {$min - $offset}] }
+      if {$max ne "" && $max - $offset > [dict get $late $edge]} { dict set late $edge [expr {$max - $offset}] }
+    }
+  }
+  dict set insertion $port min_clock_tree_path $early
+  dict set insertion $port max_clock_tree_path $late
+}
+
+set stream [open $view]
+set lines [split [read $stream] \n]
+close $stream
+set pin ""
+set kind ""
+set edge ""
+set replaced 0
+set seen {}
+set out {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set kind ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
+  } elseif {[regexp {cell_(rise|fall)\(} $line -> edge]} {
+  } elseif {[dict exists $insertion $pin] && $kind in {min_clock_tree_path max_clock_tree_path}
+            && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
+    set measured [dict get $insertion $pin $kind $edge]
+    dict set seen "$pin $kind $edge" 1
+    if {abs($measured - $value) > 0.001} {
+      puts [format "Clock tree path of %s, %s %s at %s: the view had %.5f ns, the latest register and macro arrivals give %.5f ns; replaced" \
+              $pin $kind $edge $corner $value $measured]
+      set line [format "%s%.5f%s" $head $measured $tail]
+      incr replaced
+    }
+  }
+  lappend out $line
+}
+foreach port [dict keys $insertion] {
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    foreach edge {rise fall} {
+      if {![dict exists $seen "$port $kind $edge"]} { error "the view has no $kind $edge figure for $port" }
+    }
+  }
+}
+set stream [open $view w]
+puts -nonewline $stream [join $out \n]
+close $stream
+puts "Clock tree path figures replaced at $corner: $replaced"
+puts "wrote $view"

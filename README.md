@@ -11,26 +11,37 @@ sequencer and the register-ring node.
 
 ![fts_top routed](runs/fts_top_route/fts_top_small.png)
 
-Release 1.0 is the build of commit c310a4e in a clean checkout with an empty
-`build/` (runs/release.rst): both levels built to GDS from the committed files,
-the top's three-round sign-off ECO, both levels' sign-off runs with the release
-bars (`signoff run --release`), the project's own checks and the hand-off views
-with their check. It took six starts in one checkout, and every flow stage of
-the final build was made from inputs equal in content to that commit's, as the
-stages' records show. It gives SIGNOFF PASS with the release bars at both levels
-(runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt), with nothing in
-`signoff/pending`. The figures below
-are that run's. The RTL is frozen (runs/rtl_freeze.rst, with the top's changes
-after the freeze).
+Release 1.0.1 is the build of commit 5c98289 in a clean checkout with an
+empty `build/`, made by one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
+(runs/release.rst): both levels built to GDS from the committed files, the
+top's three-round sign-off ECO, both levels' sign-off runs with the release
+bars (`signoff run --release`), the project's own checks and the hand-off
+views with their check, with nothing done by hand between the steps. It gives
+SIGNOFF PASS with the release bars at both levels (runs/fts_tile_signoff.txt,
+runs/fts_top_signoff.txt), with nothing in `signoff/pending`, and the own
+checks and the views' check pass. The figures below are that run's; they
+equal the ones recorded from another clean build of the same flow inputs
+(runs/signoff.csv). The RTL is frozen (runs/rtl_freeze.rst, with the top's
+changes after the freeze).
 
-**A clean rebuild of release 1.0 failed at the top.** A clean checkout of
-9fa6c16 (flow inputs equal to c310a4e's), built with one
-`make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS for the tile and
+**Repeatable builds.** Three clean builds of these flow inputs give the same
+database, bit for bit, at every stage of both levels, the ECO rounds, the GDS
+files, the tile's views and the scan chain descriptions included, except the
+global route stage's database, which holds the detailed router's pin access
+numbered in the order its threads finish; the builds are equal again from
+detailed routing on (runs/rebuild.rst). Runs repeat at the flow's fixed 8
+threads; other thread counts were not tried.
+
+**Release 1.0 and its rebuild.** Release 1.0 (commit c310a4e) was put together
+over six starts in one checkout. A clean rebuild of it with one
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the tile and
 SIGNOFF FAIL for the top on three checks: `electrical` (a coefficient memory's
-output at 64.27 fF against 64 fF), `rebuilt` (the top's scan chain description
-differed from the committed one) and `record` (setup slack +0.814 ns against
-the recorded +0.203 ns). The build did not repeat from global placement on
-(runs/rebuild.rst).
+output at 64.27 fF against 64 fF), `rebuilt` (the top's scan chain
+description differed from the committed one) and `record` (setup slack
++0.814 ns against the recorded +0.203 ns). The causes, a buffer tree whose
+nets were freed in an order keyed by memory addresses, GDS files dated by the
+run, memory outputs driving read registers up to 415 um away, and repair that
+stopped at the limits, are fixed in 1.0.1 (runs/rebuild.rst).
 
 ## Targets
 
