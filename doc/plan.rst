@@ -878,20 +878,20 @@ The setup checks of both sides bound L far outside this window. Flat timing
 finds each end exactly, per memory and corner, from the worst hold slack of
 the memory's input paths and of its read paths: the low end is L less the
 first, the high end L plus the second. It reports the lead of every memory and
-fails where one lies outside its window. On the release run (``runs/release.rst``) the
+fails where one lies outside its window. On the release 1.0.1 run (``runs/release.rst``) the
 leads and windows are, in ns:
 
 ========  ============  ==============  ============  ==============
 Memory    Lead, slow    Window, slow    Lead, fast    Window, fast
 ========  ============  ==============  ============  ==============
-u_cmem0   1.273         0.537 to 4.606  0.533         0.229 to 1.625
-u_cmem1   1.274         0.360 to 4.614  0.533         0.161 to 1.629
-u_cmem2   1.266         0.111 to 4.678  0.529         0.079 to 1.665
-u_cmem3   1.197         -0.003 to 4.615 0.479         0.015 to 1.648
-u_dmem0   1.367         0.323 to 5.785  0.547         0.155 to 2.075
-u_dmem1   1.379         0.346 to 5.789  0.558         0.162 to 2.075
-u_dmem2   1.365         0.313 to 5.794  0.546         0.150 to 2.076
-u_dmem3   1.382         0.378 to 5.786  0.560         0.174 to 2.073
+u_cmem0   1.213         0.387 to 4.590  0.495         0.169 to 1.622
+u_cmem1   1.213         0.386 to 4.591  0.495         0.168 to 1.618
+u_cmem2   1.106         0.056 to 4.676  0.424         0.044 to 1.654
+u_cmem3   1.111         0.039 to 4.580  0.427         0.025 to 1.633
+u_dmem0   1.252         0.442 to 5.835  0.485         0.203 to 2.093
+u_dmem1   1.285         0.386 to 5.826  0.513         0.177 to 2.091
+u_dmem2   1.253         0.382 to 5.842  0.486         0.189 to 2.097
+u_dmem3   1.283         0.360 to 5.838  0.511         0.182 to 2.092
 ========  ============  ==============  ============  ==============
 
 The measured low ends lie below the Liberty estimate because the pin registers'
@@ -899,9 +899,11 @@ paths are longer than a bare clock-to-output and hold repair has added delay
 cells on the inputs of ``u_cmem2`` and ``u_cmem3``, which hang late on the
 branch and lead least.
 
-The lead is chosen so that the fast corner, where the window is narrowest,
-keeps margin at both ends: at least 0.3 ns above the low end and 1.1 ns below
-the high end.
+The lead is aimed so that the fast corner, where the window is narrowest,
+keeps margin at both ends: about 0.3 ns above the low end and 1.1 ns below
+the high end. On the release 1.0.1 build the least margins at the fast corner
+are 0.28 ns above the low end (``u_dmem0``) and 1.12 ns below the high end
+(``u_cmem1``).
 
 
 Floorplan

@@ -243,3 +243,40 @@ from one saved input (section 5).
 
 Not shown: that the build repeats at another thread count. The flow's
 stages run at 8 threads, fixed in both levels' configurations.
+
+8. Figures recorded from the first of the two builds
+----------------------------------------------------
+
+On the first build of section 7, ``make scan-chains-tile scan-chains-top``
+renewed the scan chain descriptions in ``views/`` (the tile's was unchanged,
+the top's chain order was new), and ``make -j2 signoff-levels
+SIGNOFF_FLAGS=--record`` ran both levels' sign-off and wrote their figures
+into runs/signoff.csv::
+
+    figures: ... synth_cells=16083 die_area_um2=3.9777e+05 core_area_um2=3.8623e+05 cell_area_um2=2.2293e+05 wire_length_um=5.1564e+05 power_mw=10.716 period_ns=8.695 setup_slack_ns=0.2068 hold_slack_ns=0.052664 timed_endpoints=6544 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS fts_tile: 29 passed; not applicable: frozen, macros, levels, faults, record
+    figures: ... synth_cells=13835 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.6754e+05 wire_length_um=2.6183e+06 power_mw=77.672 period_ns=8.695 setup_slack_ns=0.069922 hold_slack_ns=0.051883 timed_endpoints=12330 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
+    SIGNOFF PASS fts_top: 31 passed; not applicable: frozen, faults, record
+
+``make limit-margins`` on that build passed at every level, mode and corner.
+The least slack in hand, as a share of the limit, at the slow corner (the
+typical and fast corners keep more)::
+
+    fts_tile slew          55974 pins, least slack  51.40% of the limit: g_bin[1].u_bin/shadow_offset[0]$_DFF_PN0_/D 1.2185 ns (at most 2.5074)
+    fts_tile capacitance   16957 pins, least slack  35.68% of the limit: coef_data_reg[16]$_DFF_P_/Q 0.1929 pF (at most 0.3000)
+    fts_top  slew          66392 pins, least slack  10.44% of the limit: u_cmem1/u_macro/A_BIST_DIN[46] 0.5331 ns (at most 0.5952)
+    fts_top  capacitance   19472 pins, least slack  10.10% of the limit: u_sequencer/capture[146]$_DFF_P_/Q 0.2697 pF (at most 0.3000)
+
+The top's least margins sit just above the ECO's 10%, as they should: each
+ECO round mends every pin under 10% on the sign-off's extraction, and the last
+round found none left (``ECO nets to route again: 0``).
+
+The memory outputs: 95 got a buffer beside the pin after global placement.
+The most loaded of the 384 at the slow corner now carries 15.9 fF of its
+64 fF (``u_dmem0/u_macro/B_DOUT[9]``, 75% in hand); in the release 1.0 build
+it was 63.3 fF (``u_cmem3/u_macro/A_DOUT[49]``) and in its rebuild 64.27 fF.
+
+The top's setup slack fell from +0.203 ns (release 1.0) to +0.070 ns. The
+worst path is a register-ring readback (``u_ring_bridge/cmd_addr[9]`` to
+``u_regs/cmd_rdata[0]``), not a memory path; it is met, and listed in the
+README.

@@ -47,19 +47,20 @@ stopped at the limits, are fixed in 1.0.1 (runs/rebuild.rst).
 
 | Target | Specification | Release run | Source |
 |---|---|---|---|
-| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.187 ns, top +0.203 ns | sign-off `slack` |
-| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.053 ns | sign-off `slack` |
+| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.207 ns, top +0.070 ns | sign-off `slack` |
+| Hold at the fast corner | no negative slack | tile +0.053 ns, top +0.052 ns | sign-off `slack` |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +2.935 ns setup (slow), +0.687 ns hold (fast) | own flat timing |
+| Tile-to-tile hop | one cycle, setup and hold flat | +3.048 ns setup (slow), +0.725 ns hold (fast) | own flat timing |
 | Tile outline | 476.16 x 835.38 um, at most 397,800 um2 | 397,775 um2, 57.7% utilization | sign-off `goals` |
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
-| Static IR drop | 1.5% per level | tile 0.065% (0.78 mV), top 0.051% (0.61 mV) | sign-off `ir` |
-| Power at the workload | reported | top 77.9 mW: the four tiles 42.9 mW (10.7 mW each), the four delay memories 12.5 mW, the four coefficient memories 0.5 mW, the top's own cells 22.0 mW (12.2 mW of it clock) | sign-off `power` and its instance report |
-| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.255 ns (2.272 to 2.528 ns); tile registers -0.161 to +0.086 ns from the top's mean | own clock report |
-| Hold delay cells | count, cause above 500 | 2,118 in the final top, 1,467 of them in the ring domain (1.2 ns hold uncertainty) | runs/fts_top_route/clock_tree.rst |
-| Memory clock lead | inside its window at each corner | slow 1.20 to 1.38 ns in 0.54 to 4.61 ns; fast 0.48 to 0.56 ns in 0.23 to 1.63 ns | own flat timing |
+| Static IR drop | 1.5% per level | tile 0.065% (0.77 mV), top 0.053% (0.64 mV) | sign-off `ir` |
+| Power at the workload | reported | top 77.7 mW: the four tiles 42.9 mW (10.7 mW each, from the tile's own run), the four delay memories 12.5 mW, the four coefficient memories 0.5 mW, the top's own cells 21.8 mW (12.0 mW of it clock) | sign-off `power` and its instance report |
+| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.209 ns (2.238 to 2.447 ns); tile registers -0.209 to +0.105 ns from the top's mean, within the 0.35 ns that the clock report allows | own clock report |
+| Hold delay cells | count, cause above 500 | 2,093 delay cells in the final top: 1,446 in the ring domain (1.2 ns hold uncertainty), 151 at memory inputs, 496 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
+| Memory clock lead | inside its window at each corner | slow 1.11 to 1.29 ns, fast 0.42 to 0.51 ns, inside the part that all eight memories' windows share (0.44 to 4.58 ns slow, 0.20 to 1.62 ns fast) | own flat timing |
+| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 51.4% of a slew limit, 35.7% of a load limit; top 10.4% and 10.1%; the own check fails under 5% | own limit margins |
 | Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,835 top at synthesis; 75,135 placed in all | sign-off `size`, `levels` |
 | Mutants | 85% and 70% | top 30/30 and 16/20, tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
@@ -111,19 +112,25 @@ early run. `make place-tile`, `make place-top` and their neighbours run single
 stages; `build/` holds every result and may be a link to a cache folder.
 
 `make signoff` builds the tile and its views, then runs the tile's sign-off
-beside the top's flow to GDS and its sign-off ECO (`make eco-top`, three rounds on
-the sign-off's own extraction), the top's sign-off, the project's own checks
-(`make own-checks`; `make own-checks-bad` shows each failing on its bad input)
-and the hand-off views with their check. `SIGNOFF_FLAGS` passes flags such as
-`--record` and `--release` to both sign-off runs. `make scan-chains-tile
+beside the top's flow to GDS and its sign-off ECO (`make eco-top`, three rounds
+on the sign-off's own extraction, each mending every pin within 10% of a slew
+or load limit), the top's sign-off, the project's own checks (`make
+own-checks`; `make own-checks-bad` shows each failing on its bad input) and
+the hand-off views with their check. `SIGNOFF_FLAGS` passes flags such as
+`--record` and `--release` to both sign-off runs; the sign-off takes them in
+separate runs only. `make limit-margins` is the own check of the slew and load
+limits: on the sign-off's netlist and extraction of each level, mode and
+corner it lists every pin's slack as a percentage of its limit and fails under
+5% (`make bad-limit-margins` shows it failing). `make scan-chains-tile
 scan-chains-top` renews the committed scan chain descriptions in `views/`, and
 `make pictures` the layout pictures in `runs/`. Each flow stage keeps a record
 of its inputs' content in `build/` and runs again only when that content
 changes or an earlier stage ran, so a new checkout over a kept `build/` runs
-nothing (runs/content_stamps.rst). On 8 threads the tile takes about 10
-minutes to GDS, the top 25 minutes and its ECO 20; a sign-off run takes about
-5 minutes for the tile and 25 for the top, and the whole of `make signoff`
-about 2 hours.
+nothing (runs/content_stamps.rst). `scripts/stage_hashes.py BUILD1 BUILD2`
+compares every stage's result of two builds. On seven cores, at the flow's 8
+threads, the tile took 8 minutes to GDS, the top 21 minutes and its ECO about
+20; one `make signoff SIGNOFF_FLAGS=--release` on 15 cores took about 70
+minutes (runs/release.rst).
 
 Tools needed, all found on the path: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts as signed off), OpenROAD and
@@ -144,10 +151,25 @@ in `PDK_ROOT`.
 - Ten mutant survivors (top 96, 106, 108, 110; tile 1, 6, 22, 27, 96, 99) are
   argued from the specification in runs/bench_mutants.rst; the arguments are
   worked by hand, not proved by a tool.
-- Hold repair leaves 2,118 delay cells in the top, 1,467 of them in the ring
+- Hold repair leaves 2,093 delay cells in the top, 1,446 of them in the ring
   domain, whose 1.2 ns hold uncertainty needs about six on every path
-  (runs/fts_top_route/clock_tree.rst). 126 stand at the inputs of two
-  coefficient memories that hang late on the memory clock branch.
+  (runs/fts_top_route/clock_tree.rst). 151 stand at memory inputs, 93 of them at
+  coefficient memory 3, which with memory 2 hangs latest on the memory clock
+  branch; a branch that reaches every memory at the same time was not built.
+- The top's setup slack is +0.070 ns at the slow corner (a register-ring
+  readback path); release 1.0 had +0.203 ns on another build of the same RTL.
+- Tile 0 hangs 0.1 ns early on the top's tree: its registers arrive 0.209 ns
+  before the top's mean at the slow corner, inside the 0.35 ns that the clock
+  report allows but outside half of it.
+- The flow's global route stage does not repeat in its database: the
+  detailed router's pin access, which it runs on 8 threads, numbers access
+  points in the order the threads finish (shown by three runs of the stage
+  from one input, runs/rebuild.rst). The builds are equal again from detailed
+  routing on. Repeatability was shown at 8 threads only.
+- `write_timing_model` wrote the top's slow view with a latest rising clock
+  insertion of 1.319 ns (one tile's clock pin) where the latest register
+  arrival is 2.406 ns. The view script replaces every clock tree path figure
+  that is more than 1 ps off the arrivals it measures, and says so in its log.
 - The views' check compares the top's Liberty with the layout by the same
   timer that wrote it, so it catches wrong conditions, not a different method;
   the Liberty views are of the functional mode only.
