@@ -4,12 +4,12 @@ Bench and mutants
 The bench's eleven runs pass bit-exactly against the model on the RTL. The sign-off
 command's mutant check draws 30 mutants over all modules and 20 in control logic, and
 it draws the same mutants in every run. The release column comes from the full
-sign-off runs of release 1.0 (``signoff run --release`` on the build of commit c310a4e,
-runs/release.rst), and the middle column from ``signoff run signoff/NAME.toml --only
+sign-off runs of release 1.0 (``signoff run --release`` on the build of commit c310a4e)
+and of release 1.0.1 (commit b6f8b44, runs/release.rst), which drew the same, and the middle column from ``signoff run signoff/NAME.toml --only
 design,bench,coverage,mutants`` on the working tree while the bench was changed.
 
 =========  ======================  ===========================================  ======================
-Level      First draw              ``signoff run --only`` on the working tree   Release 1.0 sign-off
+Level      First draw              ``signoff run --only`` on the working tree   Releases 1.0, 1.0.1
 =========  ======================  ===========================================  ======================
 fts_top    23/30, control 13/20    30/30, control 16/20                         30/30, control 16/20
 fts_tile   26/30, control 15/20    26/30, control 18/20                         26/30, control 18/20
@@ -155,7 +155,7 @@ Unchecked
 
 The arguments are worked by hand from the specification and the RTL, and the command's
 own proof left these mutants undecided, so no formal tool has shown them equivalent.
-The bench as changed in this round ran in full in the release 1.0 sign-off of both
-levels (runs/fts_top_signoff.txt, runs/fts_tile_signoff.txt): the bench, coverage,
-gate-level simulation (22 of 22 items at each level) and mutant checks passed there,
-with the draws in the table above.
+The bench as changed in this round ran in full in the release 1.0 and 1.0.1 sign-off
+runs of both levels (the latter's lines are runs/fts_top_signoff.txt and
+runs/fts_tile_signoff.txt): the bench, coverage, gate-level simulation (22 of 22 items
+at each level) and mutant checks passed there, with the draws in the table above.

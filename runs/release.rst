@@ -35,18 +35,55 @@ Starts
    any clock tree path figure that is more than 1 ps off, with a line in its
    log. Run on the first start's build, it replaced that one figure and the
    views' check passed.
-2. At b6f8b44, in another new clean checkout: RESULT.
+2. At b6f8b44, in another new clean checkout, 67 minutes (``rc=0``). The tile gave SIGNOFF
+   PASS with the release bars (30 checks), the top too (32 checks, ``record``
+   among them: 20 of 20 figures as recorded), the own checks passed, and the
+   views' check passed after the view script replaced the same one figure::
+
+       Clock tree path of clk, max_clock_tree_path rise at slow: the view had 1.31925 ns, the latest register and macro arrivals give 2.40647 ns; replaced
+       VIEWS CHECK PASS
 
 Stages
 ------
 
 scripts/stage_hashes.py on this build and the recorded clean build of
-runs/rebuild.rst section 7: STAGES.
+runs/rebuild.rst section 7 finds every stage of both levels equal, the ECO
+rounds, the GDS files, the tile's views and the scan chain descriptions
+included, except the global route stage's database, as in section 7 there::
+
+    fts_tile  5_1_grt.odb                  cfdb8276beb892b8070b  4e8f4db98cade31d2a19  DIFFERS
+    fts_top   5_1_grt.odb                  35a56f0db09f5bf0f8b8  52044cc39d12016a4536  DIFFERS
+
+The final top database is 4cd21d96eba0e9208cd7 and its GDS
+73d38949844f210690f4 in both (sha1, first 20 hex digits).
 
 Summary lines
 -------------
 
-SUMMARY
+::
+
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=16083 die_area_um2=3.9777e+05 core_area_um2=3.8623e+05 cell_area_um2=2.2293e+05 wire_length_um=5.1564e+05 power_mw=10.716 period_ns=8.695 setup_slack_ns=0.2068 hold_slack_ns=0.052664 timed_endpoints=6544 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS fts_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13835 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.6754e+05 wire_length_um=2.6183e+06 power_mw=77.672 period_ns=8.695 setup_slack_ns=0.069922 hold_slack_ns=0.051883 timed_endpoints=12330 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
+    SIGNOFF PASS fts_top: 32 passed; not applicable: frozen, faults
+
+The sign-off logs' lines are in runs/fts_tile_signoff.txt and
+runs/fts_top_signoff.txt, the own checks in runs/own_checks.txt, the views'
+check in runs/views_check.txt. From the own checks::
+
+    XSIM PASS control outputs known after every reset, 20 ring beats out, to 14610 ns
+    SCAN PASS six chains over 4326 shifts
+    clock clk, func slow: top registers spread 0.209 ns, tile registers -0.209 to +0.105 ns from the top's mean
+    clock clk, func fast: top registers spread 0.124 ns, tile registers -0.089 to +0.028 ns from the top's mean
+    PASS  hop setup slow: 3.048 ns
+    PASS  hop hold fast: 0.725 ns
+    LIMIT MARGINS PASS fts_top func slow: every pin at least 5% inside its slew and load limits
+    own checks passed
+
+``make own-checks-bad`` ran on the recorded build (runs/own_checks_bad.txt):
+every check failed on its bad input, the limit margins' among them.
+
+Nothing is open in ``signoff/pending``.
 
 Release 1.0
 -----------

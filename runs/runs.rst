@@ -40,4 +40,7 @@ registers moved after placement        top     global route    -         -      
 two clean builds, output buffers       both    ECO, equal      -         -         -          0         -      -            rebuild.rst
 recorded clean build, tile             tile    sign-off PASS   +0.207    0         +0.053     0         0      222,930      rebuild.rst
 recorded clean build, top              top     sign-off PASS   +0.070    0         +0.052     0         0      367,538      rebuild.rst
+release 1.0.1 start 1 (5c98289)        both    views FAIL      +0.070    0         +0.052     0         0      367,538      release.rst
+release 1.0.1, tile                    tile    sign-off PASS   +0.207    0         +0.053     0         0      222,930      release.rst
+release 1.0.1, top                     top     sign-off PASS   +0.070    0         +0.052     0         0      367,538      release.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -11,12 +11,13 @@ sequencer and the register-ring node.
 
 ![fts_top routed](runs/fts_top_route/fts_top_small.png)
 
-Release 1.0.1 is the build of commit 5c98289 in a clean checkout with an
+Release 1.0.1 is the build of commit b6f8b44 in a clean checkout with an
 empty `build/`, made by one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
 (runs/release.rst): both levels built to GDS from the committed files, the
 top's three-round sign-off ECO, both levels' sign-off runs with the release
 bars (`signoff run --release`), the project's own checks and the hand-off
-views with their check, with nothing done by hand between the steps. It gives
+views with their check, with nothing done by hand between the steps (the
+second start; the first, at 5c98289, failed only the views' check). It gives
 SIGNOFF PASS with the release bars at both levels (runs/fts_tile_signoff.txt,
 runs/fts_top_signoff.txt), with nothing in `signoff/pending`, and the own
 checks and the views' check pass. The figures below are that run's; they
@@ -45,7 +46,7 @@ stopped at the limits, are fixed in 1.0.1 (runs/rebuild.rst).
 
 ## Targets
 
-| Target | Specification | Release run | Source |
+| Target | Specification | Release 1.0.1 run | Source |
 |---|---|---|---|
 | Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.207 ns, top +0.070 ns | sign-off `slack` |
 | Hold at the fast corner | no negative slack | tile +0.053 ns, top +0.052 ns | sign-off `slack` |
