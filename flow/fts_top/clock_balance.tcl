@@ -4,7 +4,7 @@
 # within the tolerance of the latest group's. The smallest step, a buf_4
 # before the tap, adds about 0.12 ns, so the tolerance should not be much
 # below half of that. A tile's registers sit FTS_TILE_CLOCK_INSERTION behind
-# its clock pin.
+# its clock pin, the figure of the tile's slow timing view.
 
 # Tap that a clock pin hangs from, found up the tree
 proc clock_group_of {iterm} {
@@ -60,7 +60,12 @@ proc clock_group_latency {group iterms} {
   sta::worst_slack_cmd max
   set values [lmap iterm $iterms { clock_pin_latency $iterm }]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  if {[string match u_tile* $group]} { set mean [expr {$mean + $::env(FTS_TILE_CLOCK_INSERTION)}] }
+  if {[string match u_tile* $group]} {
+    if {![string is double -strict $::env(FTS_TILE_CLOCK_INSERTION)]} {
+      error "FTS_TILE_CLOCK_INSERTION is '$::env(FTS_TILE_CLOCK_INSERTION)': the tile's slow view log gives no insertion delay"
+    }
+    set mean [expr {$mean + $::env(FTS_TILE_CLOCK_INSERTION)}]
+  }
   return $mean
 }
 

@@ -163,7 +163,7 @@ proc add_trunk {name input_net corners} {
       lassign $leg x0 y0 x1 y1 length
       if {$distance <= $length} {
         set fraction [expr {$length > 0 ? $distance / double($length) : 0}]
-        set net [add_clock_buffer ${name}_[expr {$piece - 1}] sg13g2_buf_16 $net \
+        set net [add_clock_buffer ${name}_[expr {$piece - 1}] $::env(FTS_TRUNK_BUF) $net \
           [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
         break
       }
@@ -292,7 +292,7 @@ set distributors [dict create \
 
 set ::clock_taps {}
 proc add_tap {group net from iterms x y} {
-  set tap_net [add_clock_buffer clock_tap_$group sg13g2_buf_16 \
+  set tap_net [add_clock_buffer clock_tap_$group $::env(FTS_TAP_BUF) \
     [add_trunk trunk_$group $net [clock_path $from [list $x $y]]] $x $y]
   foreach iterm $iterms {
     $iterm disconnect
@@ -365,5 +365,7 @@ lappend tree_nets [[$block findBTerm ring_clk] getNet]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUF) -dont_use_dummy_load \
   -clk_nets [join [lmap net $tree_nets { $net getName }]]]
 puts "Local clock trees on [llength $tree_nets] nets"

@@ -50,7 +50,9 @@ TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl
                       hold_mend.tcl route_done.tcl)
 TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py $(TILE_RESULTS)/6_final.gds
 TOP_INPUTS_eco := flow/fts_top/eco.tcl scripts/gds_dates.py flow/fts_top/route_setup.tcl flow/fts_top/clock_balance.tcl
-TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS) margin=$(TOP_ECO_MARGIN)
+TOP_TILE_INSERTION = $(call config_value,$(TOP_CONFIG),FTS_TILE_CLOCK_INSERTION)
+TOP_SETTINGS_cts = tile_insertion=$(TOP_TILE_INSERTION)
+TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS) margin=$(TOP_ECO_MARGIN) tile_insertion=$(TOP_TILE_INSERTION)
 
 $(TOP_WORK)/%.hash: FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) \
@@ -58,6 +60,9 @@ $(TOP_WORK)/%.hash: FORCE
 
 $(TOP_WORK)/synth.hash: $(TOP_TILE_VIEWS) $(TOP_WORK)/fts_tile_ports.v
 $(TOP_WORK)/final.hash: $(TILE_WORK)/final.stamp
+# The tree stage and the sign-off ECO balance the tiles by the insertion delay
+# that the tile's slow view gives, which is part of their records.
+$(TOP_WORK)/cts.hash $(TOP_WORK)/eco.hash: $(TILE_WORK)/views.stamp
 
 # Results of a stage and every later one, by their ORFS step numbers, with
 # the ECO rounds and the stamps that they stand for
