@@ -127,6 +127,60 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Stray registers
+# A register that the placer left far from every other register of its region
+# would hang on a long leaf wire of that region's tree, which routing makes
+# longer still: in the first build of release 1.1 one capture register at the
+# west end of a memory row, 750 um from the rest of the west strip's registers,
+# arrived 0.1 ns after every other register. Such a register joins the group
+# of the nearest register of another region.
+set stray_distance [expr {200 * $units}]
+proc sink_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+set register_groups [lsearch -all -inline -regexp [dict keys $groups] {^(hub[0-9]+|spine|channel[0-9]+|west|east)$}]
+set moves {}
+foreach group $register_groups {
+  # a region of one register, such as the spine, is its own group by plan
+  if {[llength [dict get $groups $group]] < 2} continue
+  set points [lmap iterm [dict get $groups $group] { sink_xy $iterm }]
+  set index 0
+  foreach iterm [dict get $groups $group] {
+    lassign [lindex $points $index] x y
+    set nearest 1e12
+    set other_index 0
+    foreach point $points {
+      if {$other_index != $index} {
+        lassign $point px py
+        set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+      }
+      incr other_index
+    }
+    incr index
+    if {$nearest <= $stray_distance} continue
+    set best ""
+    set best_distance $nearest
+    foreach other $register_groups {
+      if {$other eq $group} continue
+      foreach candidate [dict get $groups $other] {
+        lassign [sink_xy $candidate] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} { set best $other; set best_distance $distance }
+      }
+    }
+    if {$best ne ""} { lappend moves [list $iterm $group $best $nearest $best_distance] }
+  }
+}
+foreach move $moves {
+  lassign $move iterm from to nearest distance
+  if {[llength [dict get $groups $from]] < 2} continue
+  dict set groups $from [lsearch -all -inline -not -exact [dict get $groups $from] $iterm]
+  dict lappend groups $to $iterm
+  puts [format "Stray register %s: %.0f um from its region %s, %.0f um from %s, joins %s" \
+    [[$iterm getInst] getName] [expr {$nearest / double($units)}] $from [expr {$distance / double($units)}] $to $to]
+}
+
 proc add_clock_buffer {name master_name input_net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
