@@ -297,14 +297,11 @@ runs/fts_top_route/final_%.png: $(TOP_WORK)/reports/$(PLATFORM)/fts_top/eco/fina
 	cp $< $@
 
 # Power by part, from each level's sign-off run: its final database,
-# extraction and activity at the power corner. The top counts each tile at the
-# tile's own sign-off figure, as the sign-off does. power-record copies the
-# tables into runs/power.
+# extraction, activity and the macro views that its power run read, at the
+# power corner. The top counts each tile at the tile's own sign-off figure, as
+# the sign-off does. power-record copies the tables into runs/power.
 POWER_TABLES := build/power
 POWER_TYP_LIB := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_SRAM_LIBS := $(foreach sram,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
-POWER_LIBS_fts_tile := $(POWER_TYP_LIB) $(POWER_SRAM_LIBS)
-POWER_LIBS_fts_top := $(POWER_TYP_LIB) $(POWER_SRAM_LIBS) $(TILE_RESULTS)/fts_tile_typ.lib
 power_tile_mw = $(shell python3 -c "import json; print(json.load(open('build/signoff/fts_tile/report.json'))['checks']['power']['figures']['power_mw']['value'])")
 
 .PHONY: power-tables power-record
@@ -314,7 +311,7 @@ $(POWER_TABLES)/%/parts.tsv: build/signoff/%/report.json scripts/power_table.tcl
 	mkdir -p $(@D)
 	POWER_ODB=build/signoff/$*/layout/final.odb POWER_ACTIVITY=build/signoff/$*/activity/activity.tcl \
 	  POWER_SPEF=build/signoff/$*/parasitics/typ_1p20V_25C.spef POWER_PORTS=build/signoff/$*/power/ports.sdc \
-	  POWER_LIBS='$(POWER_LIBS_$*)' POWER_OUT=$(@D) POWER_LABEL='the sign-off run of $*' \
+	  POWER_LIBS="$(POWER_TYP_LIB) $$(ls build/signoff/$*/power/macro*.lib)" POWER_OUT=$(@D) POWER_LABEL='the sign-off run of $*' \
 	  $(if $(filter fts_top,$*),POWER_MACRO_MW='fts_tile $(power_tile_mw)') \
 	  openroad -no_splash -no_init -exit -threads 1 scripts/power_table.tcl > $(@D)/power_table.log 2>&1 \
 	  || { tail -5 $(@D)/power_table.log; exit 1; }

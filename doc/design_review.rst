@@ -8,7 +8,9 @@ finding below is a case that failed, with the change made to the plan and the
 check that covers it. R1 to R12 come from the first review, S1 to S5 from the
 review of the revised plan. I1 to I3 are faults of the plan that came to light
 while the RTL, the model and the testbench were written, and P1 is one that the
-top's placement runs showed. Bench runs are named as the testbench selects them
+top's placement runs showed. C1 to C5 come from the review of the clock plan's
+changes for release 1.1 (trees sized to their nets, and clock gates on the
+coefficient capture registers), made before the changed top was built. Bench runs are named as the testbench selects them
 (``+test=NAME``), and run records by their file in ``runs/``.
 
 Findings
@@ -226,6 +228,65 @@ Findings
      - ``top_placement.rst``: overflow 2,244, then 210 with the first column
        and 0 with the tile's real abstract (six-bin tile). Global routing of
        the four-bin top is still to run.
+   * - C1
+     - With ``sg13g2_buf_8`` branches a local tree spreads its registers by
+       about 0.2 ns on the placement estimate, and the balanced groups' means
+       lie up to 0.1 ns apart, so the top's register spread could pass the
+       0.35 ns that the clock report allows once routing has stretched the
+       tree, as it did once before (``fts_top_route/clock_tree.rst``).
+     - moderate
+     - The tree stage prints the spread (``scripts/tree_report.tcl``) so that
+       a miss shows before routing. Branches of ``sg13g2_buf_4`` (0.52 ns) and
+       taps every 250 um (0.36 ns) were tried there and rejected for the
+       ``sg13g2_buf_8`` branches (0.29 ns, below the release's 0.32 ns).
+     - ``power.rst`` (tree-stage table), then the clock report in the own
+       checks: 0.429 ns in the first routed build, from one register 750 um
+       from the rest of its region, and 0.336 ns in the release 1.1 build
+       once such a register joins the nearest region's tree
+   * - C2
+     - The tile's tree has no dummy loads, and only its mean insertion reaches
+       the top. Its slow-to-fast ratio rises from 2.30 to 2.47 against the
+       top's 2.31, so with the taps balanced at the slow corner the tiles
+       arrive about 0.04 ns early at the fast corner, which comes off the
+       hold margin of paths from the top into the tiles.
+     - moderate
+     - None in the plan. The balance stays at the slow corner, where setup
+       binds, and the hop and port paths keep their margins.
+     - the clock report (tile registers against the top's mean at both
+       corners), flat timing (hop hold at the fast corner) and the tile's
+       sign-off hold: in release 1.1 the tile registers lie -0.202 to
+       +0.178 ns from the top's mean at the slow corner and -0.121 to
+       +0.023 ns at the fast one, hop hold +0.735 ns, tile hold +0.055 ns
+   * - C3
+     - The plan's clock plan gave ``sg13g2_buf_16`` trunks and taps and a set
+       1.05 ns for the tile's insertion delay, and the integration notes the
+       old tile tree's figures.
+     - minor
+     - The plan's clock plan and the integration notes' clock and power
+       figures now come from the release 1.1 build.
+     - the views' check, which compares the Liberty views' insertion figures
+       with the routed top
+   * - C4
+     - A clock gate that only saves power gives mutants of its enable that no
+       bench run can catch (the enable held at 1), and the top's control draw
+       stood at 16 of 20 against a floor of 14.
+     - minor
+     - None needed: the command proves such a mutant equivalent. The draw on
+       the gated RTL was the same as before, with the same verdicts.
+     - ``signoff run --only design,bench,coverage,mutants`` on the gated RTL
+       (``bench_mutants.rst``)
+   * - C5
+     - The capture registers' four gates stand beside the hub's distributor,
+       as every gate does, so their seven taps add trunks down the strip east
+       of the memory column and along the channels, where the read nets of
+       the far capture registers already turn round the column.
+     - serious
+     - The top built with the gates failed global routing (GRT-0232, one
+       overflowing cell at the lower edge of coefficient memory 3 after the
+       repair that follows routing). The gates were taken out of release 1.1,
+       which meets its power goal without them.
+     - ``power.rst`` (Idle registers); a gate placed in its registers'
+       channel, fed by that channel's trunk, is not built
 
 Cases that held
 ===============

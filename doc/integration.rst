@@ -11,7 +11,7 @@ chains and one BIST bus. The behaviour at the ports is specified in the
 interface document (Graffias-FTS interface) and the design in the block plan
 (Graffias-FTS block plan).
 
-Every figure here comes from the release 1.0.1 run (``runs/release.rst``), whose
+Every figure here comes from the release 1.1 run (``runs/release.rst``), whose
 sign-off logs are ``runs/fts_top_signoff.txt`` and ``runs/fts_tile_signoff.txt``,
 with the project's own checks in ``runs/own_checks.txt`` and the main figures
 in ``runs/signoff.csv``.
@@ -302,30 +302,30 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - Run
    * - ``fts_top``
      - VDD
-     - 0.045
-     - 0.537
+     - 0.056
+     - 0.667
      - ``sram_clock_coefficient`` (921.84, 922.83)
      - top sign-off, check ``ir``
    * - ``fts_top``
      - VSS
-     - 0.053
-     - 0.638
-     - ``u_regs/wire9743`` (891.33, 925.89)
+     - 0.050
+     - 0.603
+     - ``g_delay[3].u_delay_ctrl/eco_split_4510435`` (894.12, 925.72)
      - top sign-off, check ``ir``
    * - ``fts_tile``
      - VDD
-     - 0.065
-     - 0.774
-     - ``clkbuf_leaf_85_clk_regs`` (467.96, 30.69)
+     - 0.057
+     - 0.683
+     - ``clkbuf_leaf_85_clk_regs`` (465.67, 30.52)
      - tile sign-off, check ``ir``
    * - ``fts_tile``
      - VSS
-     - 0.057
-     - 0.687
-     - ``clkbuf_leaf_126_clk_regs`` (214.52, 26.16)
+     - 0.047
+     - 0.567
+     - ``clkbuf_leaf_89_clk_regs`` (405.30, 34.33)
      - tile sign-off, check ``ir``
 
-Added through both levels, the drop is 0.109% on VDD and 0.110% on VSS, against
+Added through both levels, the drop is 0.113% on VDD and 0.097% on VSS, against
 1.5% for each level. The chip's own grid and package come on top of that.
 
 Power is measured on the bench's workload (168.8 us with ``clk`` at 115 MHz and
@@ -342,23 +342,23 @@ top's own cells only.
      - ``fts_top``
      - ``fts_tile``
    * - total
-     - 77.67
-     - 10.72
+     - 65.46
+     - 9.01
    * - clock network
-     - 11.95
-     - 3.24
+     - 6.58
+     - 1.61
    * - registers
-     - 7.91
-     - 5.22
+     - 7.79
+     - 5.15
    * - combinational logic
-     - 1.92
+     - 2.00
      - 2.25
-   * - macros (four tiles at 10.72 each and eight SRAMs)
-     - 55.89
+   * - macros (four tiles at 9.01 each and eight SRAMs)
+     - 49.08
      -
    * - average current at 1.20 V
-     - 65 mA
-     - 8.9 mA
+     - 55 mA
+     - 7.5 mA
 
 
 Clocks
@@ -380,52 +380,52 @@ with the insertion delay below.
      - Fast
      - Run
    * - ``clk``, mean over the top's registers
-     - 2.372
-     - 1.504
-     - 1.029
+     - 2.758
+     - 1.723
+     - 1.160
      - top sign-off
    * - ``clk``, top registers, least to most
-     - 2.238 to 2.447
+     - 2.577 to 2.912
      -
-     - 0.949 to 1.073
+     - 1.087 to 1.225
      - own checks
    * - ``clk``, tile registers through the tiles' trees
-     - 2.163 to 2.477
+     - 2.556 to 2.936
      -
-     - 0.941 to 1.058
+     - 1.039 to 1.183
      - own checks
    * - ``clk``, tile clock pins
-     - 1.275 to 1.378
+     - 1.321 to 1.383
      -
-     - 0.562 to 0.595
+     - 0.546 to 0.574
      - own checks
    * - ``clk``, SRAM clock pins
-     - 0.907 to 1.086
+     - 1.096 to 1.305
      -
-     - 0.438 to 0.527
+     - 0.500 to 0.610
      - own checks
    * - ``clk``, the tile's own tree, mean (its timing views)
-     - 1.020
-     - 0.648
-     - 0.443
+     - 1.411
+     - 0.870
+     - 0.572
      - tile views
    * - ``ring_clk``, mean over the ring registers
-     - 0.752
-     - 0.476
-     - 0.322
+     - 0.856
+     - 0.526
+     - 0.343
      - top sign-off
    * - ``ring_clk``, ring registers, least to most
-     - 0.623 to 0.783
+     - 0.650 to 0.920
      -
-     - 0.265 to 0.342
+     - 0.261 to 0.372
      - own checks
 
 "Own checks" is the clock report in ``runs/own_checks.txt``, and "tile views" the
 lines ``Insertion delay of clk`` in the tile's views logs (``6_9_views_*.log``).
 The SRAM clocks hang on a branch of their own from the ``clk`` pin, so they lead
-the top's mean register arrival by 1.11 to 1.29 ns at the slow corner and 0.42
-to 0.51 ns at the fast one, inside the windows that the block plan derives
-(the part that all eight share is 0.44 to 4.58 ns and 0.20 to 1.62 ns on this
+the top's mean register arrival by 1.24 to 1.45 ns at the slow corner and 0.46
+to 0.57 ns at the fast one, inside the windows that the block plan derives
+(the part that all eight share is 0.54 to 4.53 ns and 0.24 to 1.61 ns on this
 build). The lead gives the late
 SRAM read data more time and covers the SRAMs' input hold. It is inside the
 block, and flat timing checks both ends of its window.
@@ -473,12 +473,12 @@ sign-off, and a weaker driver or a heavier load needs the timing run again.
 
 The chip's tree must therefore balance each partner's registers against the
 block's port registers, not against the clock pin. For ``clk`` that means
-counting the block as a sink 2.372 ns deep at the slow corner, 1.504 ns at the
-typical one and 1.029 ns at the fast one, and for ``ring_clk`` 0.752, 0.476 and
-0.322 ns. For example, the converter front end must launch ``ph0`` so that it
+counting the block as a sink 2.758 ns deep at the slow corner, 1.723 ns at the
+typical one and 1.160 ns at the fast one, and for ``ring_clk`` 0.856, 0.526 and
+0.343 ns. For example, the converter front end must launch ``ph0`` so that it
 arrives at most 3.1 ns after a ``clk`` edge reaches the block's phase registers,
-which at the slow corner is 2.372 ns after the edge at the ``clk`` pin. The
-block's own registers lie from 0.134 ns before to 0.075 ns after that mean at
+which at the slow corner is 2.758 ns after the edge at the ``clk`` pin. The
+block's own registers lie from 0.181 ns before to 0.154 ns after that mean at
 the slow corner, and the sign-off checks the budgets against the real arrival at every
 port register. The Liberty views of ``fts_top`` carry the range of each clock
 pin's insertion delay as clock tree path arcs.
@@ -629,12 +629,12 @@ What was checked
      - Result
      - Limits of the check
    * - setup and hold, both modes, slow, typical and fast corners
-     - top +0.070 ns setup (slow) and +0.052 ns hold (fast), tile +0.207 ns
-       and +0.053 ns
+     - top +0.635 ns setup (slow) and +0.064 ns hold (fast), tile +0.144 ns
+       and +0.055 ns
      - extracted parasitics and 5% OCV. The kit's extraction rules are nominal,
        so maximum and minimum RC are their capacitance times 1.12 and 0.88.
    * - flat timing through both levels
-     - tile-to-tile hop +3.048 ns setup (slow), +0.725 ns hold (fast); the
+     - tile-to-tile hop +2.915 ns setup (slow), +0.735 ns hold (fast); the
        memory clock lead inside its window at both corners
      - the project's own check (``runs/own_checks.txt``)
    * - DRC
@@ -656,11 +656,11 @@ What was checked
      - table above
      - ideal supplies at the assumed feed points
    * - power
-     - 77.67 mW for the top with its tiles
+     - 65.46 mW for the top with its tiles
      - workload at the typical corner, glitch power left out
    * - slew and load limits
      - at the slow corner at least 10.1% of every limit in hand at the top and
-       35.7% in the tile
+       47.3% in the tile
      - the project's own check (``make limit-margins``) on the sign-off's
        netlists and extraction, both modes, three corners; it fails under 5%
    * - TopMetal2

@@ -19,6 +19,12 @@ In the release run the top's control draw had one more mutant proved equivalent 
 command and one set aside, and the tile's full draw one proved equivalent; those do not
 count as caught.
 
+For release 1.1 the top's RTL was tried with each coefficient capture register behind a
+clock gate (runs/power.rst, Idle registers). On that RTL ``signoff run --only
+design,bench,coverage,mutants`` passed with the same draw and the same verdicts (top
+30/30, control 16/20) and 99.3% of lines and branches covered. The gates were not taken
+into the release, whose RTL is that of release 1.0.1.
+
 Coverage stays where it was: 99.3% of the lines and branches at the top (900 of 906
 lines, 531 of 535 branches) and 100% of both in the tile. All eleven runs together take
 under two seconds of simulation.

@@ -56,3 +56,18 @@ The bench, coverage and equivalence pass as before, and the next run's ``rtl``
 check passes (``runs/fts_top_route/record.rst``). The tile's RTL did not
 change, so its outline stands. Rebuilt from a clean checkout, it signs off
 again (``runs/fts_tile_signoff.txt``).
+
+Release 1.1
+-----------
+
+Release 1.1 tried one RTL change for power, with the power table of release
+1.0.1 as its reason (``runs/power.rst``, Idle registers): the four 64-bit
+coefficient capture registers of ``fts_sequencer`` behind a clock gate each
+(``fts_clock_gate``, ``test_mode`` on the gate's test pin), enabled by a flop
+that is 1 after every edge at which the memory's functional port is enabled or
+``BIST_EN`` is high. In the workload these registers change 0.002 times a
+cycle and took 1.25 mW. On that RTL the bench's eleven runs, coverage (99.3%
+of lines and branches) and the mutant bars (top 30/30 and 16/20, the same draw
+and verdicts) passed, but the top built from it failed global routing, so the
+change was not kept. The RTL of release 1.1 is that of release 1.0.1, and
+equivalence was not run on the gated RTL.

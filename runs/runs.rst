@@ -43,4 +43,15 @@ recorded clean build, top              top     sign-off PASS   +0.070    0      
 release 1.0.1 start 1 (5c98289)        both    views FAIL      +0.070    0         +0.052     0         0      367,538      release.rst
 release 1.0.1, tile                    tile    sign-off PASS   +0.207    0         +0.053     0         0      222,930      release.rst
 release 1.0.1, top                     top     sign-off PASS   +0.070    0         +0.052     0         0      367,538      release.rst
+tile trees buf_4/buf_2, no dummies     tile    clock tree      +0.083    0         -          -         -      -            power.rst
+tile trees, buffer distance 200 um     tile    clock tree      +0.073    0         -          -         -      -            power.rst
+top trees buf_4/buf_2                  top     clock tree      +1.333    0         -          -         -      -            power.rst
+top trees buf_8/buf_4                  top     clock tree      +1.462    0         -          -         -      -            power.rst
+top trees buf_8/buf_2                  top     clock tree      +1.542    0         -          -         -      -            power.rst
+top trees buf_8/buf_2, hub taps 250    top     clock tree      +1.487    0         -          -         -      -            power.rst
+capture registers gated                top     global route    -         -         -          1         -      -            power.rst
+first 1.1 build, tile                  tile    sign-off        +0.144    0         +0.055     0         0      219,185      power.rst
+first 1.1 build, top                   top     own check FAIL  +0.179    0         +0.053     0         0      349,479      power.rst
+recorded 1.1 build, tile               tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      power.rst
+recorded 1.1 build, top                top     sign-off PASS   +0.635    0         +0.064     0         0      350,029      power.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================
