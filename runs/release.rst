@@ -1,5 +1,76 @@
-Release 1.0.1 run
-=================
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 5c2dfa7 in a new clean checkout with an empty
+``build/`` linked to a cache folder, on the machine's 15 cores, by one command
+with nothing done by hand between its steps::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That is: the tile to GDS with its views, the tile's sign-off beside the top's
+flow to GDS and its three-round sign-off ECO, the top's sign-off, both with
+the release bars, the project's own checks and the hand-off views with their
+check. The figures that the sign-off compares (``record``) were written
+beforehand from another clean build, of commit e8b8450
+(``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS at both levels), whose
+flow inputs equal 5c2dfa7's; 5c2dfa7 adds only the recorded
+``runs/signoff.csv``.
+
+One start, 69 minutes, ``rc=0``. The tile gave SIGNOFF PASS with the release
+bars (30 checks), the top too (32 checks, ``goals`` with the block's power
+goal and ``record`` with 20 of 20 figures as recorded), the own checks passed
+and the views' check passed. The view script replaced no clock tree path
+figure.
+
+Stages
+~~~~~~
+
+``scripts/stage_hashes.py`` on this build and the recorded build finds every
+stage of both levels equal, the ECO rounds, the GDS files, the tile's views
+and the scan chain descriptions included, except the top's global route
+database, whose pin access numbering follows the router's threads
+(runs/rebuild.rst)::
+
+    fts_tile  5_1_grt.odb                  4a776ea94fe11f77796f  4a776ea94fe11f77796f
+    fts_top   5_1_grt.odb                  429d9184295a51abf8b3  cff9bd44d1d43831adbf  DIFFERS
+    fts_top   eco/6_final.odb              945563d22bf694642254  945563d22bf694642254
+    fts_top   eco/6_final.gds              c1ee7826e32ea16bbd35  c1ee7826e32ea16bbd35
+
+Summary lines
+~~~~~~~~~~~~~
+
+::
+
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=16083 die_area_um2=3.9777e+05 core_area_um2=3.8623e+05 cell_area_um2=2.1918e+05 wire_length_um=5.1638e+05 power_mw=9.0149 period_ns=8.695 setup_slack_ns=0.1435 hold_slack_ns=0.054583 timed_endpoints=6544 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS fts_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13835 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.5003e+05 wire_length_um=2.5981e+06 power_mw=65.457 period_ns=8.695 setup_slack_ns=0.63519 hold_slack_ns=0.064228 timed_endpoints=12330 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
+    SIGNOFF PASS fts_top: 32 passed; not applicable: frozen, faults
+
+The sign-off logs' lines are in runs/fts_tile_signoff.txt and
+runs/fts_top_signoff.txt, the own checks in runs/own_checks.txt, the views'
+check in runs/views_check.txt and the power tables in runs/power/. From the
+own checks::
+
+    XSIM PASS control outputs known after every reset, 20 ring beats out, to 14610 ns
+    SCAN PASS six chains over 4326 shifts
+    clock clk, func slow: top registers spread 0.336 ns, tile registers -0.202 to +0.178 ns from the top's mean
+    clock clk, func fast: top registers spread 0.139 ns, tile registers -0.121 to +0.023 ns from the top's mean
+    hop setup     2.915 ns (func slow)
+    hop hold      0.735 ns (func fast)
+    LIMIT MARGINS PASS fts_top func slow: every pin at least 5% inside its slew and load limits
+    own checks passed
+
+``make own-checks-bad`` was not run again: the check scripts did not change
+since release 1.0.1, whose recorded build shows each failing on its bad input
+(runs/own_checks_bad.txt).
+
+Nothing is open in ``signoff/pending``.
+
+Release 1.0.1
+-------------
 
 Release 1.0.1 is built from commit b6f8b44 in a new clean checkout with an
 empty ``build/`` linked to a cache folder, on the machine's 15 cores, by one
@@ -16,7 +87,7 @@ beforehand from another clean build of the same flow inputs
 since the command refuses ``--record`` together with ``--release``.
 
 Starts
-------
+~~~~~~
 
 1. At 5c98289, in a new clean checkout, 70 minutes. The tile gave SIGNOFF
    PASS with the release bars (30 checks) and the top too (32 checks); the own
@@ -44,7 +115,7 @@ Starts
        VIEWS CHECK PASS
 
 Stages
-------
+~~~~~~
 
 scripts/stage_hashes.py on this build and the recorded clean build of
 runs/rebuild.rst section 7 finds every stage of both levels equal, the ECO
@@ -58,7 +129,7 @@ The final top database is 4cd21d96eba0e9208cd7 and its GDS
 73d38949844f210690f4 in both (sha1, first 20 hex digits).
 
 Summary lines
--------------
+~~~~~~~~~~~~~
 
 ::
 
@@ -67,9 +138,10 @@ Summary lines
     figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13835 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.6754e+05 wire_length_um=2.6183e+06 power_mw=77.672 period_ns=8.695 setup_slack_ns=0.069922 hold_slack_ns=0.051883 timed_endpoints=12330 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
     SIGNOFF PASS fts_top: 32 passed; not applicable: frozen, faults
 
-The sign-off logs' lines are in runs/fts_tile_signoff.txt and
-runs/fts_top_signoff.txt, the own checks in runs/own_checks.txt, the views'
-check in runs/views_check.txt. From the own checks::
+The sign-off logs' lines, the own checks and the views' check of that run were
+committed with it as runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt,
+runs/own_checks.txt and runs/views_check.txt at 9e79d6c; release 1.1's
+replace them. From the own checks::
 
     XSIM PASS control outputs known after every reset, 20 ring beats out, to 14610 ns
     SCAN PASS six chains over 4326 shifts

@@ -54,4 +54,6 @@ first 1.1 build, tile                  tile    sign-off        +0.144    0      
 first 1.1 build, top                   top     own check FAIL  +0.179    0         +0.053     0         0      349,479      power.rst
 recorded 1.1 build, tile               tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      power.rst
 recorded 1.1 build, top                top     sign-off PASS   +0.635    0         +0.064     0         0      350,029      power.rst
+release 1.1, tile                      tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
+release 1.1, top                       top     sign-off PASS   +0.635    0         +0.064     0         0      350,029      release.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================
