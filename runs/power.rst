@@ -191,8 +191,9 @@ column and along the channels. The congested cells lie along the lower edge of
 coefficient memory 3 and in the channel below it, where the read nets of that
 memory's far capture registers already turn round the column. The global
 router needed 17 extra passes against 15 (347, 104 and 14 overflowing cells
-after 5, 10 and 15 passes, against 258, 35 and 4), and the repair's buffers
-left one. The gating was taken out of release 1.1; the ring bridge's fields,
+after 5, 10 and 15 passes, against 258, 35 and 4 in release 1.0.1 and 191, 37
+and 2 for the same trees without the gates), and the repair's buffers left
+one. The gating was taken out of release 1.1; the ring bridge's fields,
 which are also the two ends of the ring crossings, were not tried.
 
 What each change gained
