@@ -13,6 +13,7 @@ module fts_sequencer
   input  logic               test_mode,
   input  logic               chirp,
   input  logic               bist_active,
+  input  logic               macro_bist_en,
   input  logic               start,
   input  logic [STEP_W-1:0]  start_first,
   input  logic [STEP_W-1:0]  start_last,
@@ -56,6 +57,7 @@ module fts_sequencer
   logic [3:0]        men_reg;
   logic              din_clk;
   logic [2:0]        feed_valid;
+  logic [3:0]        ram_access;
   // packed, so that the netlist's flops and the RTL's bits share their names
   logic [2:0][WORD_W-1:0] feed_word;
 
@@ -157,6 +159,11 @@ module fts_sequencer
 
   assign ram_men = men_reg & ~{4{test_mode}};
 
+  // Macro accesses at the last edge, which enable the capture registers
+  always_ff @(posedge clk) begin
+    ram_access <= ram_men | {4{macro_bist_en}};
+  end
+
   fts_clock_gate u_din_gate (
     .clk      (clk),
     .enable   (ring_write),
@@ -189,7 +196,20 @@ module fts_sequencer
     logic [FEED_W-1:0] feed_data;
 
     // read capture at the macro pins
-    always_ff @(posedge clk) begin
+    // The macro's output moves only at an edge where its functional port or,
+    // while BIST_EN is high, its BIST port is enabled, so the capture register
+    // is clocked only at the edge after one. Until the first access after
+    // power-up or test mode it holds a stale word, which nothing reads.
+    logic capture_clk;
+
+    fts_clock_gate u_capture_gate (
+      .clk      (clk),
+      .enable   (ram_access[k]),
+      .test_mode(test_mode),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       capture[k] <= ram_dout[k];
     end
 

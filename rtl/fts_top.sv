@@ -216,6 +216,7 @@ module fts_top
   logic [3:0]  coef_valid;
   logic [2:0]  coef_addr [N_TILES];
   logic [33:0] coef_data [N_TILES];
+  logic        macro_bist_en;
 
   fts_sequencer u_sequencer (
     .clk         (clk),
@@ -224,6 +225,7 @@ module fts_top
     .test_mode   (test_mode),
     .chirp       (chirp),
     .bist_active (bist_active),
+    .macro_bist_en(macro_bist_en),
     .start       (start),
     .start_first (cmd_wdata[4:0]),
     .start_last  (cmd_wdata[12:8]),
@@ -251,7 +253,6 @@ module fts_top
   );
 
   // BIST bus
-  logic        macro_bist_en;
   logic [3:0]  bist_delay_a_men;
   logic [3:0]  bist_delay_b_men;
   logic [3:0]  bist_coef_men;

@@ -64,10 +64,30 @@ Release 1.1 tried one RTL change for power, with the power table of release
 1.0.1 as its reason (``runs/power.rst``, Idle registers): the four 64-bit
 coefficient capture registers of ``fts_sequencer`` behind a clock gate each
 (``fts_clock_gate``, ``test_mode`` on the gate's test pin), enabled by a flop
-that is 1 after every edge at which the memory's functional port is enabled or
-``BIST_EN`` is high. In the workload these registers change 0.002 times a
-cycle and took 1.25 mW. On that RTL the bench's eleven runs, coverage (99.3%
-of lines and branches) and the mutant bars (top 30/30 and 16/20, the same draw
-and verdicts) passed, but the top built from it failed global routing, so the
-change was not kept. The RTL of release 1.1 is that of release 1.0.1, and
-equivalence was not run on the gated RTL.
+(``ram_access``) that is 1 after every edge at which the memory's functional
+port is enabled or ``BIST_EN`` is high. In the workload these registers change
+0.002 times a cycle and took 1.25 mW. On that RTL the bench's eleven runs,
+coverage (99.3% of lines and branches) and the mutant bars (top 30/30 and
+16/20, the same draw and verdicts) passed, but the top built from it failed
+global routing, so release 1.1 went out without it.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 carries the same change, unaltered. The routing failure came
+from the floorplan, not from the RTL: the gated nets pulled each memory's
+capture registers together, and 28 of coefficient memory 3's stood behind its
+row, away from its pins. The flow now holds every coefficient memory read
+register beside its pin during global placement, as the plan places them
+(``runs/power.rst``, Idle registers), and the top routes. The sign-off runs of
+release 1.1.1 pass the bench, coverage, mutants and equivalence on the gated
+RTL (``runs/fts_top_signoff.txt``).
+
+=================================  ==========================================================
+File                               Change
+=================================  ==========================================================
+``rtl/fts_sequencer.sv``           ``ram_access``, a flop per coefficient memory, and a clock
+                                   gate in front of each 64-bit capture register
+``rtl/fts_top.sv``                 ``macro_bist_en`` declared ahead of the sequencer, which
+                                   now reads it
+=================================  ==========================================================

@@ -85,6 +85,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The coefficient memories' read registers are held beside their pins while
+# the placer places the logic round them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/capture_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_registers.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/check_design.tcl

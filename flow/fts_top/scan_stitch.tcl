@@ -1,4 +1,5 @@
-# Ring domain into the spine, buffers at far memory outputs, scan chains of
+# Ring domain into the spine, the coefficient memories' read registers
+# released, buffers at far memory outputs, scan chains of
 # the top by placement, then the design checks
 
 # Ring domain
@@ -45,6 +46,11 @@ foreach entry [lsort -integer -index 1 [lmap inst $ring_cells { list $inst [lind
 puts [format "Ring domain: %d cells moved into the spine, x %.1f to %.1f um, y %.1f to %.1f um" $count \
   [expr {$spine_west / double($units)}] [expr {$spine_east / double($units)}] \
   [expr {$spine_south / double($units)}] [expr {$spine_north / double($units)}]]
+
+# The coefficient memories' read registers, held beside their pins during
+# global placement, go to the legalizer like every other cell.
+set ::capture_release 1
+source flow/fts_top/capture_place.tcl
 
 # Buffers beside the memory outputs whose read registers lie far away
 source flow/fts_top/memory_outputs.tcl
