@@ -101,8 +101,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FTS_SDC_FILE)
 estimate_parasitics -placement
 
-# Balance of the taps on the placement estimate
+# Balance of the taps on the placement estimate, after the registers far
+# ahead of their groups are delayed
 source flow/fts_top/clock_balance.tcl
+delay_early_registers 0.1 {estimate_parasitics -placement} tree
 balance_clock_taps 0.05 {estimate_parasitics -placement} tree
 global_connect
 

@@ -126,3 +126,46 @@ proc balance_clock_taps {tolerance refresh label} {
   puts "Clock balance $label: $added delay cells, target $target ns"
   return $added
 }
+
+# Registers far ahead of their group
+# The tree builder hangs a few lone registers on short branches near their
+# tap, up to 0.2 ns before the rest of their group (eight in hub parts 1 and
+# 2 and channel 0 at the tree stage of release 1.1.1's first build), and
+# these set the early end of the top's register spread. Each register more
+# than the threshold before its group's mean gets delay cells in front of
+# its clock pin, one at a time, until it lies within the threshold.
+proc delay_early_registers {threshold refresh label} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  set registers 0
+  dict for {group iterms} [clock_group_pins] {
+    if {[string match u_tile* $group] || [llength $iterms] < 2} continue
+    sta::worst_slack_cmd max
+    set values [lmap iterm $iterms { clock_pin_latency $iterm }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach iterm $iterms value $values {
+      if {$mean - $value <= $threshold} continue
+      set before $value
+      set step 0
+      while {$mean - $value > $threshold && $step < 3} {
+        set master [expr {$mean - $value > 0.2 ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
+        lassign [$iterm getAvgXY] found x y
+        set name clock_delay_[string map {/ _ \\ {} [ {} ] {} . _ $ {}} [[$iterm getInst] getName]]_${label}_$step
+        set net [insert_clock_cell $name $master [$iterm getNet] [expr {$x - 6 * $units}] $y]
+        $iterm disconnect
+        $iterm connect $net
+        incr step
+        incr added
+        eval $refresh
+        sta::worst_slack_cmd max
+        set value [clock_pin_latency $iterm]
+      }
+      incr registers
+      puts [format "Clock pin %s of %s: %.3f ns before the group's mean, %.3f ns after %d delay cells" \
+        [$iterm getName] $group [expr {$mean - $before}] [expr {$mean - $value}] $step]
+    }
+  }
+  puts "Early registers $label: $registers, $added delay cells"
+  return $added
+}

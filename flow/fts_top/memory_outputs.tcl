@@ -1,20 +1,16 @@
-# A buffer beside each memory output whose read register lies far away
+# A buffer beside each delay memory output whose read register lies far away
 # A memory's outputs may carry 64 fF at most. The global placer pulls each
-# read register towards the logic that it feeds, and in the release 1.0
-# build it left 95 of the 384 more than 40 um from their pins, up to 415 um:
-# most coefficient read registers gather in the channel between coefficient
-# memories 2 and 3, where the feed logic stands, while memories 1 and 3 face
-# their pins away from it. Such an output's route goes round the memory's
-# corner, much longer than the estimate, and a rebuild of release 1.0 ended
-# one at 64.27 fF. Moving those registers beside their pins crowded the
-# channels with their outputs, scan chains and enable leaves, and global
-# routing overflowed. So each output whose register (through any buffers in
-# series) lies more than 40 um from its pin gets a buffer just outside the
-# pin edge, here, right after global placement: the memory then drives a few
-# microns of wire, and the buffer, whose load limit is many times larger,
-# drives the long route, which repair can buffer further. The buffers stand
-# in two rows 17 and 21 um outside the pin edge, alternately, since the
-# output pins lie closer together than two buffers are wide.
+# delay memory read register towards the logic that it feeds, and an output
+# whose route goes round a memory's corner comes out much longer than the
+# estimate (a rebuild of release 1.0 ended one at 64.27 fF). So each output
+# whose register (through any buffers in series) lies more than 40 um from its
+# pin gets a buffer just outside the pin edge, right after global placement:
+# the memory then drives a few microns of wire, and the buffer drives the
+# long route, which repair can buffer further. The buffers stand in two rows
+# 17 and 21 um outside the pin edge, alternately, since the output pins lie
+# closer together than two buffers are wide. The coefficient memories' read
+# registers are held beside their pins during global placement
+# (capture_place.tcl) and need none.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -42,7 +38,7 @@ proc memory_read_register {iterm} {
 set buffered 0
 set left {}
 foreach memory [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} continue
+  if {![string match RM_IHPSG13_2P_* [[$memory getMaster] getName]]} continue
   set box [$memory getBBox]
   set outputs {}
   foreach iterm [$memory getITerms] {
