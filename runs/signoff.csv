@@ -21,16 +21,16 @@ fts_top,bench_chain_latency_cycles,15
 fts_top,bench_cycles,19385
 fts_top,bench_latency_cycles,15
 fts_top,bench_out_samples_per_cycle,1
-fts_top,cell_area_um2,350029
+fts_top,cell_area_um2,353218
 fts_top,core_area_um2,5.6068e+06
 fts_top,die_area_um2,5.70852e+06
 fts_top,excepted_endpoints,1004
 fts_top,exceptions,18
-fts_top,hold_slack_ns,0.064228
+fts_top,hold_slack_ns,0.057656
 fts_top,max_delays_ns,48.695
 fts_top,period_ns,8.695
-fts_top,power_mw,65.4567
-fts_top,setup_slack_ns,0.635191
-fts_top,synth_cells,13835
-fts_top,timed_endpoints,12330
-fts_top,wire_length_um,2.5981e+06
+fts_top,power_mw,63.3946
+fts_top,setup_slack_ns,0.398483
+fts_top,synth_cells,13852
+fts_top,timed_endpoints,12350
+fts_top,wire_length_um,2.65094e+06
