@@ -10,7 +10,10 @@ review of the revised plan. I1 to I3 are faults of the plan that came to light
 while the RTL, the model and the testbench were written, and P1 is one that the
 top's placement runs showed. C1 to C5 come from the review of the clock plan's
 changes for release 1.1 (trees sized to their nets, and clock gates on the
-coefficient capture registers), made before the changed top was built. Bench runs are named as the testbench selects them
+coefficient capture registers), made before the changed top was built. C6 to
+C10 come from the review of the gated top with its read registers held at the
+pins, made on its first routed build, and C11 to C13 from the review of the
+delay in front of early clock pins, made before the release build. Bench runs are named as the testbench selects them
 (``+test=NAME``), and run records by their file in ``runs/``.
 
 Findings
@@ -283,10 +286,81 @@ Findings
      - serious
      - The top built with the gates failed global routing (GRT-0232, one
        overflowing cell at the lower edge of coefficient memory 3 after the
-       repair that follows routing). The gates were taken out of release 1.1,
-       which meets its power goal without them.
-     - ``power.rst`` (Idle registers); a gate placed in its registers'
-       channel, fed by that channel's trunk, is not built
+       repair that follows routing), so release 1.1 went out without them.
+       The cause was the read nets more than the trunks: the gated nets
+       pulled 28 of memory 3's capture registers behind its row. Release
+       1.1.1 holds every coefficient memory read register beside its pin
+       during global placement, as the plan places them, which leaves each
+       gate's registers in one channel (five capture taps instead of seven)
+       and routes with no overflow.
+     - ``power.rst`` (Idle registers), global routing of the top in the
+       release 1.1.1 build; a gate placed in its registers' channel, fed by
+       that channel's trunk, is not built
+   * - C6
+     - With the read registers held at the pins, the first gated build that
+       routed spread the top's registers 0.318 ns at the tree stage, and its
+       first ECO round measured 0.282 ns on the flow's extraction where
+       release 1.1 measured 0.200 ns. Scaled to the clock report that is
+       about 0.42 ns (estimate). The early end is eight lone registers that
+       the tree builder hangs on short branches near their taps, 0.14 to
+       0.20 ns before their groups' means.
+     - moderate
+     - A register more than 0.1 ns before its group's mean gets a buffer in
+       front of its clock pin, at the tree stage and in the sign-off ECO's
+       first round. The eight registers got one each, and the tree-stage
+       spread fell to 0.206 ns.
+     - the clock report in the own checks (release 1.1.1: 0.168 ns at
+       the slow corner)
+   * - C7
+     - The held spots are not on the row and site grid, so the legalizer
+       moves the registers 2.5 um on average and 18 um at most, and two of
+       memory 1's registers end 48.7 um from their pins.
+     - minor
+     - None. Their read nets carry 11.5 fF at most against 64 fF.
+     - the sign-off's load check at the memory outputs
+   * - C8
+     - Memory 3's register row crosses the boundary between hub parts 0 and
+       1, so its gate keeps two taps, and the gates of memories 0 and 1 still
+       run about 850 um trunks from the hub to channel 1.
+     - minor
+     - None. The top routes with them (C5).
+     - global routing of the top
+   * - C9
+     - The header of ``memory_outputs.tcl`` said that registers beside their
+       pins overflowed global routing, and its buffer rows lay on the held
+       rows.
+     - minor
+     - The script now buffers only the delay memories' outputs, and its
+       header says why.
+     - the place log (5 buffers, all at delay memories)
+   * - C10
+     - The run records, the plan's resets table, clock plan and chain 4
+       length and the design review still described release 1.1.
+     - minor
+     - Updated from the release 1.1.1 build after its sign-off.
+     - the views' check and the scan chain description that the sign-off
+       compares
+   * - C11
+     - ``delay_early_registers`` takes ``sg13g2_buf_1`` above 0.2 ns, which in
+       front of one clock pin is the smaller step (0.100 ns against 0.127 ns
+       for ``sg13g2_buf_4`` at the slow corner), and a register still early
+       after three cells is passed over without an error.
+     - minor
+     - None. Every register in release 1.1.1 needed one cell.
+     - the tree-stage log (``Clock pin ... delay cells``) and the clock report
+   * - C12
+     - On another placement a whole leaf net could pass the threshold and get
+       one cell for each register, with no limit on the count, and a leaf
+       that straddles the threshold ends with neighbours about 0.125 ns
+       apart, which hold repair then pays for.
+     - minor
+     - None. The tree-stage log prints every cell and their count.
+     - the tree-stage log (``Early registers``) and the hold cell count
+   * - C13
+     - The commit that adds the early-register delay changed no document.
+     - minor
+     - The plan's clock plan and this table now describe it.
+     - reading
 
 Cases that held
 ===============

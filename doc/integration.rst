@@ -11,10 +11,10 @@ chains and one BIST bus. The behaviour at the ports is specified in the
 interface document (Graffias-FTS interface) and the design in the block plan
 (Graffias-FTS block plan).
 
-Every figure here comes from the release 1.1 run (``runs/release.rst``), whose
-sign-off logs are ``runs/fts_top_signoff.txt`` and ``runs/fts_tile_signoff.txt``,
-with the project's own checks in ``runs/own_checks.txt`` and the main figures
-in ``runs/signoff.csv``.
+Every figure here comes from the release 1.1.1 run (``runs/release.rst``),
+whose sign-off logs are ``runs/fts_top_signoff.txt`` and
+``runs/fts_tile_signoff.txt``, with the project's own checks in
+``runs/own_checks.txt`` and the main figures in ``runs/signoff.csv``.
 
 
 Outline and placement
@@ -302,15 +302,15 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - Run
    * - ``fts_top``
      - VDD
-     - 0.056
-     - 0.667
+     - 0.046
+     - 0.556
      - ``sram_clock_coefficient`` (921.84, 922.83)
      - top sign-off, check ``ir``
    * - ``fts_top``
      - VSS
-     - 0.050
-     - 0.603
-     - ``g_delay[3].u_delay_ctrl/eco_split_4510435`` (894.12, 925.72)
+     - 0.0545
+     - 0.654
+     - ``ANTENNA_190`` (894.96, 926.10)
      - top sign-off, check ``ir``
    * - ``fts_tile``
      - VDD
@@ -325,7 +325,7 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - ``clkbuf_leaf_89_clk_regs`` (405.30, 34.33)
      - tile sign-off, check ``ir``
 
-Added through both levels, the drop is 0.113% on VDD and 0.097% on VSS, against
+Added through both levels, the drop is 0.103% on VDD and 0.102% on VSS, against
 1.5% for each level. The chip's own grid and package come on top of that.
 
 Power is measured on the bench's workload (168.8 us with ``clk`` at 115 MHz and
@@ -342,22 +342,22 @@ top's own cells only.
      - ``fts_top``
      - ``fts_tile``
    * - total
-     - 65.46
+     - 63.39
      - 9.01
    * - clock network
-     - 6.58
+     - 5.72
      - 1.61
    * - registers
-     - 7.79
+     - 6.61
      - 5.15
    * - combinational logic
-     - 2.00
+     - 1.99
      - 2.25
    * - macros (four tiles at 9.01 each and eight SRAMs)
      - 49.08
      -
    * - average current at 1.20 V
-     - 55 mA
+     - 53 mA
      - 7.5 mA
 
 
@@ -380,29 +380,29 @@ with the insertion delay below.
      - Fast
      - Run
    * - ``clk``, mean over the top's registers
-     - 2.758
-     - 1.723
+     - 2.761
+     - 1.725
      - 1.160
      - top sign-off
    * - ``clk``, top registers, least to most
-     - 2.577 to 2.912
+     - 2.676 to 2.844
      -
-     - 1.087 to 1.225
+     - 1.118 to 1.192
      - own checks
    * - ``clk``, tile registers through the tiles' trees
-     - 2.556 to 2.936
+     - 2.546 to 2.948
      -
-     - 1.039 to 1.183
+     - 1.031 to 1.187
      - own checks
    * - ``clk``, tile clock pins
-     - 1.321 to 1.383
+     - 1.311 to 1.396
      -
-     - 0.546 to 0.574
+     - 0.538 to 0.579
      - own checks
    * - ``clk``, SRAM clock pins
-     - 1.096 to 1.305
+     - 1.089 to 1.254
      -
-     - 0.500 to 0.610
+     - 0.495 to 0.569
      - own checks
    * - ``clk``, the tile's own tree, mean (its timing views)
      - 1.411
@@ -410,25 +410,24 @@ with the insertion delay below.
      - 0.572
      - tile views
    * - ``ring_clk``, mean over the ring registers
-     - 0.856
-     - 0.526
-     - 0.343
+     - 0.861
+     - 0.531
+     - 0.347
      - top sign-off
    * - ``ring_clk``, ring registers, least to most
-     - 0.650 to 0.920
+     - 0.772 to 0.957
      -
-     - 0.261 to 0.372
+     - 0.310 to 0.385
      - own checks
 
 "Own checks" is the clock report in ``runs/own_checks.txt``, and "tile views" the
 lines ``Insertion delay of clk`` in the tile's views logs (``6_9_views_*.log``).
 The SRAM clocks hang on a branch of their own from the ``clk`` pin, so they lead
-the top's mean register arrival by 1.24 to 1.45 ns at the slow corner and 0.46
-to 0.57 ns at the fast one, inside the windows that the block plan derives
-(the part that all eight share is 0.54 to 4.53 ns and 0.24 to 1.61 ns on this
-build). The lead gives the late
-SRAM read data more time and covers the SRAMs' input hold. It is inside the
-block, and flat timing checks both ends of its window.
+the top's mean register arrival by 1.30 to 1.46 ns at the slow corner and 0.50
+to 0.58 ns at the fast one, inside the windows that the block plan derives (the
+part that all eight share is 0.50 to 4.56 ns and 0.23 to 1.63 ns in this run).
+The lead gives the late SRAM read data more time and covers the SRAMs' input
+hold. It is inside the block, and flat timing checks both ends of its window.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in the
@@ -473,15 +472,15 @@ sign-off, and a weaker driver or a heavier load needs the timing run again.
 
 The chip's tree must therefore balance each partner's registers against the
 block's port registers, not against the clock pin. For ``clk`` that means
-counting the block as a sink 2.758 ns deep at the slow corner, 1.723 ns at the
-typical one and 1.160 ns at the fast one, and for ``ring_clk`` 0.856, 0.526 and
-0.343 ns. For example, the converter front end must launch ``ph0`` so that it
+counting the block as a sink 2.761 ns deep at the slow corner, 1.725 ns at the
+typical one and 1.160 ns at the fast one, and for ``ring_clk`` 0.861, 0.531 and
+0.347 ns. For example, the converter front end must launch ``ph0`` so that it
 arrives at most 3.1 ns after a ``clk`` edge reaches the block's phase registers,
-which at the slow corner is 2.758 ns after the edge at the ``clk`` pin. The
-block's own registers lie from 0.181 ns before to 0.154 ns after that mean at
-the slow corner, and the sign-off checks the budgets against the real arrival at every
-port register. The Liberty views of ``fts_top`` carry the range of each clock
-pin's insertion delay as clock tree path arcs.
+which at the slow corner is 2.761 ns after the edge at the ``clk`` pin. The
+block's own registers lie from 0.085 ns before to 0.083 ns after that mean at
+the slow corner, and the sign-off checks the budgets against the real arrival
+at every port register. The Liberty views of ``fts_top`` carry the range of
+each clock pin's insertion delay as clock tree path arcs.
 
 
 Resets
@@ -554,7 +553,7 @@ clock domain, and the SRAMs are not in any chain (``test_mode`` disables them).
    * - 4
      - top, compute domain
      - ``clk``
-     - 1,907
+     - 1,911
    * - 5
      - top, ring domain
      - ``ring_clk``
@@ -579,7 +578,7 @@ scan-chains-top``), with the first flop listed nearest the scan input.
    * - shift
      - 1
      - 1
-     - both clocks at 40 ns (25 MHz). The longest chain (1,907 flops) shifts
+     - both clocks at 40 ns (25 MHz). The longest chain (1,911 flops) shifts
        in about 76 us.
 
 ``test_mode`` holds every clock gate open, bypasses both reset synchronizers
@@ -629,12 +628,12 @@ What was checked
      - Result
      - Limits of the check
    * - setup and hold, both modes, slow, typical and fast corners
-     - top +0.635 ns setup (slow) and +0.064 ns hold (fast), tile +0.144 ns
+     - top +0.398 ns setup (slow) and +0.058 ns hold (fast), tile +0.144 ns
        and +0.055 ns
      - extracted parasitics and 5% OCV. The kit's extraction rules are nominal,
        so maximum and minimum RC are their capacitance times 1.12 and 0.88.
    * - flat timing through both levels
-     - tile-to-tile hop +2.915 ns setup (slow), +0.735 ns hold (fast); the
+     - tile-to-tile hop +2.934 ns setup (slow), +0.707 ns hold (fast); the
        memory clock lead inside its window at both corners
      - the project's own check (``runs/own_checks.txt``)
    * - DRC
@@ -656,10 +655,10 @@ What was checked
      - table above
      - ideal supplies at the assumed feed points
    * - power
-     - 65.46 mW for the top with its tiles
+     - 63.39 mW for the top with its tiles
      - workload at the typical corner, glitch power left out
    * - slew and load limits
-     - at the slow corner at least 10.1% of every limit in hand at the top and
+     - at the slow corner at least 10.4% of every limit in hand at the top and
        47.3% in the tile
      - the project's own check (``make limit-margins``) on the sign-off's
        netlists and extraction, both modes, three corners; it fails under 5%

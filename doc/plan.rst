@@ -639,8 +639,9 @@ access that is in flight when a reset comes completes as issued.
        and the flag that a result is held
    * - none
      - pin registers (phase inputs, BIST bus including ``bist_en``, SRAM
-       pins), capture registers, the ``BIST_EN`` and ``bist_ready`` registers,
-       which follow the BIST state, and data registers
+       pins), capture registers and the ``ram_access`` flags that clock them,
+       the ``BIST_EN`` and ``bist_ready`` registers, which follow the BIST
+       state, and data registers
 
 Cycle 0
 -------
@@ -779,7 +780,7 @@ There are six chains, and none crosses a clock domain.
    * - 4
      - top compute domain
      - ``clk``
-     - 1,907 flops
+     - 1,911 flops
    * - 5
      - top ring domain
      - ``ring_clk``
@@ -790,7 +791,7 @@ In the RTL the tiles' ``scan_out`` and the top's ``scan_out[5:4]`` are tied to
 The lengths are those of the routed databases, and the order of every chain
 is in ``views/fts_tile_scan_chains.txt`` and ``views/fts_top_scan_chains.txt``
 (``make scan-chains-tile scan-chains-top``). A shift through the longest chain
-takes 1,907 cycles of the 25 MHz shift clock, about 76 us.
+takes 1,911 cycles of the 25 MHz shift clock, about 76 us.
 
 
 Clock plan
@@ -815,8 +816,9 @@ distributors, for the hub, the column and the west strip, so that no net
 exceeds the fanout limit of 8. Each tile clock pin has a tap of its own, aimed
 ahead of the top's registers by the tile's insertion delay, so that the tile's
 registers arrive with the top's. The tile's insertion delay is the figure that
-the session of the tile's slow timing view measures, 1.411 ns in release 1.1
-(1.020 ns in release 1.0.1), so it follows the tile's own tree.
+the session of the tile's slow timing view measures, 1.411 ns in the release
+1.1.1 run (``runs/release.rst``) and 1.020 ns in release 1.0.1, so it follows
+the tile's own tree.
 
 Every buffer is sized to the net it drives. A local tree's leaves are
 ``sg13g2_buf_2`` with at most eight clock pins within 50 um, and its branches
@@ -831,26 +833,37 @@ and ``sg13g2_buf_2`` leaves, with no dummy loads.
 
 Clock gates are the kit's integrated gate ``sg13g2_slgcp_1`` behind the
 wrapper ``fts_clock_gate``, with ``test_mode`` on ``SCE``. The shadow and
-active setting banks are gated by their load enables. Every gate stands beside
-the root, except the BIST bus gate, most of whose registers are on the west
-strip, which stands at the top of that strip. A ``sg13g2_buf_16`` beside each
-gate drives its branches, and the gated registers are split by region in the
-same way, each region's part with a tap of its own fed from the gate.
+active setting banks are gated by their load enables. Each coefficient
+memory's 64-bit capture register is gated by ``ram_access``, a flag that is 1
+after every edge at which the memory's functional port or, while ``BIST_EN``
+is high, its BIST port is enabled, since the memory's output changes only at
+such an edge. In the workload these registers load 0.002 times a cycle
+(``runs/power.rst``). Until the first access after power-up or after
+``test_mode`` falls, a capture register holds a stale word, which nothing
+reads. Every gate stands beside the root, except the BIST bus gate, most of
+whose registers are on the west strip, which stands at the top of that strip.
+A ``sg13g2_buf_16`` beside each gate drives its branches, and the gated
+registers are split by region in the same way, each region's part with a tap
+of its own fed from the gate.
 
 The taps are balanced twice. After the tree is built, each group's mean
-latency at the slow corner is timed on the placement estimate, and every
-group that arrives early gets delay cells at its tap's input until it lies
-within 50 ps of the latest group. The sign-off ECO times the groups again on
-the sign-off's own extraction and adds delay where a group is more than 70 ps
-early. The smallest step, a ``sg13g2_buf_4`` before a tap, adds about 0.12 ns.
-The target is a spread of the top's register arrivals of at most 0.35 ns at the
-slow corner, with every tile register within 0.35 ns of the top's mean, which
-``make clock-report`` checks on the extracted final database. The plan first
-gave 0.175 ns for the tiles, which neither release met (release 1.0.1
--0.209 ns, release 1.1 -0.202 to +0.178 ns). Release 1.1 spreads the top's
-registers 0.336 ns at the slow corner, close to the limit, because its
-``sg13g2_buf_8`` branches and ``sg13g2_buf_2`` leaves spread each hub part's
-registers by about 0.2 ns once routed.
+latency at the slow corner is timed on the placement estimate, and every group
+that arrives early gets delay cells at its tap's input until it lies within
+50 ps of the latest group. Before that, a register that arrives more than
+0.1 ns before its group's mean gets a buffer in front of its clock pin. The
+tree builder hangs a few lone registers on short branches near their tap, and
+these would otherwise set the early end of the spread. The first round of the
+sign-off ECO does both again on the sign-off's own extraction, for registers
+more than 0.1 ns and groups more than 70 ps early. The smallest step, a
+``sg13g2_buf_4`` before a tap, adds about 0.12 ns. The target is a spread of
+the top's register arrivals of at most 0.35 ns at the slow corner, with every
+tile register within 0.35 ns of the top's mean, which ``make clock-report``
+checks on the extracted final database. The plan first gave 0.175 ns for the
+tiles, which no release has met (release 1.0.1 -0.209 ns, release 1.1 -0.202
+to +0.178 ns). In the release 1.1.1 run (``runs/release.rst``) the tile
+registers lie -0.215 to +0.187 ns from the top's mean at the slow corner, and
+the top's registers spread 0.168 ns. The delay in front of early clock pins
+halved that spread from the 0.336 ns of release 1.1.
 
 ``ring_clk`` enters on the north edge at the spine between tile 1 and tile 2.
 Its 238 registers get one tree from the tree builder. Its uncertainty of
@@ -863,11 +876,12 @@ Memory clock lead
 The SRAM read ports are the tightest paths. At the slow corner the 512x16
 delivers its data about 6.5 ns after the clock and the 256x64 about 5.3 ns. Each
 read port is therefore captured by a register placed beside its output pins
-with no logic in between, and the memories' clock leads the top's registers.
-The memory clock pins are taken off the net before the tree is built and hang
-on a branch of their own from the clock port, with delay cells at its root
-that bring the lead to ``FTS_SRAM_CLOCK_LEAD`` (1.2 ns at the slow corner on
-the placement estimate).
+with no logic in between (the flow holds the coefficient memories' read
+registers there during global placement), and the memories' clock leads the
+top's registers. The memory clock pins are taken off the net before the tree
+is built and hang on a branch of their own from the clock port, with delay
+cells at its root that bring the lead to ``FTS_SRAM_CLOCK_LEAD`` (1.2 ns at the
+slow corner on the placement estimate).
 
 The lead L of a memory is the mean latency at the top's register clock pins
 less the latency at the memory's clock pins. A longer lead helps the memory
@@ -895,20 +909,20 @@ The setup checks of both sides bound L far outside this window. Flat timing
 finds each end exactly, per memory and corner, from the worst hold slack of
 the memory's input paths and of its read paths: the low end is L less the
 first, the high end L plus the second. It reports the lead of every memory and
-fails where one lies outside its window. On the release 1.1 build
-(``runs/power.rst``) the leads and windows are, in ns:
+fails where one lies outside its window. In the release 1.1.1 run
+(``runs/release.rst``) the leads and windows are, in ns:
 
 ========  ============  ==============  ============  ==============
 Memory    Lead, slow    Window, slow    Lead, fast    Window, fast
 ========  ============  ==============  ============  ==============
-u_cmem0   1.333         0.540 to 4.622  0.519         0.238 to 1.653
-u_cmem1   1.332         0.348 to 4.631  0.519         0.169 to 1.656
-u_cmem2   1.284         0.119 to 4.579  0.488         0.066 to 1.634
-u_cmem3   1.242         0.175 to 4.533  0.460         0.120 to 1.613
-u_dmem0   1.433         0.310 to 5.669  0.554         0.163 to 2.037
-u_dmem1   1.447         0.253 to 5.669  0.566         0.142 to 2.020
-u_dmem2   1.432         0.234 to 5.699  0.554         0.139 to 2.047
-u_dmem3   1.451         0.346 to 5.669  0.570         0.178 to 2.021
+u_cmem0   1.352         0.504 to 4.556  0.539         0.233 to 1.629
+u_cmem1   1.352         0.503 to 4.663  0.540         0.232 to 1.677
+u_cmem2   1.307         0.185 to 4.600  0.508         0.077 to 1.643
+u_cmem3   1.297         0.264 to 4.607  0.502         0.114 to 1.638
+u_dmem0   1.420         0.313 to 5.655  0.542         0.164 to 2.033
+u_dmem1   1.462         0.364 to 5.672  0.576         0.167 to 2.036
+u_dmem2   1.420         0.224 to 5.665  0.542         0.144 to 2.035
+u_dmem3   1.451         0.301 to 5.674  0.567         0.170 to 2.034
 ========  ============  ==============  ============  ==============
 
 The measured low ends lie below the Liberty estimate because the pin registers'
@@ -917,12 +931,12 @@ cells on the memory inputs.
 
 The lead is aimed so that the fast corner, where the window is narrowest,
 keeps margin at both ends: about 0.3 ns above the low end and 1.1 ns below
-the high end. On the release 1.1 build the least margins at the fast corner
-are 0.28 ns above the low end and 1.13 ns below the high end, both at
-``u_cmem0``. The branch is aimed at the slow corner on the placement
-estimate, so its leads there (1.24 to 1.45 ns once routed) rise with the
-registers' mean arrival, which the later tile taps pushed from 2.37 ns to
-2.76 ns.
+the high end. In the release 1.1.1 run the least margins at the fast corner
+are 0.31 ns above the low end and 1.09 ns below the high end, both at
+``u_cmem0``. The branch is aimed at the slow corner on the placement estimate,
+so its leads there (1.30 to 1.46 ns once routed in the release 1.1.1 run) rise
+with the registers' mean arrival, which the later tile taps of release 1.1
+pushed from 2.37 ns to 2.76 ns (``runs/power.rst``).
 
 
 Floorplan
@@ -1207,7 +1221,7 @@ would be 52% over, so ``N_BINS_DEFAULT`` in ``fts_pkg`` is 4. The trial alone
 would have pointed to six.
 
 The top's own logic, without the tiles and the SRAMs, is planned at the
-13,835 cells that the flow's synthesis gives with ``N_BINS`` = 4. This is the
+13,852 cells that the flow's synthesis gives with ``N_BINS`` = 4. This is the
 netlist that the clean checkout's sign-off run of the top took
 (``runs/fts_top_signoff.txt``, figure ``synth_cells`` in ``runs/signoff.csv``),
 and the figure replaces the first estimate of about 10,000. The count of 13,777
@@ -1240,9 +1254,9 @@ for the same logic.
    * - register file, with its clock gate
      - 1
      - 765
-   * - sequencer, with its five clock gates
+   * - sequencer, with its nine clock gates
      - 1
-     - 729
+     - 746
    * - reset synchronizers
      - 2
      - 14
@@ -1254,12 +1268,12 @@ for the same logic.
      - 73
    * - total
      -
-     - 13,835
+     - 13,852
 
 The reduction alone takes 6,058 cells. Each of its four lanes (I and Q of both
 outputs) adds four 24-bit chain outputs into 26 bits with three adders, shifts
 by 0 to 15 with rounding, saturates, and holds 68 flops. The other units come to
-7,777 cells together, within the estimate. The reduction's adders and shifters,
+7,794 cells together, within the estimate. The reduction's adders and shifters,
 mapped without restructuring as in the tile, make up the rest. Nothing was added
 or left out to move either count.
 

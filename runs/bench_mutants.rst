@@ -23,7 +23,9 @@ For release 1.1 the top's RTL was tried with each coefficient capture register b
 clock gate (runs/power.rst, Idle registers). On that RTL ``signoff run --only
 design,bench,coverage,mutants`` passed with the same draw and the same verdicts (top
 30/30, control 16/20) and 99.3% of lines and branches covered. The gates were not taken
-into the release, whose RTL is that of release 1.0.1.
+into release 1.1, whose RTL is that of release 1.0.1. Release 1.1.1 carries them, and
+its full sign-off runs drew the same mutants with the same verdicts (top 30/30, control
+16/20, one proved equivalent and one set aside); equivalence passes on the gated RTL.
 
 Coverage stays where it was: 99.3% of the lines and branches at the top (900 of 906
 lines, 531 of 535 branches) and 100% of both in the tile. All eleven runs together take

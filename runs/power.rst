@@ -6,7 +6,9 @@ Release 1.0.1 took 77.67 mW on the bench's workload (the top's sign-off
 into the clock networks. Release 1.1 rebuilds both levels' clock trees with
 buffers sized to their nets and takes 65.46 mW, with each tile at 9.01 mW,
 against the goals of 68.0 mW and 9.5 mW that the sign-off configurations now
-carry. The RTL is that of release 1.0.1.
+carry. The RTL is that of release 1.0.1. Release 1.1.1 adds clock gates on
+the coefficient capture registers, which load 0.002 times a cycle, and takes
+63.39 mW (Idle registers).
 
 How the tables are made
 -----------------------
@@ -39,8 +41,10 @@ Before and after
 ----------------
 
 The sign-off runs of the release 1.0.1 build (``runs/power/release_1.0.1_*``)
-and of the recorded release 1.1 build (``runs/power/fts_*``), in mW at the
-typical corner. Fill, tap and antenna cells take nothing and are left out.
+and of the recorded release 1.1 build (the top's tables in
+``runs/power/release_1.1_*``, the tile's in ``runs/power/fts_tile_*``, which
+release 1.1.1 did not change), in mW at the typical corner. The release 1.1.1
+run's tables are ``runs/power/fts_*``. Fill, tap and antenna cells take nothing and are left out.
 
 The top, with each tile at its own run's figure:
 
@@ -196,6 +200,63 @@ and 2 for the same trees without the gates), and the repair's buffers left
 one. The gating was taken out of release 1.1; the ring bridge's fields,
 which are also the two ends of the ring crossings, were not tried.
 
+The trunks were not the main cause. The congestion reports of that build
+name the capture registers' outputs and the read buffers' nets four times as
+often as any clock net, and the gated nets had pulled 28 of coefficient
+memory 3's capture registers into the channel below its row, while that
+memory's pins face the hub, so each of their read nets ran round the row's
+end. The plan places every read register beside its memory's output pins,
+which the flow had left to the placer. A first fix gave each memory's read
+registers a placement region on their pin side, and the global placer
+diverged on it::
+
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Release 1.1.1 holds each coefficient memory read register just outside its
+memory's pin keep-out, at its pin, while global placement runs, and releases
+it to the legalizer afterwards (``flow/fts_top/capture_place.tcl``). Each
+gate's registers then lie in one channel, or for memory 3 in the two hub parts
+above it, so the gates have five taps instead of seven, and only five memory
+outputs (all of delay memories) still need a buffer beside the pin, against
+108. Global routing needed 15 passes (275, 49 and 2 overflowing cells after 5,
+10 and 15) and ended with none after repair.
+
+That build's first ECO round measured a wider register spread than release
+1.1 on the same extraction (0.282 ns against 0.200 ns), and its tree stage
+spread the top's registers 0.318 ns. The early end was eight lone registers
+that the tree builder had hung on short branches near their taps, 0.14 to
+0.20 ns before their groups' means. The tree stage now puts a buffer in front
+of the clock pin of any register more than 0.1 ns before its group's mean
+(``delay_early_registers`` in ``flow/fts_top/clock_balance.tcl``, which the
+sign-off ECO's first round runs again on the extraction). The eight registers
+got one buffer each, and the routed top's registers spread 0.168 ns at the
+slow corner, half of release 1.1's 0.336 ns. That build's top sign-off run
+failed only ``rebuilt`` (the committed scan chain description was still
+release 1.1's), ``levels`` (its tile sign-off was copied from the release 1.1
+build, which predates the RTL change) and ``record`` (the figures recorded
+for release 1.1), and passed the other 29 checks. Balancing each group by the
+middle of its range instead of its mean was also tried at the tree stage
+(0.303 ns against 0.318 ns) and dropped for this.
+
+With the gates the capture registers' clock pins take 0.07 mW instead of
+1.25 mW, and the gated branches below them are idle too:
+
+=========================================  =========  =========
+Part of the top (mW)                       Release    Release
+                                           1.1        1.1.1
+=========================================  =========  =========
+free-running registers                     7.758      6.540
+gated registers                            0.035      0.067
+free local tree leaves                     2.916      2.370
+free local tree branches (level 2 and up)  1.986      1.602
+gated local trees                          0.007      0.019
+clock network above the local trees        1.667      1.726
+block total                                65.457     63.395
+=========================================  =========  =========
+
+Each capture gate passes 0.0078 pulses a cycle in the workload. The block
+takes 2.06 mW less, 63.39 mW against the goal of 68.0 mW.
+
 What each change gained
 -----------------------
 
@@ -224,41 +285,43 @@ logic rose by 0.08 mW.
 Everything else
 ---------------
 
-Figures of the release 1.0.1 build against the recorded release 1.1 build,
-from the sign-off (``slack``, ``clocks``), ``scripts/hold_cells.tcl``, the own
-clock report and flat timing, and the logs of the timing view sessions.
+Figures of the release 1.0.1 build against the recorded release 1.1 and
+1.1.1 builds, from the sign-off (``slack``, ``clocks``),
+``scripts/hold_cells.tcl``, the own clock report and flat timing, and the logs
+of the timing view sessions.
 
-================================================  =====================  =====================
-Figure                                            Release 1.0.1          Release 1.1
-================================================  =====================  =====================
-top setup slack, slow (ns)                        +0.070                 +0.635
-tile setup slack, slow (ns)                       +0.207                 +0.144
-hold slack, fast, top and tile (ns)               +0.052, +0.053         +0.064, +0.055
-hold delay cells in the top                       2,093                  2,133
-of them in the ring domain                        1,446                  1,450
-of them at memory inputs                          151                    119
-top registers' spread, slow and fast (ns)         0.209, 0.124           0.336, 0.139
-tile registers from the top's mean, slow (ns)     -0.209 to +0.105       -0.202 to +0.178
-memory clock lead, slow (ns)                      1.11 to 1.29           1.24 to 1.45
-memory clock lead, fast (ns)                      0.42 to 0.51           0.46 to 0.57
-clock pin transition, typical, top and tile (ps)  79.4, 65.1             107.1, 101.6
-``clk`` insertion in the top's views (ns)         2.310, 1.466, 1.006    2.698, 1.686, 1.138   
-``ring_clk`` insertion in the top's views (ns)    0.608, 0.395, 0.278    0.725, 0.454, 0.305   
-``clk`` insertion in the tile's views (ns)        1.020, 0.648, 0.443    1.411, 0.870, 0.572
-cell area, top and tile (um2)                     367,538, 222,930       350,029, 219,185
-================================================  =====================  =====================
+================================================  =====================  =====================  =====================
+Figure                                            Release 1.0.1          Release 1.1            Release 1.1.1
+================================================  =====================  =====================  =====================
+top setup slack, slow (ns)                        +0.070                 +0.635                 +0.398
+tile setup slack, slow (ns)                       +0.207                 +0.144                 +0.144
+hold slack, fast, top and tile (ns)               +0.052, +0.053         +0.064, +0.055         +0.058, +0.055
+hold delay cells in the top                       2,093                  2,133                  2,067
+of them in the ring domain                        1,446                  1,450                  1,454
+of them at memory inputs                          151                    119                    85
+top registers' spread, slow and fast (ns)         0.209, 0.124           0.336, 0.139           0.168, 0.074
+tile registers from the top's mean, slow (ns)     -0.209 to +0.105       -0.202 to +0.178       -0.215 to +0.187
+memory clock lead, slow (ns)                      1.11 to 1.29           1.24 to 1.45           1.30 to 1.46
+memory clock lead, fast (ns)                      0.42 to 0.51           0.46 to 0.57           0.50 to 0.58
+clock pin transition, typical, top and tile (ps)  79.4, 65.1             107.1, 101.6           107.0, 101.6
+``clk`` insertion in the top's views (ns)         2.310, 1.466, 1.006    2.698, 1.686, 1.138    2.700, 1.688, 1.138
+``ring_clk`` insertion in the top's views (ns)    0.608, 0.395, 0.278    0.725, 0.454, 0.305    0.732, 0.460, 0.310
+``clk`` insertion in the tile's views (ns)        1.020, 0.648, 0.443    1.411, 0.870, 0.572    1.411, 0.870, 0.572
+cell area, top and tile (um2)                     367,538, 222,930       350,029, 219,185       353,218, 219,185
+================================================  =====================  =====================  =====================
 
 View insertions are slow, typical and fast. The memory leads stay inside
-their windows (slow 0.54 to 4.53 ns, fast 0.24 to 1.61 ns on this build). The
-worst setup path is still the register-ring readback from
-``u_ring_bridge/cmd_addr[9]`` to ``u_regs/cmd_rdata``. Its data path is
-6.95 ns in this build against 7.70 ns, from the timing repair of another
-placement, and its capture clock arrives 0.27 ns before the launch clock
-against 0.32 ns. The top's registers spread wider, 0.336 ns against the
-0.35 ns that the clock report allows at the slow corner, because the local
-trees' ``sg13g2_buf_8`` branches and ``sg13g2_buf_2`` leaves spread a hub
-part's registers by about 0.2 ns once routed, against about 0.15 ns with
-``sg13g2_buf_16``.
+their windows (release 1.1.1: slow 0.50 to 4.56 ns, fast 0.23 to 1.63 ns). In
+releases 1.0.1 and 1.1 the worst setup path was the register-ring readback
+from ``u_ring_bridge/cmd_addr[9]`` to ``u_regs/cmd_rdata``, whose data path
+was 6.95 ns in release 1.1 against 7.70 ns, from the timing repair of another
+placement. In release 1.1.1 it is a BIST readback path, from
+``u_bist/sel_delay[0][4]`` to ``u_bist/bist_dout[2]`` (+0.398 ns). Release
+1.1's top registers spread 0.336 ns, close to the 0.35 ns that the clock
+report allows at the slow corner, because the local trees' ``sg13g2_buf_8``
+branches and ``sg13g2_buf_2`` leaves left a few lone registers on short
+branches, up to 0.2 ns early. Release 1.1.1 delays those clock pins and
+spreads the registers 0.168 ns.
 
 Not checked
 -----------

@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is built from commit 9a0c32c in a new clean checkout with an
+empty ``build/`` linked to a cache folder, on the machine's 15 cores, by one
+command with nothing done by hand between its steps::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+The figures that the sign-off compares (``record``) were written beforehand
+from another clean build, of commit 2480b24 (``make signoff
+SIGNOFF_FLAGS=--record``, 87 minutes, SIGNOFF PASS at both levels, own checks
+and views' check passing), whose flow inputs equal 9a0c32c's; 9a0c32c adds
+only the recorded ``runs/signoff.csv``. The record build ran while the last
+trial's sign-off was still running, so it took longer than the release.
+
+One start, 74 minutes, ``rc=0``. The tile gave SIGNOFF PASS with the release
+bars (30 checks), the top too (32 checks, ``goals`` with the block's power
+goal and ``record`` with 20 of 20 figures as recorded), the own checks passed
+and the views' check passed. The view script replaced the slow and typical
+views' latest clock tree path figure of ``clk`` (1.341 ns written against
+2.800 ns measured at the slow corner), as its log says.
+
+Stages
+~~~~~~
+
+``scripts/stage_hashes.py`` on this build and the recorded build finds every
+stage of both levels equal, the ECO rounds, the GDS files, the tile's views
+and the scan chain descriptions included, except the top's global route
+database, whose pin access numbering follows the router's threads
+(runs/rebuild.rst)::
+
+    fts_tile  5_1_grt.odb                  a1f9ee7a5f0f98650d7d  a1f9ee7a5f0f98650d7d
+    fts_top   5_1_grt.odb                  0b9a8db9224fa513d6de  f3c510944f81024fb0f2  DIFFERS
+    fts_top   5_2_route.odb                3c5b29df559e3b83ef45  3c5b29df559e3b83ef45
+    fts_top   eco/6_final.odb              2bb552ccb99461174cf3  2bb552ccb99461174cf3
+    fts_top   eco/6_final.gds              6dbc804b276a09c4060a  6dbc804b276a09c4060a
+    fts_top   fts_top_scan_chains.txt      95ee2ad1fa4c1a2a11b6  95ee2ad1fa4c1a2a11b6
+
+Summary lines
+~~~~~~~~~~~~~
+
+::
+
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=16083 die_area_um2=3.9777e+05 core_area_um2=3.8623e+05 cell_area_um2=2.1918e+05 wire_length_um=5.1638e+05 power_mw=9.0149 period_ns=8.695 setup_slack_ns=0.1435 hold_slack_ns=0.054583 timed_endpoints=6544 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS fts_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13852 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.5322e+05 wire_length_um=2.6509e+06 power_mw=63.395 period_ns=8.695 setup_slack_ns=0.39848 hold_slack_ns=0.057656 timed_endpoints=12350 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
+    SIGNOFF PASS fts_top: 32 passed; not applicable: frozen, faults
+
+The sign-off logs' lines are in runs/fts_tile_signoff.txt and
+runs/fts_top_signoff.txt, the own checks in runs/own_checks.txt, the views'
+check in runs/views_check.txt and the power tables in runs/power/. From the
+own checks::
+
+    XSIM PASS control outputs known after every reset, 20 ring beats out, to 14610 ns
+    SCAN PASS six chains over 4334 shifts
+    clock clk, func slow: top registers spread 0.168 ns, tile registers -0.215 to +0.187 ns from the top's mean
+    clock clk, func fast: top registers spread 0.074 ns, tile registers -0.129 to +0.027 ns from the top's mean
+
 Release 1.1
 -----------
 

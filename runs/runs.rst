@@ -56,4 +56,12 @@ recorded 1.1 build, tile               tile    sign-off PASS   +0.144    0      
 recorded 1.1 build, top                top     sign-off PASS   +0.635    0         +0.064     0         0      350,029      power.rst
 release 1.1, tile                      tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
 release 1.1, top                       top     sign-off PASS   +0.635    0         +0.064     0         0      350,029      release.rst
+read registers in placement regions    top     global place    -         -         -          -         -      -            power.rst
+read registers held at pins, gated     top     detailed route  +0.031    0         -          0         0      -            power.rst
+groups balanced by range middle        top     clock tree      -         -         -          -         -      -            power.rst
+early clock pins delayed, gated        top     sign-off FAIL   +0.398    0         +0.058     0         0      353,218      power.rst
+recorded 1.1.1 build, tile             tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
+recorded 1.1.1 build, top              top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
+release 1.1.1, tile                    tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
+release 1.1.1, top                     top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -13,60 +13,69 @@ sequencer and the register-ring node.
 
 ## Targets
 
-| Target | Specification | Release 1.1 run | Source |
+| Target | Specification | Release 1.1.1 run | Source |
 |---|---|---|---|
-| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.144 ns, top +0.635 ns | sign-off `slack` |
-| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.064 ns | sign-off `slack` |
+| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.144 ns, top +0.398 ns | sign-off `slack` |
+| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.058 ns | sign-off `slack` |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +2.915 ns setup (slow), +0.735 ns hold (fast) | own flat timing |
+| Tile-to-tile hop | one cycle, setup and hold flat | +2.934 ns setup (slow), +0.707 ns hold (fast) | own flat timing |
 | Tile outline | 476.16 x 835.38 um, at most 397,800 um2 | 397,775 um2, 57.7% utilization | sign-off `goals` |
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
-| Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.056% (0.67 mV) | sign-off `ir` |
-| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 65.46 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the four delay memories 12.54 mW, the four coefficient memories 0.48 mW, the top's own cells 16.38 mW (6.59 mW of it clock); 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst) |
-| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.336 ns (2.577 to 2.912 ns); tile registers -0.202 to +0.178 ns from the top's mean, within the 0.35 ns that the clock report allows; fast 0.139 ns | own clock report |
-| Hold delay cells | count, cause above 500 | 2,133 delay cells in the final top: 1,450 in the ring domain (1.2 ns hold uncertainty), 119 at memory inputs, 564 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
-| Memory clock lead | inside its window at each corner | slow 1.24 to 1.45 ns, fast 0.46 to 0.57 ns, inside the part that all eight memories' windows share (0.54 to 4.53 ns slow, 0.24 to 1.61 ns fast) | own flat timing |
-| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 47.3% of a slew limit, 48.7% of a load limit; top 10.8% and 10.1%; the own check fails under 5% | own limit margins |
-| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,835 top at synthesis; in the final layouts 17,460 a tile and 21,592 top, 91,432 in all, fill, tap and antenna cells aside | sign-off `size`, `levels`; cell count of the final databases |
+| Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.055% (0.65 mV) | sign-off `ir` |
+| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.39 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the four delay memories 12.54 mW, the four coefficient memories 0.48 mW, the top's own cells 14.31 mW (5.72 mW of it clock); 65.46 mW in release 1.1, 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst) |
+| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.168 ns (2.676 to 2.844 ns); tile registers -0.215 to +0.187 ns from the top's mean, within the 0.35 ns that the clock report allows; fast 0.074 ns | own clock report |
+| Hold delay cells | count, cause above 500 | 2,067 delay cells in the final top: 1,454 in the ring domain (1.2 ns hold uncertainty), 85 at memory inputs, 528 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
+| Memory clock lead | inside its window at each corner | slow 1.30 to 1.46 ns, fast 0.50 to 0.58 ns, inside the part that all eight memories' windows share (0.50 to 4.56 ns slow, 0.23 to 1.63 ns fast) | own flat timing |
+| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 47.3% of a slew limit, 48.7% of a load limit; top 10.4% and 11.2%; the own check fails under 5% | own limit margins |
+| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,852 top at synthesis; in the final layouts 17,460 a tile and 21,679 top, 91,519 in all, fill, tap and antenna cells aside | sign-off `size`, `levels`; cell count of the final databases |
 | Mutants | 85% and 70% | top 30/30 and 16/20, tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
 
 "Own" checks are the project's scripts, run by `make own-checks`
 (runs/own_checks.txt); each fails on its bad input (runs/own_checks_bad.txt,
-run on the recorded build of release 1.0.1; the check scripts have not
-changed since).
+run on the release 1.1.1 build).
 
 ## Releases
 
-Release 1.1 is the build of commit 5c2dfa7 in a clean checkout with an empty
-`build/`, made by one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
-(runs/release.rst): both levels built to GDS from the committed files, the
-top's three-round sign-off ECO, both levels' sign-off runs with the release
-bars (`signoff run --release`), the project's own checks and the hand-off
-views with their check, with nothing done by hand between the steps. It gives
-SIGNOFF PASS with the release bars at both levels (runs/fts_tile_signoff.txt,
-runs/fts_top_signoff.txt), with nothing in `signoff/pending`, the two power
-goals of the sign-off configurations met (block at most 68.0 mW, tile at most
-9.5 mW), and the own checks and the views' check pass. The figures in the
-targets table are that run's; they equal the ones recorded from another clean
-build of the same flow inputs (runs/signoff.csv). The RTL is that of release 1.0.1 and is frozen
-(runs/rtl_freeze.rst).
+Release 1.1.1 is the build of commit 9a0c32c in a clean checkout with an
+empty `build/`, made by one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` (runs/release.rst): both levels built to GDS from the
+committed files, the top's three-round sign-off ECO, both levels' sign-off
+runs with the release bars (`signoff run --release`), the project's own checks
+and the hand-off views with their check, with nothing done by hand between
+the steps. It gives SIGNOFF PASS with the release bars at both levels
+(runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt), with nothing in
+`signoff/pending`, the two power goals of the sign-off configurations met
+(block at most 68.0 mW, tile at most 9.5 mW), and the own checks and the
+views' check pass. The figures in the targets table are that run's; they
+equal the ones recorded from another clean build of the same flow inputs
+(runs/signoff.csv). The RTL changes of 1.1.1 are listed in
+runs/rtl_freeze.rst.
+
+**Release 1.1.1: idle registers.** Release 1.1.1 puts a clock gate in front
+of each coefficient memory's capture register, which loads 0.002 times a
+cycle in the workload, and takes 63.39 mW against release 1.1's 65.46 mW.
+Built into release 1.1, the gates had made the top fail global routing,
+because the gated nets pulled capture registers behind a memory row, away
+from their pins. The flow now holds every coefficient memory read register
+beside its pin during global placement, as the plan places them, and delays
+the clock of any register that the tree builder leaves more than 0.1 ns ahead
+of its tap group, which halves the top's register spread (0.168 ns against
+0.336 ns) (runs/power.rst, Idle registers).
 
 **Release 1.1: power.** Release 1.0.1 took 77.67 mW at the workload, a third
 of it in the clock networks, whose buffers were `sg13g2_buf_16` at every level
 of the top's trees and `sg13g2_buf_8` in the tile's, with dummy loads for
-balance. Release 1.1 sizes every tree buffer to its net (leaves
-`sg13g2_buf_2`, branches `sg13g2_buf_8` at the top and `sg13g2_buf_4` in the
-tile, trunks and taps `sg13g2_buf_8`, no dummy loads) and takes 65.46 mW, each
-tile 9.01 mW (runs/power.rst, with the power tables by part that `make
-power-tables` writes from the sign-off runs into `runs/power/`). Clock gates
-on the coefficient capture registers, which load 0.002 times a cycle and take
-1.25 mW, were built and failed global routing; they are not in the release.
+balance. Release 1.1 (commit 5c2dfa7) sizes every tree buffer to its net
+(leaves `sg13g2_buf_2`, branches `sg13g2_buf_8` at the top and `sg13g2_buf_4`
+in the tile, trunks and taps `sg13g2_buf_8`, no dummy loads) and takes
+65.46 mW, each tile 9.01 mW (runs/power.rst, with the power tables by part
+that `make power-tables` writes from the sign-off runs into `runs/power/`).
 
-Release 1.0.1 (commit b6f8b44) stays buildable from its commit, and its
-figures are in runs/release.rst.
+Releases 1.1 (commit 5c2dfa7) and 1.0.1 (commit b6f8b44) stay buildable from
+their commits, and their figures are in runs/release.rst.
 
 **Repeatable builds.** Clean builds of the same flow inputs give the same
 database, bit for bit, at every stage of both levels, the ECO rounds, the GDS
@@ -74,7 +83,8 @@ files, the tile's views and the scan chain descriptions included, except the
 global route stage's database, which holds the detailed router's pin access
 numbered in the order its threads finish; the builds are equal again from
 detailed routing on (runs/rebuild.rst). This held for three builds of release
-1.0.1 and for the recorded and the release builds of 1.1 (runs/release.rst).
+1.0.1 and for the recorded and the release builds of 1.1 and of 1.1.1
+(runs/release.rst).
 Runs repeat at the flow's fixed 8 threads; other thread counts were not tried.
 
 **Release 1.0 and its rebuild.** Release 1.0 (commit c310a4e) was put together
@@ -176,28 +186,25 @@ in `PDK_ROOT`.
 - Ten mutant survivors (top 96, 106, 108, 110; tile 1, 6, 22, 27, 96, 99) are
   argued from the specification in runs/bench_mutants.rst; the arguments are
   worked by hand, not proved by a tool.
-- Hold repair leaves 2,133 delay cells in the top, 1,450 of them in the ring
+- Hold repair leaves 2,067 delay cells in the top, 1,454 of them in the ring
   domain, whose 1.2 ns hold uncertainty needs about six on every path
-  (runs/fts_top_route/clock_tree.rst), and 119 at memory inputs.
-- The top's registers spread 0.336 ns at the slow corner, 0.014 ns inside the
-  0.35 ns that the clock report allows. The local trees' `sg13g2_buf_8`
-  branches and `sg13g2_buf_2` leaves spread a hub part's registers by about
-  0.2 ns once routed, against about 0.15 ns with `sg13g2_buf_16` in release
-  1.0.1, and the taps are balanced by group means in steps of about 0.12 ns
-  (runs/power.rst). Trees with `sg13g2_buf_16` branches were estimated at
-  67.1 mW at the tree stage, too close to the 68.0 mW goal, and not built.
+  (runs/fts_top_route/clock_tree.rst), and 85 at memory inputs.
+- The delay in front of early clock pins works one register at a time. On
+  another placement a whole leaf could pass its 0.1 ns threshold and get one
+  cell for each register, with no limit on the count, and a register still
+  early after three cells is passed over without an error (design review C11,
+  C12). In release 1.1.1 eight registers needed one cell each.
+- The coefficient read registers are held at spots off the row grid, so the
+  legalizer moves them up to 18 um, and two end 48.7 um from their pins (read
+  nets 11.5 fF against 64 fF; design review C7).
 - The tile's own clock spread (0.317 ns) is bounded by no check, and only its
   mean insertion reaches the top. Its insertion delay grows faster with the
   corner than the top's, so with the taps balanced at the slow corner the
-  tiles' registers arrive up to 0.121 ns before the top's mean at the fast
+  tiles' registers arrive up to 0.129 ns before the top's mean at the fast
   corner (hold from the top into the tiles keeps its margin: hop hold
-  +0.735 ns).
-- Clock gates on the coefficient capture registers (1.25 mW in 1.0.1) passed
-  the bench, coverage and mutants on the RTL but made the top fail global
-  routing (one overflow at coefficient memory 3 after repair), because their
-  taps' trunks crowd the channel below that memory; they are not in release
-  1.1. The ring bridge's command and response fields (0.60 mW), which are also
-  ends of the ring crossings, were not tried (runs/power.rst).
+  +0.707 ns).
+- The ring bridge's command and response fields (0.60 mW), which load seldom
+  too but are also ends of the ring crossings, are not gated (runs/power.rst).
 - The flow's global route stage does not repeat in its database: the
   detailed router's pin access, which it runs on 8 threads, numbers access
   points in the order the threads finish (shown by three runs of the stage
@@ -207,7 +214,8 @@ in `PDK_ROOT`.
   clock insertion of 1.319 ns (one tile's clock pin) where the latest register
   arrival is 2.406 ns. The view script replaces every clock tree path figure
   that is more than 1 ps off the arrivals it measures, and says so in its log;
-  in release 1.1 it replaced none.
+  in release 1.1.1 it replaced the slow and typical views' latest clock tree
+  path of `clk` (1.341 ns written, 2.800 ns measured at the slow corner).
 - The views' check compares the top's Liberty with the layout by the same
   timer that wrote it, so it catches wrong conditions, not a different method;
   the Liberty views are of the functional mode only.
