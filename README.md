@@ -194,6 +194,9 @@ in `PDK_ROOT`.
   cell for each register, with no limit on the count, and a register still
   early after three cells is passed over without an error (design review C11,
   C12). In release 1.1.1 eight registers needed one cell each.
+- `flow/fts_top/capture_place.tcl` repeats the nine-line walk from a memory
+  output to its register that `memory_outputs.tcl` also has; the two were not
+  merged after the release build, to keep its flow inputs.
 - The coefficient read registers are held at spots off the row grid, so the
   legalizer moves them up to 18 um, and two end 48.7 um from their pins (read
   nets 11.5 fF against 64 fF; design review C7).
