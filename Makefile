@@ -243,6 +243,7 @@ signoff-levels: signoff-tile signoff-top
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/views_check.mk
+-include eco/eco.mk
 
 # Stamps for a build kept from before them
 # The build is taken as made from the checkout as it stands: every stage's
