@@ -316,6 +316,16 @@ does nothing.
      - 0
      - sticky, an ``XBAR`` write was refused
    * - ``STATUS``
+     - [18]
+     - out0_saturated
+     - 0
+     - sticky, the clamp changed r for ``dac0_i`` or ``dac0_q``
+   * - ``STATUS``
+     - [19]
+     - out1_saturated
+     - 0
+     - sticky, the clamp changed r for ``dac1_i`` or ``dac1_q``
+   * - ``STATUS``
      - [23:20]
      - muted
      - 0xF
@@ -348,10 +358,19 @@ does nothing.
      - bit k set, tile k takes ``ph1``, otherwise ``ph0``
 
 A read of ``START`` returns the first and last step of the last ``START`` that
-was accepted. A write of any data to ``STATUS`` clears both sticky flags. An
+was accepted. A write of any data to ``STATUS`` clears all four sticky flags. An
 ``XBAR`` write with a select of 5 to 7, or with selects that close a loop,
 completes with ``REFUSED``, leaves the register unchanged and sets
 ``xbar_refused``.
+
+The saturation flags are new in release 1.2. Release 1.1.1 reads 0 in bits 18
+and 19, and its ``STATUS`` write clears ``late_trigger`` and ``xbar_refused``. A
+saturation flag is set at the edge at which a DAC register of its output loads a
+sample that the reduction's clamp changed, so it reads 1 from the cycle in which
+the DAC pins show that sample. A ``STATUS`` read returns the register values of
+the cycle in which the register file starts the access, and a ``STATUS`` write
+that starts in cycle s clears the flags at edge s+1. Cycles and edges are
+numbered as in the plan.
 
 Coefficient words
 -----------------
@@ -589,6 +608,16 @@ Where requests meet
    * - chirp trigger in ``LOAD`` or ``WAIT`` and a ``STATUS`` write in the same
        cycle
      - ``late_trigger`` stays set.
+   * - clamped DAC sample and a ``STATUS`` write that starts in cycle s
+     - A clamped sample loaded at edge s+1, where the write takes effect, sets
+       its flag, which stays set. One loaded at edge s or earlier is cleared.
+   * - ``STATUS`` read that starts in cycle s, and a saturation flag that rises
+     - A flag that rises at edge s+1 (the clamped sample is on the DAC pins from
+       cycle s+1) reads 0. One that rose at edge s reads 1.
+   * - clamped DAC sample and BIST
+     - The DAC registers load zero from edge a+2 of the plan's BIST sequence
+       until BIST has ended, so a sample loaded at edge a+1 is the last that can
+       set a flag before BIST. The flags keep their values through BIST.
    * - chirp trigger in ``IDLE``
      - Ignored, no flag.
    * - ``START`` write during ``LOAD``
@@ -619,6 +648,10 @@ Where requests meet
    * - ring reset during a request
      - A request not yet started is dropped. A started one completes and no
        ``ack`` is raised.
+   * - compute reset and the saturation flags
+     - Both flags are 0 from the reset until the first clamped sample after it.
+   * - ring reset alone and the saturation flags
+     - The flags keep their values.
    * - new frame header before the last beat of an accepted ``WRITE``
      - The ``WRITE`` makes no request. Until another request is accepted, a
        ``FETCH`` returns ``NONE``.

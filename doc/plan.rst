@@ -215,7 +215,9 @@ mask, rounds, shifts and saturates::
 
 Here ``>>>`` is the arithmetic shift, which rounds towards minus infinity, so the
 two lines give round to nearest with ties away from zero. ``dac*_i`` carries I
-and ``dac*_q`` carries Q.
+and ``dac*_q`` carries Q. From release 1.2 a clamp that changes r for I or Q of
+an output also sets that output's sticky saturation flag in ``STATUS``, which the
+interface document specifies.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +631,8 @@ access that is in flight when a reset comes completes as issued.
    * - ``rst_sync_n``, asynchronous
      - the tiles' registers that have a reset, the valid and marker flags of
        the delay controllers and feed registers, the chirp pin registers, the
-       configuration registers, ``cmd_done`` and the DAC registers
+       configuration registers, the saturation flags, ``cmd_done`` and the DAC
+       registers
    * - ``mem_rst``, synchronous
      - the sample counter ``cnt``, the fill counters, ``c_act``, ``c_shadow``,
        the pending marker, the sequencer, the coefficient request, the compute
