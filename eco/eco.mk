@@ -8,7 +8,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/status_flags.patch
 ECO_SRC_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null | sort)
 
-.PHONY: eco-src eco-synth eco-top signoff-top-eco
+.PHONY: eco-src eco-synth eco-insert eco-top signoff-top-eco
 
 $(ECO)/src.hash: FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings 'patch' $(ECO_PATCH) $(ECO_SRC_FILES)
@@ -32,9 +32,12 @@ ECO_VERILOG := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(call config_va
                $(ECO_SYNTH)/fts_tile_ports.v
 ECO_SYNTH_ARGS := $(TOP_FLOW_ARGS) WORK_HOME=$(ECO_SYNTH) VERILOG_FILES="$(ECO_VERILOG)"
 
-$(ECO)/synth.hash: FORCE
+# The patched RTL is read once the patch is applied, so that a change to the
+# bench or the model alone leaves the synthesis as it is.
+$(ECO)/synth.hash: $(ECO)/src.stamp FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(ECO_SYNTH_ARGS)' \
-	  $(ECO)/src.stamp $(filter-out %/fts_tile_ports.v,$(TOP_INPUTS_synth)) $(TOP_WORK)/fts_tile_ports.v
+	  $(filter $(ECO_SRC)/%,$(ECO_VERILOG)) $(filter-out %/fts_tile_ports.v $(filter rtl/%,$(TOP_INPUTS_synth)),$(TOP_INPUTS_synth)) \
+	  $(TOP_WORK)/fts_tile_ports.v
 
 $(ECO)/synth.stamp: $(ECO)/src.stamp $(TOP_WORK)/fts_tile_ports.v $(ECO)/synth.hash
 	rm -rf $(ECO_SYNTH)
@@ -44,3 +47,71 @@ $(ECO)/synth.stamp: $(ECO)/src.stamp $(TOP_WORK)/fts_tile_ports.v $(ECO)/synth.h
 	cp $(@:.stamp=.hash) $@
 
 eco-synth: $(ECO)/synth.stamp
+
+# Cones of the changed registers in the patched synthesis, and the estimate
+# of the cells that the ECO adds
+# Each step after synthesis follows the content of the files that the step
+# before wrote, so that a rebuild that gives the same netlist or cones stops
+# there.
+$(ECO)/cones.hash: $(ECO)/synth.stamp FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings 'cones' $(ECO_SYNTH_RESULTS)/1_2_yosys.v eco/cones.tcl
+
+$(ECO)/cones.stamp: $(ECO)/synth.stamp $(ECO)/cones.hash
+	mkdir -p $(ECO)/cones
+	ECO_SYNTH_ODB=$(ECO_SYNTH_RESULTS)/1_synth.odb ECO_CONES=$(ECO)/cones/cones.tcl \
+	  openroad -no_init -no_splash -exit -threads 1 eco/cones.tcl > $(ECO)/cones/cones.log 2>&1 \
+	  || { tail -5 $(ECO)/cones/cones.log; exit 1; }
+	grep '^cones:' $(ECO)/cones/cones.log
+	cp $(@:.stamp=.hash) $@
+
+# The ECO on the routed top
+# A flow variant of the top of its own, which starts from the final database
+# of the sign-off ECO. Each step saves its database: 6_2_insert.odb with the
+# new cells placed and connected, 6_1_fill.odb routed and filled, then the
+# flow's final report and GDS.
+ECO_VARIANT := saturation
+ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/$(ECO_VARIANT)
+ECO_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/$(ECO_VARIANT)
+ECO_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fts_top/$(ECO_VARIANT)
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(ECO)/insert.hash: $(ECO)/cones.stamp FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
+	  $(TOP_WORK)/eco.stamp $(ECO)/cones/cones.tcl eco/insert.tcl
+
+$(ECO)/insert.stamp: $(TOP_WORK)/eco.stamp $(ECO)/cones.stamp $(ECO)/insert.hash
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO)/route.stamp
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	ECO_CONES=$(ECO)/cones/cones.tcl $(ECO_FLOW) RUN_SCRIPT=eco/insert.tcl RUN_LOG_NAME_STEM=6_2_insert run
+	cp $(@:.stamp=.hash) $@
+
+eco-insert: $(ECO)/insert.stamp
+
+$(ECO)/route.hash: FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
+	  $(ECO)/insert.stamp eco/route.tcl flow/fts_top/route_setup.tcl scripts/gds_dates.py
+
+$(ECO)/route.stamp: $(ECO)/insert.stamp $(ECO)/route.hash
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.*
+	$(ECO_FLOW) RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_3_route run
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+	scripts/gds_dates.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	cp $(@:.stamp=.hash) $@
+
+eco-top: $(ECO)/route.stamp
+
+# Scan chain description of the changed top, which its sign-off compares
+# with the committed copy that scan-chains-top-eco renews
+$(SCAN_BUILT)/fts_top_eco_scan_chains.txt: $(ECO)/route.stamp scripts/scan_chains.py $(SCAN_BUILT)/fts_tile_scan_chains.txt
+	mkdir -p $(@D)
+	scripts/scan_chains.py $(ECO_RESULTS)/6_final.odb $@ --block fts_tile=$(SCAN_BUILT)/fts_tile_scan_chains.txt $(TOP_SCAN_CHAINS)
+
+.PHONY: scan-chains-top-eco
+scan-chains-top-eco: $(SCAN_BUILT)/fts_top_eco_scan_chains.txt
+	cp $< views/fts_top_eco_scan_chains.txt
+
+signoff-top-eco: eco-top $(SCAN_BUILT)/fts_top_eco_scan_chains.txt | signoff-tile
+	signoff run signoff/fts_top_eco.toml -j 6 $(SIGNOFF_FLAGS)

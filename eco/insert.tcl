@@ -1,0 +1,404 @@
+# Saturation flags into the routed top
+# The cones of the patched synthesis are built again from new cells beside
+# the registers that feed them. Every cell of the released top stays where
+# it is. The two flags are scan flops on an existing leaf of the clock tree
+# and join an existing chain, and the read multiplexer gates that the new
+# cones of STATUS bits 18 and 19 replace are swept.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(ECO_CONES)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/6_2_insert.txt w]
+proc note {text} {
+  puts "ECO $text"
+  puts $::report $text
+}
+
+remove_fillers
+set start_insts {}
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Registers of the routed top
+# Names match the patched synthesis up to the flop kind after the $ sign.
+# The tie cell of a flop without reset carries the flop's name too.
+proc routed_register {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { return $inst }
+  set stem "[lindex [split $name \$] 0]\$"
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first $stem [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "ECO: [llength $found] registers for $name" }
+  lindex $found 0
+}
+
+# Nets whose pins change, routed again later
+set touched_nets {}
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+# New flags
+# Scan flops with reset, as the flow's scan replacement makes of the
+# synthesis' reset flops
+set scan_master(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_master(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set new_registers {}
+foreach target $eco_targets {
+  lassign $target kind name master pin net
+  if {$kind ne "new"} continue
+  if {[$block findInst $name] ne "NULL"} { error "ECO: $name is in the routed top already" }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master($master)] $name]
+  lappend new_registers $inst
+  note "new register $name ($scan_master($master))"
+}
+
+# Data pins of the changed registers
+set old_data_nets {}
+foreach target $eco_targets {
+  lassign $target kind name master pin net_name
+  if {$kind eq "new"} continue
+  set iterm [[routed_register $name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_data_nets [$iterm getNet]
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# Sweep
+# Gates left without loads go, back to the registers that fed them. Each
+# input of a swept gate is kept with the chain of plain buffers behind it
+# and the gate's place, so that a new cone can tap the same buffered branch
+# where the old gate stood.
+proc buffer_chain {net} {
+  set chain [list [$net getName]]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    if {[$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} { return $chain }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return {} }
+    set net [[$driver findITerm A] getNet]
+    lappend chain [$net getName]
+  }
+}
+
+set removed {}
+set old_inputs {}
+set queue $old_data_nets
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} continue
+  set master [$driver getMaster]
+  if {[$master isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+  lassign [$driver getLocation] x y
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$input getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+    lappend queue $input
+    touch $input
+    set chain [buffer_chain $input]
+    if {[llength $chain] > 0} { lappend old_inputs [list $chain $x $y] }
+  }
+  lappend removed "[$driver getName] ([$master getName])"
+  odb::dbInst_destroy $driver
+  dict unset touched_nets [$net getName]
+  odb::dbNet_destroy $net
+}
+note "swept: [llength $removed]"
+foreach cell $removed { note "  removed $cell" }
+
+# Taps
+# A register's net is read at the buffered branch that reached a swept gate,
+# the nearest one to the register that still stands.
+set taps {}
+set anchors {}
+foreach entry $old_inputs {
+  lassign $entry chain x y
+  set tap ""
+  foreach name $chain {
+    if {[$block findNet $name] ne "NULL"} { set tap $name; break }
+  }
+  if {$tap eq ""} continue
+  set source [lindex $chain end]
+  if {![dict exists $taps $source]} { dict set taps $source $tap }
+  if {[dict get $taps $source] eq $tap} { dict lappend anchors $tap [list $x $y] }
+}
+dict for {source tap} $taps {
+  if {$source ne $tap} { note "tap of $source: $tap" }
+}
+
+# Nets of the cones
+# A boundary net is the net on the routed register's or block's pin, or its
+# tap. Every other net of a cone is new.
+set nets {}
+proc cone_net {name} {
+  global nets eco_boundary block taps
+  if {[dict exists $nets $name]} { return [dict get $nets $name] }
+  if {[dict exists $eco_boundary $name]} {
+    lassign [dict get $eco_boundary $name] kind inst_name pin
+    if {$kind eq "port"} {
+      set net [[$block findBTerm $inst_name] getNet]
+    } else {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [routed_register $inst_name] }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_[string map {/ _ \\ {} [ _ ] _ $ _ . _} $inst_name]_$pin]
+        $iterm connect $net
+      }
+      if {[dict exists $taps [$net getName]]} {
+        set net [$block findNet [dict get $taps [$net getName]]]
+      }
+    }
+  } else {
+    set net [odb::dbNet_create $block eco_net_[dict size $nets]]
+  }
+  dict set nets $name $net
+  return $net
+}
+
+# Cone gates
+set count 0
+set new_cells {}
+dict for {name cell} $eco_cells {
+  lassign $cell master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_cell_$count]
+  lappend new_cells $inst
+  foreach {pin net_name} $pins {
+    set net [cone_net $net_name]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  incr count
+}
+note "cone gates: [llength $new_cells]"
+note "boundary nets: [dict size $eco_boundary]"
+
+# Data pins from the new cones
+foreach target $eco_targets {
+  lassign $target kind name master pin net_name
+  set inst [expr {$kind eq "new" ? [$block findInst $name] : [routed_register $name]}]
+  [$inst findITerm $pin] connect [cone_net $net_name]
+  note "data pin [$inst getName]/$pin from the new cone"
+}
+
+# New flags' outputs
+# Each flag's net was made where the cones read it, so the new flop drives
+# that net.
+foreach inst $new_registers {
+  set net ""
+  dict for {name net_ref} $nets {
+    if {![dict exists $eco_boundary $name]} continue
+    lassign [dict get $eco_boundary $name] kind inst_name pin
+    if {$kind eq "pin" && $inst_name eq [$inst getName] && $pin eq "Q"} { set net $net_ref }
+  }
+  if {$net eq ""} { error "ECO: nothing reads [$inst getName]" }
+  [$inst findITerm Q] connect $net
+}
+
+# Places
+# Each new cell starts at the mean of the pins that it connects to. The
+# cones' inner nets pull their gates together over a few rounds, and the
+# legalizer then takes the nearest free sites. A tapped net counts at the
+# swept gates' places instead of its driver's. The memories' read registers
+# stand in the memory channels, and gates drawn there by their pins left two
+# of their nets unroutable across a memory between the macro grid's straps,
+# while the swept gates stood where the old routes reached them.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
+set movable [concat $new_cells $new_registers]
+set is_new {}
+set placed {}
+foreach inst $movable { dict set is_new [$inst getName] 1 }
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $movable {
+    set sum_x 0.0
+    set sum_y 0.0
+    set n 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} continue
+      set net_name [$net getName]
+      if {[dict exists $anchors $net_name]} {
+        foreach anchor [dict get $anchors $net_name] {
+          lassign $anchor x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr n
+        }
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $anchors $net_name] && [$other isOutputSignal]} continue
+        if {[dict exists $is_new [$other_inst getName]] && ![dict exists $placed [$other_inst getName]]} continue
+        lassign [pin_xy $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr n
+      }
+    }
+    if {$n > 0} {
+      $inst setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $movable {
+  if {[$inst getPlacementStatus] ne "PLACED"} { error "ECO: no place for [$inst getName]" }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_2_insert_placement.rpt
+
+# Clock, reset and scan of the new flops
+# Each joins the nearest leaf of the free-running compute clock that has
+# room for it under the fanout limit, takes its reset from the nearest
+# register on the same reset buffer tree as STATUS's other flags, and
+# enters the scan chain just before a flop of that leaf.
+proc clock_root {net} {
+  # Up the tree through buffers, inverters, delay cells and clock gates,
+  # to a port or to the first other cell
+  set gated 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 1} { return [list [[lindex $bterms 0] getName] $gated] }
+      return [list "" $gated]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} { set gated 1 }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} { return [list [$driver getName] $gated] }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || $input eq "NULL"} { return [list [$driver getName] $gated] }
+    set net $input
+  }
+}
+
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set reference [routed_register u_regs/xbar_refused]
+set reset_reference [[$reference findITerm RESET_B] getNet]
+set reset_root [lindex [clock_root $reset_reference] 0]
+set max_leaf_loads 6
+
+foreach inst $new_registers {
+  # clock leaf
+  set best ""
+  set best_distance inf
+  foreach other [$block getInsts] {
+    if {[dict exists $is_new [$other getName]]} continue
+    set clock [$other findITerm CLK]
+    if {$clock eq "NULL" || [$other findITerm SCD] eq "NULL"} continue
+    set net [$clock getNet]
+    if {$net eq "NULL" || [net_loads $net] > $max_leaf_loads} continue
+    set d [distance $inst $other]
+    if {$d >= $best_distance} continue
+    lassign [clock_root $net] root gated
+    if {$root ne "clk" || $gated} continue
+    set best $other
+    set best_distance $d
+  }
+  if {$best eq ""} { error "ECO: no clock leaf for [$inst getName]" }
+  set leaf [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  touch $leaf
+  note [format "clock of %s: leaf %s, %d loads before, beside %s (%.1f um)" [$inst getName] [$leaf getName] \
+    [expr {[net_loads $leaf] - 1}] [$best getName] [expr {$best_distance / double($units)}]]
+
+  # reset
+  set best_reset ""
+  set best_distance inf
+  foreach other [$block getInsts] {
+    if {[dict exists $is_new [$other getName]]} continue
+    set reset [$other findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+    set d [distance $inst $other]
+    if {$d >= $best_distance} continue
+    if {[lindex [clock_root [$reset getNet]] 0] ne $reset_root} continue
+    set best_reset [$reset getNet]
+    set best_distance $d
+  }
+  [$inst findITerm RESET_B] connect $best_reset
+  touch $best_reset
+  note [format "reset of %s: %s (%.1f um)" [$inst getName] [$best_reset getName] [expr {$best_distance / double($units)}]]
+
+  # scan: in front of the neighbour on the leaf
+  set next_scan [$best findITerm SCD]
+  set previous [$next_scan getNet]
+  $next_scan disconnect
+  [$inst findITerm SCD] connect $previous
+  $next_scan connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  touch $previous
+  touch [[$inst findITerm Q] getNet]
+  touch [[$best findITerm SCE] getNet]
+  note "scan of [$inst getName]: after the driver of [$previous getName], before [$best getName]"
+}
+
+# Supplies of the new cells
+global_connect
+
+# Cells added and nets to route again
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} { incr added }
+}
+note "cells added: $added"
+note "cells removed: [llength $removed]"
+note "nets to route again: [dict size $touched_nets]"
+set out [open $::env(RESULTS_DIR)/6_2_insert_nets.txt w]
+puts $out [join [dict keys $touched_nets] \n]
+close $out
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_2_insert.odb
