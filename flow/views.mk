@@ -8,12 +8,16 @@ VIEWS_KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Final databases, the sign-off's extraction and the scan chains
+# The Liberty views name the top's database and extraction again, and
+# views-lib fails where the two files differ.
 VIEWS_TOP_FINAL := build/fts_top/results/ihp-sg13g2/fts_top/eco
-VIEWS_TILE_FINAL := build/fts_tile/results/ihp-sg13g2/fts_tile/base
 VIEWS_TOP_PARASITICS := build/signoff/fts_top/parasitics
-VIEWS_TILE_PARASITICS := build/signoff/fts_tile/parasitics
 VIEWS_TOP_SCAN := $(SCAN_BUILT)/fts_top_scan_chains.txt
+VIEWS_TOP_SCAN_COMMITTED := views/fts_top_scan_chains.txt
+VIEWS_TILE_FINAL := build/fts_tile/results/ihp-sg13g2/fts_tile/base
+VIEWS_TILE_PARASITICS := build/signoff/fts_tile/parasitics
 VIEWS_TILE_SCAN := $(SCAN_BUILT)/fts_tile_scan_chains.txt
+VIEWS_TILE_SCAN_COMMITTED := views/fts_tile_scan_chains.txt
 
 # Corners as the sign-off names them, and the short names of the tile's views
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -36,9 +40,20 @@ VIEWS_SCAN := $(VIEWS)/scan/fts_top_scan_chains.txt $(VIEWS)/scan/fts_tile_scan_
 views: views-gds views-lef views-netlist views-spef views-sdc views-scan
 	@echo "views written and checked in $(VIEWS)"
 
+# Record of the top's inputs
+# It is written again only when one of the paths changes, and the top's
+# views depend on it, so that pointing the paths at another database writes
+# every view again even where that database is older than the views.
+VIEWS_TOP_INPUTS := $(VIEWS)/work/fts_top_inputs.txt
+views_top_paths := $(VIEWS_TOP_FINAL) $(VIEWS_TOP_PARASITICS) $(VIEWS_TOP_SCAN) $(VIEWS_TOP_SCAN_COMMITTED)
+
+$(VIEWS_TOP_INPUTS): FORCE
+	@mkdir -p $(@D)
+	@echo "$(views_top_paths)" | cmp -s - $@ || echo "$(views_top_paths)" > $@
+
 # GDS
 # The top's GDS holds the four tiles and the memories, as DRC and LVS read it.
-$(VIEWS)/gds/fts_top.gds: $(VIEWS_TOP_FINAL)/6_final.gds
+$(VIEWS)/gds/fts_top.gds: $(VIEWS_TOP_FINAL)/6_final.gds $(VIEWS_TOP_INPUTS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -59,7 +74,7 @@ scripts/lef_antenna.py:
 	@echo "FAIL  scripts/lef_antenna.py is missing, so the top's abstract can't get its antenna data"
 	@exit 1
 
-$(VIEWS)/work/fts_top_abstract.lef: $(VIEWS_TOP_FINAL)/6_final.odb scripts/views_lef.py
+$(VIEWS)/work/fts_top_abstract.lef: $(VIEWS_TOP_FINAL)/6_final.odb $(VIEWS_TOP_INPUTS) scripts/views_lef.py
 	mkdir -p $(@D)
 	scripts/views_lef.py $< $@ --top-layer TopMetal1 2>&1 | grep -v ORD-0039
 
@@ -79,7 +94,8 @@ views-lef: $(VIEWS_LEF)
 	  --antenna --supply-layer Metal5 --stock 2>&1 | grep -v -E 'ORD-0039|ODB-0227'
 
 # Netlists, without and with supply pins
-$(VIEWS)/verilog/fts_top.v $(VIEWS)/verilog/fts_top_pwr.v &: $(VIEWS_TOP_FINAL)/6_final.odb scripts/views_netlist.tcl
+$(VIEWS)/verilog/fts_top.v $(VIEWS)/verilog/fts_top_pwr.v &: $(VIEWS_TOP_FINAL)/6_final.odb $(VIEWS_TOP_INPUTS) \
+    scripts/views_netlist.tcl
 	mkdir -p $(@D)
 	VIEWS_ODB=$< VIEWS_VERILOG=$(VIEWS)/verilog/fts_top.v VIEWS_POWERED=$(VIEWS)/verilog/fts_top_pwr.v \
 	  openroad -no_splash -exit -threads $(VIEWS_THREADS) scripts/views_netlist.tcl
@@ -99,12 +115,12 @@ views-netlist: $(VIEWS_NETLISTS)
 #   signoff run signoff/fts_top.toml --only parasitics --out build/signoff/views_top
 # and named by VIEWS_TOP_PARASITICS=build/signoff/views_top/parasitics.
 define views_spef_rule
-$(VIEWS)/spef/$(1)_%.spef: $(2)/%.spef $(3)
+$(VIEWS)/spef/$(1)_%.spef: $(2)/%.spef $(3) $(4)
 	mkdir -p $$(@D)
 	@if [ ! $$< -nt $(3) ]; then echo "FAIL  $$< is older than $(3): extract it again"; exit 1; fi
 	cp $$< $$@
 endef
-$(eval $(call views_spef_rule,fts_top,$(VIEWS_TOP_PARASITICS),$(VIEWS_TOP_FINAL)/6_final.odb))
+$(eval $(call views_spef_rule,fts_top,$(VIEWS_TOP_PARASITICS),$(VIEWS_TOP_FINAL)/6_final.odb,$(VIEWS_TOP_INPUTS)))
 $(eval $(call views_spef_rule,fts_tile,$(VIEWS_TILE_PARASITICS),$(VIEWS_TILE_FINAL)/6_final.odb))
 
 views-spef: $(VIEWS_SPEF) $(VIEWS_NETLISTS)
@@ -153,7 +169,11 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 views-sdc: $(VIEWS_SDC)
 
 # Scan chains, as views/ holds them
-$(VIEWS)/scan/%: views/%
+$(VIEWS)/scan/fts_top_scan_chains.txt: $(VIEWS_TOP_SCAN_COMMITTED) $(VIEWS_TOP_INPUTS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/scan/fts_tile_scan_chains.txt: $(VIEWS_TILE_SCAN_COMMITTED)
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -1,9 +1,10 @@
-# Liberty view of the routed fts_top at one corner (VIEWS_CORNER)
+# Liberty view of the routed fts_top at one corner (VIEWS_CORNER) in the mode of VIEWS_SDC
 
-foreach name {VIEWS_CORNER VIEWS_DB VIEWS_SDC VIEWS_SPEF VIEWS_TILE VIEWS_OUT} {
+foreach name {VIEWS_CORNER VIEWS_LIBRARY VIEWS_DB VIEWS_SDC VIEWS_SPEF VIEWS_TILE VIEWS_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 set corner $::env(VIEWS_CORNER)
+set library_name $::env(VIEWS_LIBRARY)
 
 # Libraries of the corner
 # The memories are characterized at -55 C for the fast corner, the cells at
@@ -49,11 +50,11 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts "Insertion delay of $name at $corner: [format %.3f [mean_clock_arrival $name]] ns"
+  puts "Insertion delay of $name in $library_name: [format %.3f [mean_clock_arrival $name]] ns"
 }
 file mkdir $::env(VIEWS_OUT)
-set view $::env(VIEWS_OUT)/fts_top_$corner.lib
-write_timing_model -library_name fts_top_$corner $view
+set view $::env(VIEWS_OUT)/$library_name.lib
+write_timing_model -library_name $library_name $view
 
 # Clock insertion delays
 # write_timing_model can give a clock port a latest rising insertion delay
@@ -108,8 +109,8 @@ foreach line $lines {
     set measured [dict get $insertion $pin $kind $edge]
     dict set seen "$pin $kind $edge" 1
     if {abs($measured - $value) > 0.001} {
-      puts [format "Clock tree path of %s, %s %s at %s: the view had %.5f ns, the latest register and macro arrivals give %.5f ns; replaced" \
-              $pin $kind $edge $corner $value $measured]
+      puts [format "Clock tree path of %s, %s %s in %s: the view had %.5f ns, the latest register and macro arrivals give %.5f ns; replaced" \
+              $pin $kind $edge $library_name $value $measured]
       set line [format "%s%.5f%s" $head $measured $tail]
       incr replaced
     }
@@ -126,5 +127,5 @@ foreach port [dict keys $insertion] {
 set stream [open $view w]
 puts -nonewline $stream [join $out \n]
 close $stream
-puts "Clock tree path figures replaced at $corner: $replaced"
+puts "Clock tree path figures replaced in $library_name: $replaced"
 puts "wrote $view"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bad copies of the fts_top views for make check-views-bad."""
 
+import os
 import re
 import shutil
 import sys
@@ -81,6 +82,17 @@ def main():
         handle.write(f"slow: clock to output {SCALED_PIN} rise against clk: Liberty\n")
         handle.write(f"slow: clock to output {SCALED_PIN} fall against clk: Liberty\n")
         handle.write(f"LEF: pin {MOVED_PIN} differs\n")
+        handle.write("VIEWS CHECK FAIL\n")
+
+    # Shift mode: the functional slow view handed over as the shift view.
+    # With test_mode high the raw resets reach the flops, so the reset
+    # inputs' setup differs between the modes.
+    os.makedirs(f"{out}/shift", exist_ok=True)
+    shutil.copy(f"{library_folder}/fts_top_slow.lib", f"{out}/shift/fts_top_shift_slow.lib")
+    with open(f"{out}/shift/expected.txt", "w") as handle:
+        handle.write(f"slow: library fts_top_slow in {out}/shift/fts_top_shift_slow.lib, expected fts_top_shift_slow\n")
+        handle.write("slow: input setup rst_n rise against clk: Liberty\n")
+        handle.write("slow: input setup ring_rst_n rise against ring_clk: Liberty\n")
         handle.write("VIEWS CHECK FAIL\n")
 
 
