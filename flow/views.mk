@@ -53,9 +53,21 @@ $(VIEWS_TOP_INPUTS): FORCE
 
 # GDS
 # The top's GDS holds the four tiles and the memories, as DRC and LVS read it.
-$(VIEWS)/gds/fts_top.gds: $(VIEWS_TOP_FINAL)/6_final.gds $(VIEWS_TOP_INPUTS)
-	mkdir -p $(@D)
-	cp $< $@
+# The flow's merge adds the tile's copy of every kit cell that the tile uses
+# to the kit's own, so those cells come out with their shapes twice, and the
+# two SRAM macros bring equal via cells under names of their own. The
+# hand-off GDS holds each cell once, and an XOR with the flow's GDS (about
+# two minutes on four threads) must find no difference on any layer.
+VIEWS_XOR_THREADS := 4
+
+$(VIEWS)/gds/fts_top.gds: $(VIEWS_TOP_FINAL)/6_final.gds $(VIEWS_TOP_INPUTS) scripts/gds_unique_cells.py scripts/gds_dates.py
+	mkdir -p $(@D) $(VIEWS)/work
+	$(PYTHON_EXE) scripts/gds_unique_cells.py $< $@ > $(VIEWS)/work/fts_top_unique.log \
+	  || { tail -5 $(VIEWS)/work/fts_top_unique.log; rm -f $@; exit 1; }
+	tail -2 $(VIEWS)/work/fts_top_unique.log
+	strmxor -n $(VIEWS_XOR_THREADS) -p 250 -l $< $@ > $(VIEWS)/work/fts_top_xor.log 2>&1 \
+	  || { tail -15 $(VIEWS)/work/fts_top_xor.log; echo "FAIL  $@ differs from $< in geometry"; rm -f $@; exit 1; }
+	grep -h 'No differences' $(VIEWS)/work/fts_top_xor.log
 
 $(VIEWS)/gds/fts_tile.gds: $(VIEWS_TILE_FINAL)/6_final.gds
 	mkdir -p $(@D)
@@ -194,9 +206,11 @@ views-scan: $(VIEWS_SCAN)
 
 # Bad inputs
 # Each check must fail on a view with a planted fault: a pin dropped and an
-# obstruction in the notch, the tile's GDS named as the top, a port budget
-# moved by 0.1 ns, the tile's SPEF on the top's netlist, a netlist short of
-# its fill cells, and a scan description short of its last chain.
+# obstruction in the notch, the tile's GDS named as the top, the top's GDS
+# with one kit cell's shapes twice over and another cell copied under a new
+# name, a port budget moved by 0.1 ns, the tile's SPEF on the top's netlist,
+# a netlist short of its fill cells, and a scan description short of its
+# last chain.
 VIEWS_BAD := $(VIEWS)/bad
 
 views-bad: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS)/sdc/fts_top_func_slow_1p08V_125C.sdc $(VIEWS_SPEF) $(VIEWS_NETLISTS) $(VIEWS_SCAN)
@@ -208,6 +222,16 @@ views-bad: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS)/sdc/fts_top_func_slow_1p08V_125C.s
 	  > $(VIEWS_BAD)/lef.log 2>&1 && { echo "lef: passed its bad input"; status=1; } || grep -m3 FAIL $(VIEWS_BAD)/lef.log; \
 	$(PYTHON_EXE) scripts/views_gds_check.py $(VIEWS)/gds/fts_tile.gds --top fts_top --def $(VIEWS_TOP_FINAL)/6_final.def \
 	  > $(VIEWS_BAD)/gds.log 2>&1 && { echo "gds: passed its bad input"; status=1; } || grep -m3 FAIL $(VIEWS_BAD)/gds.log; \
+	$(PYTHON_EXE) tests/cases/views_gds_bad/copy_cell.py $(VIEWS)/gds/fts_top.gds $(VIEWS_BAD)/fts_top.gds \
+	  $(VIEWS_BAD)/gds_copies.expected || status=1; \
+	if $(PYTHON_EXE) scripts/views_gds_check.py $(VIEWS_BAD)/fts_top.gds --top fts_top --def $(VIEWS_TOP_FINAL)/6_final.def \
+	  > $(VIEWS_BAD)/gds_copies.log 2>&1; then echo "gds: passed the top's GDS with cells held twice"; status=1; \
+	else \
+	  grep FAIL $(VIEWS_BAD)/gds_copies.log; \
+	  while read -r expected; do \
+	    grep -q -F -- "$$expected" $(VIEWS_BAD)/gds_copies.log || { echo "gds: no '$$expected'"; status=1; }; \
+	  done < $(VIEWS_BAD)/gds_copies.expected; \
+	fi; \
 	awk '!done && /^set_input_delay/ && /ph0/ && /-max/ {for (i = 1; i < NF; i++) if ($$i == "-max") {$$(i + 1) = sprintf("%.4f", $$(i + 1) - 0.1); done = 1}} 1' \
 	  $(VIEWS)/sdc/fts_top_func_slow_1p08V_125C.sdc > $(VIEWS_BAD)/fts_top_func.sdc; \
 	VIEWS_LIBS="$(call views_libs,slow_1p08V_125C)" VIEWS_NETLIST=$(VIEWS)/verilog/fts_top.v VIEWS_DESIGN=fts_top \

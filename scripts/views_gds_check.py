@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a hand-off GDS with KLayout: top cell, the cells merged into it, their content and the free notch.
+"""Check a hand-off GDS with KLayout: top cell, cells held once, the cells merged into it, their content and the free notch.
 
 Usage: views_gds_check.py GDS --top NAME --def FINAL.def [--cell NAME[=COUNT] ...] [--same NAME=GDS ...]
 """
@@ -9,6 +9,10 @@ import re
 import sys
 
 import klayout.db as kdb
+
+from gds_unique_cells import MIXED_SHARE, cell_content, layer_names, repeats, signature
+
+LISTED = 20
 
 
 def die_outline(def_path):
@@ -58,7 +62,12 @@ def main():
 
     failures = []
     layout = kdb.Layout()
-    layout.read(arguments.gds)
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        print(f"FAIL  {error}")
+        print(f"GDS FAIL {arguments.gds}")
+        return 1
     dbu = layout.dbu
     tops = [cell.name for cell in layout.top_cells()]
     print(f"{arguments.gds}: top cells {', '.join(tops)}, {layout.cells()} cells")
@@ -72,6 +81,39 @@ def main():
             print(f"FAIL  {failure}")
         print(f"GDS FAIL {arguments.gds}")
         return 1
+
+    # Cells held once
+    # A kit cell that the merge took from the kit and again from a block's
+    # GDS holds its shapes twice, and a copy under a name of its own has the
+    # same shapes and instances as the original.
+    layers = layer_names(layout)
+    held_once = []
+    contents = {}
+    for cell in layout.each_cell():
+        shapes, instances = cell_content(layout, cell, layers)
+        shape_times, shape_share = repeats(shapes)
+        instance_times, instance_share = repeats(instances)
+        if shape_times > 1:
+            held_once.append(f"cell {cell.name} holds its shapes {shape_times} times over")
+        elif instance_times > 1:
+            held_once.append(f"cell {cell.name} holds its instances {instance_times} times over")
+        elif shape_share > MIXED_SHARE or instance_share > MIXED_SHARE:
+            held_once.append(f"cell {cell.name} holds {shape_share:.0%} of its shapes more than once, "
+                             f"as two different cells merged under one name")
+        if cell.is_top() or not (shapes or instances):
+            continue
+        content = signature(shapes, instances)
+        if content in contents:
+            pair = sorted([contents[content], cell.name])
+            held_once.append(f"cells {pair[0]} and {pair[1]} have the same shapes and instances")
+        else:
+            contents[content] = cell.name
+    if held_once:
+        failures += held_once[:LISTED]
+        if len(held_once) > LISTED:
+            failures.append(f"and {len(held_once) - LISTED} more cells held more than once or copied")
+    else:
+        print(f"  every cell held once, {len(contents)} with shapes or instances compared")
 
     # Outline and notch
     outline, bounds = die_outline(arguments.def_path)
@@ -127,8 +169,8 @@ def main():
         if len(other.top_cells()) != 1 or other.top_cell().name != name:
             failures.append(f"{path} has top cells {[c.name for c in other.top_cells()]}, expected {name}")
             continue
-        # The merged GDS may hold a kit cell twice over, once from the kit
-        # and once from the block's own GDS, so shapes are compared merged.
+        # Shapes are compared merged, so that a shape cut differently in the
+        # two files still counts as the same.
         if cell.dbbox() != other.top_cell().dbbox():
             failures.append(f"{name} spans {cell.dbbox()} here and {other.top_cell().dbbox()} in {path}")
             continue
