@@ -685,11 +685,11 @@ Hand-off views
 
 ``make views`` writes the hand-off set under ``build/views/`` from the final
 databases of both levels (the top after its sign-off ECO, the tile as signed
-off), and ``make check-views`` compares the Liberty and the LEF of ``fts_top``
-with the routed top (ports, arcs and insertion delay, pin names, layers and
-positions). Nothing under ``build/`` is committed. Each view is checked as it
-is written, and ``make views-bad`` and ``make check-views-bad`` show each check
-failing on a planted fault.
+off), and ``make check-views`` compares the Liberty of ``fts_top`` in both
+modes and its LEF with the routed top (ports, arcs and insertion delay, pin
+names, layers and positions). Nothing under ``build/`` is committed. Each
+view is checked as it is written, and ``make views-bad`` and
+``make check-views-bad`` show each check failing on a planted fault.
 
 .. list-table::
    :header-rows: 1
@@ -700,8 +700,11 @@ failing on a planted fault.
      - Contents
    * - GDS
      - ``gds/fts_top.gds``, ``gds/fts_tile.gds``
-     - ``fts_top`` with the four tiles and the kit's SRAMs merged, as the
-       sign-off's DRC and LVS read it, and the tile's own GDS
+     - ``fts_top`` with the four tiles and the kit's SRAMs merged, and the
+       tile's own GDS. The flow's merge holds every kit cell that the tile
+       uses twice over and brings the two SRAMs' equal via cells under two
+       names. The hand-off GDS holds each cell once, and an XOR shows it
+       equal in geometry to the GDS that the sign-off's DRC and LVS read.
    * - LEF
      - ``lef/fts_top.lef``, ``lef/fts_tile.lef``
      - abstract of ``fts_top``: the L outline with the notch free, every
@@ -709,9 +712,15 @@ failing on a planted fault.
        The tile's abstract as the top uses it.
    * - Liberty
      - ``lib/fts_top_slow.lib``, ``lib/fts_top_typ.lib``,
-       ``lib/fts_top_fast.lib``
+       ``lib/fts_top_fast.lib`` for ``func``, and
+       ``lib/fts_top_shift_slow.lib``, ``lib/fts_top_shift_typ.lib``,
+       ``lib/fts_top_shift_fast.lib`` for ``shift``
      - ``fts_top`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C) corners, with the tiles and SRAMs timed inside
+       fast (1.32 V, -40 C) corners, with the tiles and SRAMs timed inside.
+       Each library is named as its file. The shift views differ from the
+       functional ones in the reset inputs, which reach the flops directly
+       while ``test_mode`` is high (``rst_n`` setup -0.312 ns rising and
+       -1.497 ns falling, ``ring_rst_n`` 1.209 ns, at the slow corner).
    * - netlist
      - ``verilog/fts_top.v``, ``verilog/fts_top_pwr.v``, ``verilog/fts_tile.v``,
        ``verilog/fts_tile_pwr.v``

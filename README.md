@@ -101,15 +101,16 @@ stopped at the limits, are fixed in 1.0.1 (runs/rebuild.rst).
 ## Hand-off views
 
 `make views` writes the set for chip integration into `build/views/` from the
-final databases, and `make check-views` compares the top's Liberty and abstract
-with the routed top (runs/views_check.txt). `make signoff` ends with both.
+final databases, and `make check-views` compares the top's Liberty in both
+modes and its abstract with the routed top (runs/views_check.txt and
+runs/views_check_shift.txt). `make signoff` ends with both.
 doc/integration.rst tells the chip team what the block needs and gives.
 
 | View | Files under `build/views/` |
 |---|---|
-| GDS | `gds/fts_top.gds` (tiles and memories merged, as DRC and LVS read it), `gds/fts_tile.gds` |
+| GDS | `gds/fts_top.gds` (tiles and memories merged, each cell held once, by XOR equal to the GDS that DRC and LVS read), `gds/fts_tile.gds` |
 | LEF | `lef/fts_top.lef` (the L with the notch free, pins, TopMetal1 supply straps, antenna areas), `lef/fts_tile.lef` |
-| Liberty | `lib/fts_top_slow.lib`, `lib/fts_top_typ.lib`, `lib/fts_top_fast.lib`, one corner a session, tiles and memories timed inside |
+| Liberty | `lib/fts_top_slow.lib`, `lib/fts_top_typ.lib`, `lib/fts_top_fast.lib` in `func` mode and `lib/fts_top_shift_CORNER.lib` in `shift` mode, one corner a session, tiles and memories timed inside |
 | Netlist | `verilog/fts_top.v`, `verilog/fts_top_pwr.v`, `verilog/fts_tile.v`, `verilog/fts_tile_pwr.v` |
 | SPEF | `spef/fts_top_CORNER.spef`, `spef/fts_tile_CORNER.spef`, from the sign-off's extraction |
 | SDC | `sdc/fts_top_MODE_CORNER.sdc` for `func` and `shift`, plain, port delays resolved |
