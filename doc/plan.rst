@@ -1510,3 +1510,81 @@ The tile's ``rst_n`` is not a data port. It comes straight from the top's reset
 synchronizer and reaches every flop of the tile, so the tile keeps 40% of the
 period for its buffer tree and its input delay is 60% of the period
 (5.217 ns).
+
+
+Release 1.2 ECO
+===============
+
+Release 1.2 adds the two saturation flags of ``STATUS`` to the signed-off top of
+release 1.1.1. The change is made as an ECO on the routed top, so that the
+released RTL, scripts and sign-off configurations stay as they are and ``make``
+still rebuilds release 1.1.1's databases. The tile does not change and no port
+changes.
+
+The change
+----------
+
+The reduction flags each output whose I or Q DAC register loads a clamped value
+at the next edge (``out_clamped``), and the register file keeps two sticky flags,
+``out0_saturated`` and ``out1_saturated``, with the compute reset
+``rst_sync_n``. A ``STATUS`` write clears them with the other two sticky flags,
+but a clamp in the same cycle wins. The read multiplexer shows them in bits 18
+and 19. Every change to the RTL, the model, the testbench and its cases is one
+patch in ``eco/``, which ``make`` applies to a copy of the project under
+``build/eco/src``.
+
+Four registers change: the two new flags and the read data registers
+``cmd_rdata[18]`` and ``cmd_rdata[19]``, whose next-state functions now include
+the flags. The patched RTL is synthesized with the top's own flow settings, and
+the fan-in cones of these four registers in that netlist run back to registers
+only. They hold 117 gates and 19 buffers between modules, which the ECO leaves
+out, so the estimate is 119 new cells with the two flops. The sign-off goal on
+cells added is twice that (238).
+
+Building the cones in the routed top
+------------------------------------
+
+The ECO starts from the final database of the top's sign-off ECO and keeps every
+cell of it in place (``eco/insert.tcl``).
+
+1. The data pins of ``cmd_rdata[18]`` and ``cmd_rdata[19]`` are cut from their
+   old nets, and every gate left without a load is removed, back to the
+   registers that feed it. In the first build these are eight gates of the old
+   read multiplexer.
+2. The cones are built from new cells. A cone input that comes from a register
+   connects to that register's net. Where the swept gates read the register
+   through buffers, the new gate reads the same buffered branch, which keeps
+   the new wires where the old ones ran.
+3. Each new cell starts at the mean of the pins it connects to, with a tapped
+   net counted at the swept gates' places. A few rounds pull each cone
+   together, and the legalizer then puts the new cells into the nearest free
+   sites while every other cell is locked.
+4. The two flags are scan flops with reset (``sg13g2_sdfrbpq_1``). Each joins
+   the nearest leaf of the free-running ``clk`` tree that has at most six loads,
+   so that a leaf keeps within the fanout limit of eight. Each takes its reset
+   from the nearest register on the buffer tree that resets ``xbar_refused``,
+   and enters the scan chain just before the flop beside it on the same leaf, so
+   that the new shift paths have no skew.
+
+Only the nets whose pins changed are routed again (``eco/route.tcl``). Over a
+memory, Metal5 between the macro grid's straps has too few clean tracks for a
+new net to cross, so the global router keeps the ECO's nets off Metal5 over the
+memories. The detailed router then routes them with every other wire in place.
+Antenna repair and fill follow with every other cell locked, and the GDS is
+written as for the released top, with each kit cell held once.
+
+What the sign-off holds
+-----------------------
+
+The ECO has its own sign-off configuration, ``fts_top_eco``, with the top's
+limits. Its ``[frozen]`` table compares the final database with the start and
+keeps ports, pins, pin order, outline, placement and clock tree. The new flops
+are named there, because each adds a sink to a clock leaf, and so is each swept
+gate, because it is a start cell that is removed. Equivalence and the RTL
+comparison prove the ECO's netlist against the patched synthesis and RTL. Power
+has the released top's goal, and cells added the goal above, while nets
+rerouted and cells resized are recorded.
+
+The block has no spare cells. The ECO therefore places new cells and changes
+every layer from the base up, and a change like this after masks would need
+new base layers.
