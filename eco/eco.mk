@@ -8,7 +8,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/status_flags.patch
 ECO_SRC_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null | sort)
 
-.PHONY: eco-src eco-synth eco-insert eco-top signoff-top-eco
+.PHONY: eco-src eco-synth eco-top signoff-top-eco
 
 $(ECO)/src.hash: FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings 'patch' $(ECO_PATCH) $(ECO_SRC_FILES)
@@ -66,46 +66,55 @@ $(ECO)/cones.stamp: $(ECO)/synth.stamp $(ECO)/cones.hash
 
 # The ECO on the routed top
 # A flow variant of the top of its own, which starts from the final database
-# of the sign-off ECO. Each step saves its database: 6_2_insert.odb with the
-# new cells placed and connected, 6_1_fill.odb routed and filled, then the
-# flow's final report and GDS.
+# of the sign-off ECO. The session saves 6_2_insert.odb with the new cells
+# placed and connected and 6_1_fill.odb routed and filled, and the flow's
+# final report and GDS follow.
 ECO_VARIANT := saturation
 ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/$(ECO_VARIANT)
 ECO_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/$(ECO_VARIANT)
 ECO_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fts_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
-$(ECO)/insert.hash: $(ECO)/cones.stamp FORCE
+$(ECO)/route.hash: $(ECO)/cones.stamp FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
-	  $(TOP_WORK)/eco.stamp $(ECO)/cones/cones.tcl eco/insert.tcl
+	  $(TOP_WORK)/eco.stamp $(ECO)/cones/cones.tcl eco/eco.tcl eco/insert.tcl eco/route.tcl flow/fts_top/route_setup.tcl
 
-$(ECO)/insert.stamp: $(TOP_WORK)/eco.stamp $(ECO)/cones.stamp $(ECO)/insert.hash
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO)/route.stamp
+$(ECO)/route.stamp: $(TOP_WORK)/eco.stamp $(ECO)/cones.stamp $(ECO)/route.hash
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO)/gds.stamp
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	ECO_CONES=$(ECO)/cones/cones.tcl $(ECO_FLOW) RUN_SCRIPT=eco/insert.tcl RUN_LOG_NAME_STEM=6_2_insert run
-	cp $(@:.stamp=.hash) $@
-
-eco-insert: $(ECO)/insert.stamp
-
-$(ECO)/route.hash: FORCE
-	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
-	  $(ECO)/insert.stamp eco/route.tcl flow/fts_top/route_setup.tcl scripts/gds_dates.py
-
-$(ECO)/route.stamp: $(ECO)/insert.stamp $(ECO)/route.hash
-	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.*
-	$(ECO_FLOW) RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_3_route run
+	ECO_CONES=$(ECO)/cones/cones.tcl $(ECO_FLOW) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_2_eco run
 	$(ECO_FLOW) do-6_report
-	$(ECO_FLOW) do-gds
-	scripts/gds_dates.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	cp $(@:.stamp=.hash) $@
 
-eco-top: $(ECO)/route.stamp
+# GDS
+# The flow's merge gives the kit cells that the tile's GDS brings along with
+# the top's own a second copy of their shapes, so the final GDS is written
+# with every cell held once and compared with the merged one by XOR.
+ECO_XOR_THREADS := 4
+
+$(ECO)/gds.hash: $(ECO)/route.stamp FORCE
+	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
+	  $(ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds scripts/gds_dates.py scripts/gds_unique_cells.py
+
+$(ECO)/gds.stamp: $(ECO)/route.stamp $(ECO)/gds.hash
+	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	$(ECO_FLOW) do-gds
+	scripts/gds_dates.py $(ECO_RESULTS)/6_1_merged.gds
+	$(PYTHON_EXE) scripts/gds_unique_cells.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds \
+	  > $(ECO_LOGS)/6_4_unique.log || { tail -5 $(ECO_LOGS)/6_4_unique.log; rm -f $(ECO_RESULTS)/6_final.gds; exit 1; }
+	tail -2 $(ECO_LOGS)/6_4_unique.log
+	strmxor -n $(ECO_XOR_THREADS) -p 250 -l $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds \
+	  > $(ECO_LOGS)/6_4_xor.log 2>&1 || { tail -15 $(ECO_LOGS)/6_4_xor.log; rm -f $(ECO_RESULTS)/6_final.gds; exit 1; }
+	grep -h "No differences" $(ECO_LOGS)/6_4_xor.log
+	cp $(@:.stamp=.hash) $@
+
+eco-top: $(ECO)/gds.stamp
 
 # Scan chain description of the changed top, which its sign-off compares
 # with the committed copy that scan-chains-top-eco renews
-$(SCAN_BUILT)/fts_top_eco_scan_chains.txt: $(ECO)/route.stamp scripts/scan_chains.py $(SCAN_BUILT)/fts_tile_scan_chains.txt
+$(SCAN_BUILT)/fts_top_eco_scan_chains.txt: $(ECO)/gds.stamp scripts/scan_chains.py $(SCAN_BUILT)/fts_tile_scan_chains.txt
 	mkdir -p $(@D)
 	scripts/scan_chains.py $(ECO_RESULTS)/6_final.odb $@ --block fts_tile=$(SCAN_BUILT)/fts_tile_scan_chains.txt $(TOP_SCAN_CHAINS)
 
@@ -115,3 +124,6 @@ scan-chains-top-eco: $(SCAN_BUILT)/fts_top_eco_scan_chains.txt
 
 signoff-top-eco: eco-top $(SCAN_BUILT)/fts_top_eco_scan_chains.txt | signoff-tile
 	signoff run signoff/fts_top_eco.toml -j 6 $(SIGNOFF_FLAGS)
+
+# Layout picture of the changed top for the run records
+runs/fts_top_eco_route/fts_top_eco_route.png: $(ECO_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py

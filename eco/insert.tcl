@@ -3,9 +3,7 @@
 # the registers that feed them. Every cell of the released top stays where
 # it is. The two flags are scan flops on an existing leaf of the clock tree
 # and join an existing chain, and the read multiplexer gates that the new
-# cones of STATUS bits 18 and 19 replace are swept.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+# cones of STATUS bits 18 and 19 replace are swept. Sourced by eco/eco.tcl.
 source $::env(ECO_CONES)
 
 set block [ord::get_db_block]
@@ -16,7 +14,6 @@ proc note {text} {
   puts $::report $text
 }
 
-remove_fillers
 set start_insts {}
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -288,8 +285,10 @@ check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_2_insert_placem
 # Clock, reset and scan of the new flops
 # Each joins the nearest leaf of the free-running compute clock that has
 # room for it under the fanout limit, takes its reset from the nearest
-# register on the same reset buffer tree as STATUS's other flags, and
-# enters the scan chain just before a flop of that leaf.
+# register on the same reset buffer tree as STATUS's other flags, enters
+# the scan chain just before a flop of that leaf, and takes its scan enable
+# from the nearest branch of that tree. Reset and scan enable nets, too, must
+# have room under the fanout limit of eight.
 proc clock_root {net} {
   # Up the tree through buffers, inverters, delay cells and clock gates,
   # to a port or to the first other cell
@@ -330,6 +329,7 @@ set reference [routed_register u_regs/xbar_refused]
 set reset_reference [[$reference findITerm RESET_B] getNet]
 set reset_root [lindex [clock_root $reset_reference] 0]
 set max_leaf_loads 6
+set max_fanout 8
 
 foreach inst $new_registers {
   # clock leaf
@@ -361,7 +361,7 @@ foreach inst $new_registers {
   foreach other [$block getInsts] {
     if {[dict exists $is_new [$other getName]]} continue
     set reset [$other findITerm RESET_B]
-    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [net_loads [$reset getNet]] >= $max_fanout} continue
     set d [distance $inst $other]
     if {$d >= $best_distance} continue
     if {[lindex [clock_root [$reset getNet]] 0] ne $reset_root} continue
@@ -378,11 +378,114 @@ foreach inst $new_registers {
   $next_scan disconnect
   [$inst findITerm SCD] connect $previous
   $next_scan connect [[$inst findITerm Q] getNet]
-  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
   touch $previous
   touch [[$inst findITerm Q] getNet]
-  touch [[$best findITerm SCE] getNet]
   note "scan of [$inst getName]: after the driver of [$previous getName], before [$best getName]"
+
+  # scan enable from the nearest branch of the scan_en tree with room
+  set best_enable ""
+  set best_distance inf
+  foreach other [$block getInsts] {
+    if {[dict exists $is_new [$other getName]]} continue
+    set enable [$other findITerm SCE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [net_loads [$enable getNet]] >= $max_fanout} continue
+    set d [distance $inst $other]
+    if {$d >= $best_distance} continue
+    if {[lindex [clock_root [$enable getNet]] 0] ne "scan_en"} continue
+    set best_enable [$enable getNet]
+    set best_distance $d
+  }
+  if {$best_enable eq ""} { error "ECO: no scan enable net for [$inst getName]" }
+  [$inst findITerm SCE] connect $best_enable
+  touch $best_enable
+  note [format "scan enable of %s: %s (%.1f um)" [$inst getName] [$best_enable getName] [expr {$best_distance / double($units)}]]
+}
+
+# Fanout
+# The cones read registers straight from their nets, so a register that
+# already drives most of the fanout limit would go over it. Such a net gets
+# a buffer that takes the new loads, and as many of the old ones, farthest
+# from the driver first, as the limit asks. The buffers stand at the mean of
+# their pins and are legalized with everything else locked.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+set buffers {}
+set queue [dict keys $touched_nets]
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $loads] <= $max_fanout} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} { error "ECO: [$net getName] has [llength $loads] loads and no driver" }
+  lassign [pin_xy $driver] driver_x driver_y
+  set new_loads {}
+  set old_loads {}
+  foreach iterm $loads {
+    if {[dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      lassign [pin_xy $iterm] x y
+      lappend old_loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+  }
+  set moved $new_loads
+  foreach entry [lsort -real -decreasing -index 0 $old_loads] {
+    if {[llength $loads] - [llength $moved] + 1 <= $max_fanout} break
+    lappend moved [lindex $entry 1]
+  }
+  set count [llength $buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_fanout_$count]
+  set branch [odb::dbNet_create $block eco_fanout_${count}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend buffers $buffer
+  dict set is_new [$buffer getName] 1
+  touch $branch
+  note [format "fanout of %s: %d loads, %d of them to %s" [$net getName] [llength $loads] [llength $moved] [$buffer getName]]
+  lappend queue [$branch getName]
+}
+
+if {[llength $buffers] > 0} {
+  foreach buffer $buffers {
+    set sum_x 0.0
+    set sum_y 0.0
+    set n 0
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $buffer} continue
+        lassign [pin_xy $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr n
+      }
+    }
+    $buffer setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
+    $buffer setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $buffers $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_2_insert_placement.rpt
 }
 
 # Supplies of the new cells
@@ -396,9 +499,4 @@ foreach inst [$block getInsts] {
 note "cells added: $added"
 note "cells removed: [llength $removed]"
 note "nets to route again: [dict size $touched_nets]"
-set out [open $::env(RESULTS_DIR)/6_2_insert_nets.txt w]
-puts $out [join [dict keys $touched_nets] \n]
-close $out
 close $report
-
-orfs_write_db $::env(RESULTS_DIR)/6_2_insert.odb

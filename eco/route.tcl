@@ -1,52 +1,36 @@
 # Routes of the ECO's nets
 # Only the nets whose pins the ECO changed are routed again, with the
 # flow's routing layers and blockages. Antenna repair and fill follow, each
-# with every other cell standing still.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_2_insert.odb 6_0_routed.sdc
-
+# with every other cell standing still. Sourced by eco/eco.tcl, after the
+# edits that the incremental global router has followed since it started.
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/6_3_route.txt w]
 
 proc unroute {names} {
-  set count 0
   foreach name $names {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} { error "ECO: no net $name" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr count
   }
-  return $count
 }
 
-proc read_lines {path} {
-  set stream [open $path]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  return $lines
+# Nets without wires
+# A net left without a wire at the end stops the step.
+proc open_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend nets $net }
+  }
+  return $nets
 }
 
-source flow/fts_top/route_setup.tcl
-
-# Over a memory the macro grid's straps leave Metal5 too few clean tracks
-# for a new net to cross, and the detailed router left shorts there. The
-# global router therefore keeps the ECO's nets off Metal5 over the memories,
-# and the blockage goes again before detailed routing, where the released
-# nets that cross a memory stay as they are.
-set memory_blockages {}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  lappend memory_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-global_route -start_incremental
-set rerouted [read_lines $::env(RESULTS_DIR)/6_2_insert_nets.txt]
+set rerouted [dict keys $touched_nets]
 unroute $rerouted
 global_route -end_incremental
-foreach obstruction $memory_blockages { odb::dbObstruction_destroy $obstruction }
+unblock $blockages
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_3_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -75,6 +59,7 @@ for {set round 0} {$round < 5} {incr round} {
   repair_antennas -ratio_margin 20
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  set blockages [block_memories]
   global_route -start_incremental
   set diode_nets {}
   foreach inst [$block getInsts] {
@@ -88,10 +73,15 @@ for {set round 0} {$round < 5} {incr round} {
   lappend rerouted {*}[dict keys $diode_nets]
   unroute [dict keys $diode_nets]
   global_route -end_incremental
+  unblock $blockages
   detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/6_3_antennas.log] > 0} {
   error "antenna violations left after the ECO"
+}
+set open [open_nets]
+if {[llength $open] > 0} {
+  error "ECO: [llength $open] nets without wires, [[lindex $open 0] getName] first"
 }
 
 # Fill
