@@ -13,8 +13,11 @@ changes for release 1.1 (trees sized to their nets, and clock gates on the
 coefficient capture registers), made before the changed top was built. C6 to
 C10 come from the review of the gated top with its read registers held at the
 pins, made on its first routed build, and C11 to C13 from the review of the
-delay in front of early clock pins, made before the release build. Bench runs are named as the testbench selects them
-(``+test=NAME``), and run records by their file in ``runs/``.
+delay in front of early clock pins, made before the release build. C14 to C24
+come from the review of the release 1.2 ECO plan, made on its first ECO
+database and before the record and release builds. Bench runs are named as
+the testbench selects them (``+test=NAME``), and run records by their file in
+``runs/``.
 
 Findings
 ========
@@ -362,6 +365,97 @@ Findings
      - The plan's clock plan and this table now describe it.
      - reading
 
+   * - C14
+     - The ECO's first database left all 119 nets that it made without a wire.
+       The incremental global router was started in a new session after the
+       edits, so it gave guides only to the older nets whose wires were
+       destroyed, and the detailed router reported 0 violations with the new
+       nets open.
+     - serious
+     - The edits and the routing run in one session after
+       ``global_route -start_incremental`` (``eco/eco.tcl``), and the step stops
+       when any signal net with two or more pins has no wire.
+     - the ECO log, sign-off ``routing`` and ``lvs`` (``runs/eco_saturation.rst``)
+   * - C15
+     - The ``[frozen]`` except list was empty, so the check would fail on the
+       two new clock sinks and the eight swept gates.
+     - serious
+     - The ten names are listed with the reason.
+     - sign-off ``frozen``
+   * - C16
+     - The cones read registers straight from their nets, and reset and scan
+       enable were chosen by distance alone. Five nets went over the fanout
+       limit of eight (``cmd_addr[9]`` and ``cmd_write`` to 10, the flags'
+       reset buffer to 9) and two ``scan_en`` branches to 9.
+     - serious
+     - A net that would pass the limit gets a buffer for the new loads and,
+       where it was full, for the old loads farthest from its driver. Reset
+       and scan enable nets are chosen only with room.
+     - the ECO log (``fanout of``), sign-off ``electrical``
+   * - C17
+     - The project's own checks judged only the released top, so the ECO's
+       chain 4 was never shifted and its flat timing never run.
+     - serious
+     - ``make own-checks-eco`` runs every own check on the ECO's top, and
+       ``make signoff`` runs it.
+     - ``runs/own_checks_eco.txt``
+   * - C18
+     - The ECO's scan chain description was not committed, and the plan gave
+       the released length of chain 4.
+     - minor
+     - ``views/fts_top_eco_scan_chains.txt`` is committed, and the plan gives
+       both lengths (1,911 and 1,913).
+     - sign-off ``rebuilt``
+   * - C19
+     - A tapped buffered branch is routed again whole. ``net9915`` went from
+       1,074 um on Metal2 to TopMetal1 to 1,053 um on Metal2 and Metal3, took 12
+       of the 13 diodes, and its extracted load rose from 141 to 178 fF.
+     - minor
+     - None. The router can only route a changed net whole. The tile feed path
+       on that branch keeps 4.90 ns of setup slack (4.95 before).
+     - sign-off ``electrical``, own limit margins
+   * - C20
+     - Any ``STATUS`` write clears the flags, so a clamp between the read and
+       the clearing write, about 400 ns later through the ring, is lost
+       unread.
+     - minor
+     - None in the design, since the specified behaviour is a plain write.
+       The interface states the window and tells the host to read again after
+       the write.
+     - reading
+   * - C21
+     - The interface said that a ring reset alone keeps the flags, but a
+       ``STATUS`` write that had started on the compute side completes
+       without ``ack`` and clears them.
+     - minor
+     - The row names that case.
+     - reading
+   * - C22
+     - The plan said that the new shift paths have no skew. Only the path
+       from each new flop to its neighbour is on one leaf. The path into it
+       comes from the chain's previous flop on another leaf (fast-corner
+       arrivals 1.107 against 1.215 ns, and 1.090 against 1.226 ns).
+     - minor
+     - The plan says so. Hold on those paths is timed in the shift mode like
+       any other.
+     - sign-off ``slack`` in the shift mode
+   * - C23
+     - The Metal5 blockage over the memories was gone during the antenna
+       rounds, whose global routes could then cross a memory on Metal5.
+     - minor
+     - The blockage is put back for each incremental global route and taken
+       away before each detailed route.
+     - the ECO log and sign-off ``drc``
+   * - C24
+     - The cones rebuild the whole ``STATUS`` decode (117 gates) to replace
+       eight, and the list of changed registers is written by hand, with
+       equivalence the only guard.
+     - minor
+     - None. The estimate and its goal count the whole cones, and
+       equivalence proves every register of the ECO's netlist against the
+       patched synthesis.
+     - sign-off ``equiv``, ``rtl`` and ``goals``
+
 Cases that held
 ===============
 
@@ -389,3 +483,19 @@ Cases that held
        routing with the six-bin tile)
    * - The 1.5% and 1.5% split of the IR drop limit is consistent.
      - tile and top IR checks after routing
+   * - A clamp in the cycle of a ``STATUS`` write keeps its flag, and a read
+       in the cycle in which a flag rises returns 0, as the interface says.
+     - ``+test=status_flags`` on the patched RTL
+   * - The compute reset clears the flags, and no clamp can come in the
+       reset's minimum length because the masks reset and ``rounded`` flushes
+       in two cycles.
+     - ``+test=status_flags``
+   * - The new flops have hold margin at the fast corner on the leaves they
+       join: 0.230 and 0.226 ns into D, 0.227 and 0.164 ns into SCD, on the
+       first ECO database without wires on the new nets.
+     - sign-off ``slack`` on the routed ECO
+   * - The read path keeps setup margin at the slow corner: 4.49 and 4.86 ns
+       into ``cmd_rdata[18]`` and ``[19]``, 7.32 and 7.23 ns into the ring
+       bridge's result registers, and the held-data crossing covers both
+       bits.
+     - sign-off ``slack`` and ``crossings`` on the routed ECO

@@ -372,6 +372,13 @@ the cycle in which the register file starts the access, and a ``STATUS`` write
 that starts in cycle s clears the flags at edge s+1. Cycles and edges are
 numbered as in the plan.
 
+Note that a clearing write clears every clamp since the last read as well.
+From a ``STATUS`` read to the write that clears the flags, a host needs at
+least a ``FETCH`` and a ``WRITE`` frame and two crossings of the handshake,
+about ten ``ring_clk`` periods (400 ns). A clamp in that window sets a flag
+that the write then clears unread. A host that must see every clamp should
+read ``STATUS`` again after the write.
+
 Coefficient words
 -----------------
 
@@ -651,7 +658,9 @@ Where requests meet
    * - compute reset and the saturation flags
      - Both flags are 0 from the reset until the first clamped sample after it.
    * - ring reset alone and the saturation flags
-     - The flags keep their values.
+     - The flags keep their values, unless a ``STATUS`` write had already
+       started on the compute side. That write completes without ``ack`` and
+       clears them.
    * - new frame header before the last beat of an accepted ``WRITE``
      - The ``WRITE`` makes no request. Until another request is accepted, a
        ``FETCH`` returns ``NONE``.

@@ -783,7 +783,7 @@ There are six chains, and none crosses a clock domain.
    * - 4
      - top compute domain
      - ``clk``
-     - 1,911 flops
+     - 1,911 flops (1,913 from release 1.2)
    * - 5
      - top ring domain
      - ``ring_clk``
@@ -794,7 +794,9 @@ In the RTL the tiles' ``scan_out`` and the top's ``scan_out[5:4]`` are tied to
 The lengths are those of the routed databases, and the order of every chain
 is in ``views/fts_tile_scan_chains.txt`` and ``views/fts_top_scan_chains.txt``
 (``make scan-chains-tile scan-chains-top``). A shift through the longest chain
-takes 1,911 cycles of the 25 MHz shift clock, about 76 us.
+takes 1,911 cycles of the 25 MHz shift clock, about 76 us. The release 1.2 ECO
+adds its two flags to chain 4, whose order is then in
+``views/fts_top_eco_scan_chains.txt`` (``make scan-chains-top-eco``).
 
 
 Clock plan
@@ -1563,8 +1565,14 @@ cell of it in place (``eco/insert.tcl``).
    the nearest leaf of the free-running ``clk`` tree that has at most six loads,
    so that a leaf keeps within the fanout limit of eight. Each takes its reset
    from the nearest register on the buffer tree that resets ``xbar_refused``,
-   and enters the scan chain just before the flop beside it on the same leaf, so
-   that the new shift paths have no skew.
+   and enters the scan chain just before the flop beside it on the same leaf.
+   The shift path from the new flop to that flop therefore has no skew. The
+   path into the new flop comes from the chain's previous flop, which can sit
+   on another leaf, so its hold is timed like any other shift path. The scan
+   enable comes from the nearest branch of the ``scan_en`` tree with room.
+5. A net that would go over the fanout limit of eight gets a buffer, which
+   takes the new loads and, where the net was full, the old loads farthest from
+   the driver. Reset and scan enable nets are only chosen with room.
 
 Only the nets whose pins changed are routed again (``eco/route.tcl``). Over a
 memory, Metal5 between the macro grid's straps has too few clean tracks for a
