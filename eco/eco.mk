@@ -8,7 +8,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/status_flags.patch
 ECO_SRC_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null | sort)
 
-.PHONY: eco-src eco-synth eco-top signoff-top-eco
+.PHONY: eco-src eco-synth eco-saturation signoff-top-eco
 
 $(ECO)/src.hash: FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings 'patch' $(ECO_PATCH) $(ECO_SRC_FILES)
@@ -110,7 +110,7 @@ $(ECO)/gds.stamp: $(ECO)/route.stamp $(ECO)/gds.hash
 	grep -h "No differences" $(ECO_LOGS)/6_4_xor.log
 	cp $(@:.stamp=.hash) $@
 
-eco-top: $(ECO)/gds.stamp
+eco-saturation: $(ECO)/gds.stamp
 
 # Scan chain description of the changed top, which its sign-off compares
 # with the committed copy that scan-chains-top-eco renews
@@ -122,7 +122,7 @@ $(SCAN_BUILT)/fts_top_eco_scan_chains.txt: $(ECO)/gds.stamp scripts/scan_chains.
 scan-chains-top-eco: $(SCAN_BUILT)/fts_top_eco_scan_chains.txt
 	cp $< views/fts_top_eco_scan_chains.txt
 
-signoff-top-eco: eco-top $(SCAN_BUILT)/fts_top_eco_scan_chains.txt | signoff-tile
+signoff-top-eco: eco-saturation $(SCAN_BUILT)/fts_top_eco_scan_chains.txt | signoff-tile
 	signoff run signoff/fts_top_eco.toml -j 6 $(SIGNOFF_FLAGS)
 
 # Layout picture of the changed top for the run records
