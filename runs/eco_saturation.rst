@@ -1,0 +1,164 @@
+Release 1.2 ECO: saturation flags
+=================================
+
+Release 1.2 adds the two sticky saturation flags of ``STATUS`` (bits 18 and
+19) to the signed-off top of release 1.1.1 as an ECO on its routed database.
+The plan's "Release 1.2 ECO" section describes the method. This record covers
+the four builds that decided it, all in one development build folder over the
+released databases of 9a0c32c, and the figures of the last one. The record and
+release builds, made from clean checkouts, are in ``runs/release.rst``.
+
+The patch and the cones
+-----------------------
+
+``eco/status_flags.patch`` changes three RTL files (``fts_reduction.sv``
+gives ``out_clamped``, ``fts_regs.sv`` holds the flags and reads them in bits
+18 and 19, ``fts_top.sv`` joins the two), the model and its case generator,
+the testbench and one new case folder (``tests/cases/status_flags``). The
+patched RTL synthesizes to 13,817 cells against the released 13,852, because
+ABC maps the two changed modules afresh (``fts_reduction`` 6,021 against
+6,058, ``fts_regs`` 753 against 764). Only the cones below go into the
+routed top.
+
+``eco/cones.tcl`` on the patched synthesis::
+
+    cones: 117 gates, 19 buffers joined, 78 boundary nets, 2 new registers
+    cones: estimate of cells added 119
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Cone inputs (registers)
+   * - ``u_regs/out0_saturated``, ``u_regs/out1_saturated`` (new)
+     - ``u_reduction/g_lane[0..3].rounded[25:15]``, ``u_bist/state``, the
+       ring bridge's ``cmd_valid``, ``cmd_write`` and ``cmd_addr``, the flags
+       themselves
+   * - ``u_regs/cmd_rdata[18]``, ``u_regs/cmd_rdata[19]`` (changed)
+     - the ring bridge's command registers, ``u_regs/read_stage[2]``,
+       ``u_regs/coef_request``, ``u_sequencer/state``, the eight coefficient
+       capture bits 18 and 19 of the four memories, the flags
+
+The 117 gates are 24 ``inv_1``, 12 ``nor2_1``, 11 ``o21ai_1``, 11
+``nor4_1``, 8 ``nand2_1``, 7 ``nand3_1`` and 44 others of 19 kinds. The cell
+goal of the ECO's sign-off (at most 238) is twice the estimate and was set
+before the first ECO build.
+
+Builds
+------
+
+**Build 1: gates where their pins pull them.** Each new cell started at the
+mean of its pins and the legalizer took the nearest free site. The gates that
+read the coefficient capture bits landed in and beside the memory column,
+between the four memories' channels. The detailed router stopped after its 64
+iterations with 26 shorts, all on two of those nets, over ``u_cmem3`` on
+Metal5 and Metal4 against the macro grid's straps and the memory blockages::
+
+    violation type: Short
+        srcs: net:coef_capture\[83\] net:VDD
+        bbox = (309.5000, 1218.0800) - (309.7000, 1220.0800) on Layer Metal5
+    violation type: Short
+        srcs: obstruction:  obstruction:  obstruction:  net:coef_capture\[83\]
+        bbox = (357.9800, 1263.2150) - (358.1800, 1273.8600) on Layer Metal4
+
+The swept gates had read bits 82, 83, 146, 147, 210 and 211 through repair
+buffers whose branches left the channels at their mouths. The second build
+therefore connects a cone to the buffered branch that reached a swept gate
+and counts that net at the swept gate's place. The global router also keeps
+the ECO's nets off Metal5 over the memories, and the blockage is removed
+before detailed routing so that the released nets that cross a memory stay
+as they are.
+
+**Build 2: routed, but the new nets open.** The detailed router ended with no
+violation and the antenna repair added 13 diodes. The review of the ECO plan
+(design review C14) then found all 119 nets that the ECO made without a
+wire. The global router had been started in a new session after the edits,
+so it routed only the older nets whose wires had been destroyed. A first
+sign-off run of that database showed it too::
+
+    fail opens: 119 of 22578 signal nets open: eco_net_5 (eco_cell_1/A1 on Metal1 at 696.900 1479.700 um does not reach eco_cell_7/Y), ...
+
+**Build 3: joining the new nets again.** Disconnecting and connecting every
+pin of the new nets after ``global_route -start_incremental`` in the new
+session did not give them routes. The route step's new check stopped it::
+
+    Error: route.tcl, 134 ECO: 123 nets without wires, eco_net_6 first
+
+**Build 4: one session.** ``eco/eco.tcl`` now starts the incremental global
+router before the edits, saves ``6_2_insert.odb`` once the new cells are
+placed and routes in the same session. The same review found five nets over
+the fanout limit of eight (C16), so nets that would pass it now get a buffer,
+and reset and scan enable nets are chosen only with room::
+
+    fanout of cmd_write: 10 loads, 3 of them to eco_fanout_0
+    fanout of cmd_addr\[9\]: 10 loads, 4 of them to eco_fanout_1
+    fanout of cmd_addr\[8\]: 9 loads, 4 of them to eco_fanout_2
+    fanout of cmd_addr\[3\]: 9 loads, 2 of them to eco_fanout_3
+    cells added: 123
+    cells removed: 8
+    nets to route again: 215
+
+The detailed router went from 1,046 violations to none in five iterations,
+one antenna round added 2 diodes, no net was left without a wire, and the
+GDS step held every cell once (84 kit and macro cells held twice before, 20
+equal via cells under two names) with no XOR difference. The whole ECO took
+about 14 minutes on 8 threads. Its sign-off passed every check but
+``record``, which had no row for ``fts_top_eco`` yet.
+
+Figures
+-------
+
+Build 4 against release 1.1.1 (the sign-off runs ``fts_top_eco`` and
+``fts_top``, and ``scripts/hold_cells.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1.1
+     - ECO, build 4
+   * - setup slack, slow corner
+     - +0.398 ns
+     - +0.399 ns
+   * - hold slack, fast corner
+     - +0.058 ns
+     - +0.057 ns
+   * - block power at the workload
+     - 63.39 mW
+     - 63.42 mW
+   * - hold delay cells
+     - 2,067
+     - 2,067
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - cells added, removed, resized, moved
+     -
+     - 123 (and 2 antenna diodes), 8, 0, 0
+   * - nets rerouted (sign-off ``frozen``)
+     -
+     - 381
+   * - wire length
+     - 2,650,936 um
+     - 2,660,789 um
+
+The sign-off counts 381 rerouted nets against the ECO's own 215, because the
+detailed router also moves released wires that stand in the way of the new
+ones. The new flags join the leaves ``clknet_leaf_57`` and ``clknet_leaf_13``
+of the hub's tree with 3 and 6 loads before, take their reset from nets of
+``xbar_refused``'s reset tree and their scan enable from branches of the
+``scan_en`` tree 166 and 290 um away, and enter chain 4 before
+``u_ring_bridge/cmd_addr[10]`` and ``u_regs/xbar_select[10]``.
+
+Not done or not checked
+-----------------------
+
+The block has no spare cells, so the ECO places new cells and changes the
+base layers. The whole cones are rebuilt (117 gates for eight swept), and the
+list of changed registers is written by hand, with equivalence the only
+guard against a missed one (C24). A tapped branch is routed again whole
+(C19). The boundary values of the reduction at shift 15 cannot be reached,
+because no 26-bit sum rounds to 32,768 there; the case covers shift 0 and the
+rounding ties at shift 1 instead, and checks that no flag rises at shift 15.
