@@ -32,7 +32,8 @@ FORCE:
 # MAKEOVERRIDES, so words that begin with -- are left out too. The record
 # also names the ORFS install and the kit.
 FLOW_RECORD := FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT SIGNOFF_FLAGS) --%,$(MAKEOVERRIDES)))
+               $(sort $(filter-out $(addsuffix =%,TILE_PLACED CI_CORES CI_OUT SIGNOFF_FLAGS \
+                 CHECKS TOP_DB CHECK_TOP_RUN XSIM_DESIGN SCAN_CHAINS) --%,$(MAKEOVERRIDES)))
 
 # Value of a variable in an ORFS design configuration
 config_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(1) --eval 'value: ; @echo $$($(2))' value)

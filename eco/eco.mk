@@ -127,3 +127,24 @@ signoff-top-eco: eco-saturation $(SCAN_BUILT)/fts_top_eco_scan_chains.txt | sign
 
 # Layout picture of the changed top for the run records
 runs/fts_top_eco_route/fts_top_eco_route.png: $(ECO_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py
+
+# Own checks of the changed top
+# Every own check runs again on the ECO's database, sign-off run, patched RTL
+# and chain description, with its results under build/checks_eco beside the
+# released top's. The tile is judged as in the released checks.
+ECO_CHECK_ARGS := CHECKS=build/checks_eco TOP_DB=$(ECO_RESULTS)/6_final.odb CHECK_TOP_RUN=fts_top_eco \
+                  XSIM_DESIGN=designs/fts_top_eco.json SCAN_CHAINS=$(SCAN_BUILT)/fts_top_eco_scan_chains.txt
+
+.PHONY: own-checks-eco own-checks-eco-bad bad-scan-chains
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
+
+# Only the comparison of the chain description with the netlist is new to
+# the ECO. Its bad input is the released top's description, whose chain 4
+# is two flops short of the ECO's.
+own-checks-eco-bad:
+	$(MAKE) --no-print-directory bad-scan-chains $(ECO_CHECK_ARGS)
+
+bad-scan-chains: $(CHECK_VIEW_FILES)
+	$(call expect_failure,scan_chains,SCAN FAIL chain 4,python3 scripts/scan_sim.py --views $(CHECK_VIEWS) \
+	  --top-run $(CHECK_TOP_RUN) --out $(CHECKS)/bad/scan_sim --chains $(SCAN_BUILT)/fts_top_scan_chains.txt)

@@ -17,6 +17,12 @@ newest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_c
 TILE_DB := $(call newest_db,$(TILE_RESULTS))
 TOP_DB := $(or $(call newest_db,$(TOP_ECO_RESULTS)),$(call newest_db,$(TOP_RESULTS)))
 
+# Sign-off run, RTL and scan chain description of the top
+# The released top's chain description is not compared with its netlist.
+CHECK_TOP_RUN := fts_top
+XSIM_DESIGN := design.json
+SCAN_CHAINS :=
+
 # Netlists and parasitics of the newest databases, which the checks read
 # where sign-off has not written its own. Each export has a record of its
 # script and database, like a flow stage.
@@ -45,7 +51,7 @@ define flat_sessions
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(2)/$${mode}_$$corner.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_VIEWS=$(CHECK_VIEWS) FLAT_OUT=$(2) \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(CHECK_TOP_RUN) FLAT_VIEWS=$(CHECK_VIEWS) FLAT_OUT=$(2) \
 	      sta -no_splash -exit -threads $(CHECK_THREADS) $(1) > $$log 2>&1 || status=1; \
 	    grep -v -E '^(Warning|Info|\[)' $$log | grep -E '^(flat timing|clock |  |setup|hold|hop|recovery|removal|[0-9]+ |Error|$(3))' || true; \
 	    grep -q '^$(3) PASS' $$log || status=1; \
@@ -61,10 +67,10 @@ clock-report: $(CHECK_VIEW_FILES)
 	$(call flat_sessions,scripts/clock_report.tcl,$(CHECKS)/clock_report,CLOCK REPORT)
 
 scan-sim: $(CHECK_VIEW_FILES)
-	python3 scripts/scan_sim.py --views $(CHECK_VIEWS) --out $(CHECKS)/scan_sim
+	python3 scripts/scan_sim.py --views $(CHECK_VIEWS) --top-run $(CHECK_TOP_RUN) --out $(CHECKS)/scan_sim $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
 xsim:
-	python3 scripts/xsim.py --out $(CHECKS)/xsim
+	python3 scripts/xsim.py --design $(XSIM_DESIGN) --out $(CHECKS)/xsim
 
 # Margins to the slew and load limits, on sign-off's netlist and extraction
 # of each level, one session a level, mode and corner. Each fails when a pin
@@ -75,11 +81,12 @@ MARGIN_CORNERS := slow typ fast
 limit-margins:
 	mkdir -p $(CHECKS)/limit_margins
 	@status=0; \
-	for level in fts_tile fts_top; do \
+	for run in "fts_tile fts_tile" "fts_top $(CHECK_TOP_RUN)"; do \
+	  set -- $$run; level=$$1; \
 	  for mode in $(FLAT_MODES); do \
 	    for corner in $(MARGIN_CORNERS); do \
 	      log=$(CHECKS)/limit_margins/$${level}_$${mode}_$$corner.log; \
-	      MARGIN_LEVEL=$$level MARGIN_MODE=$$mode MARGIN_CORNER=$$corner MARGIN_PERCENT=$(MARGIN_PERCENT) \
+	      MARGIN_LEVEL=$$level MARGIN_RUN=$$2 MARGIN_MODE=$$mode MARGIN_CORNER=$$corner MARGIN_PERCENT=$(MARGIN_PERCENT) \
 	        MARGIN_TILE_VIEWS=$(TILE_RESULTS) MARGIN_OUT=$(CHECKS)/limit_margins \
 	        sta -no_splash -exit -threads $(CHECK_THREADS) scripts/limit_margins.tcl > $$log 2>&1 || status=1; \
 	      grep -E '^(slew|capacitance|  within|Error|LIMIT MARGINS)' $$log || true; \
@@ -92,7 +99,7 @@ limit-margins:
 # The hop comes from the flat timing logs, so flat-timing runs first.
 check-targets:
 	python3 scripts/check_targets.py --tile-db "$(TILE_DB)" --top-db "$(TOP_DB)" --top-gds $(dir $(TOP_DB))6_final.gds \
-	  --flat-timing $(CHECKS)/flat_timing
+	  --flat-timing $(CHECKS)/flat_timing --signoff-report build/signoff/$(CHECK_TOP_RUN)/report.json
 
 # Both levels' newest databases, as they stand: nothing is built here.
 check-floorplan:

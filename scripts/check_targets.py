@@ -2,7 +2,6 @@
 """Targets of the specification that the sign-off command does not measure."""
 
 import argparse
-import glob
 import json
 import os
 import re
@@ -151,10 +150,10 @@ def hop(folder):
     return failed
 
 
-def latency():
+def latency(path):
     # Sign-off's goals check holds the bench's figure to 22 cycles, so it is
     # shown here and not judged again.
-    for path in sorted(glob.glob("build/signoff/fts_top/report.json")):
+    if os.path.isfile(path):
         figure = json.load(open(path)).get("figures", {}).get("bench_latency_cycles")
         if figure is not None:
             print(f"INFO  latency: {figure:.0f} cycles, from {path}, judged by sign-off's goals check (at most 22)")
@@ -170,6 +169,7 @@ def main():
     parser.add_argument("--top-db", default=newest("fts_top"))
     parser.add_argument("--top-gds", default=os.path.join(RESULTS.format("fts_top"), "6_final.gds"))
     parser.add_argument("--flat-timing", default="build/checks/flat_timing")
+    parser.add_argument("--signoff-report", default="build/signoff/fts_top/report.json")
     args = parser.parse_args()
 
     if args.layout:
@@ -198,7 +198,7 @@ def main():
         failed += item("TopMetal2", False, f"no GDS {args.top_gds}")
 
     failed += hop(args.flat_timing)
-    latency()
+    latency(args.signoff_report)
     print(f"targets: {'FAIL' if failed else 'PASS'} ({failed} failed)")
     return 1 if failed else 0
 

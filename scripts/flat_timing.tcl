@@ -10,6 +10,7 @@ set mode [setting FLAT_MODE func]
 set role [setting FLAT_CORNER slow]
 set sdc [setting FLAT_SDC flow/fts_top/$mode.sdc]
 set signoff [setting FLAT_SIGNOFF build/signoff]
+set runs [dict create fts_top [setting FLAT_TOP_RUN fts_top] fts_tile fts_tile]
 set views [setting FLAT_VIEWS build/checks/views]
 set out [setting FLAT_OUT build/checks/flat_timing]
 set label "$mode $role"
@@ -32,8 +33,8 @@ foreach memory {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 # Sign-off's netlist and extracted parasitics where a whole run has written
 # them from the level's newest database, else that database as exported by
 # scripts/flat_timing_export.tcl.
-proc level_inputs {level corner role signoff views} {
-  set signoff $signoff/$level
+proc level_inputs {level run corner role signoff views} {
+  set signoff $signoff/$run
   set source $views/$level/source.txt
   set database ""
   if {[file exists $source]} {
@@ -42,7 +43,7 @@ proc level_inputs {level corner role signoff views} {
   set current [expr {$database eq "" || ![file exists $database] ||
     ([file exists $signoff/layout/final.v] && [file mtime $signoff/layout/final.v] >= [file mtime $database])}]
   if {$current && [file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$corner.spef]} {
-    return [list $signoff/layout/final.v $signoff/parasitics/$corner.spef "sign-off's layout and extraction" 1 0]
+    return [list $signoff/layout/final.v $signoff/parasitics/$corner.spef "sign-off's layout and extraction in $signoff" 1 0]
   }
   if {$database eq ""} {
     error "$level: no sign-off layout and parasitics under $signoff, and no exported database under $views/$level"
@@ -56,7 +57,7 @@ set all_built 1
 set estimated 0
 set signed_off 1
 foreach level {fts_top fts_tile} {
-  lassign [level_inputs $level $corner $role $signoff $views] netlist($level) spef($level) origin tree estimate
+  lassign [level_inputs $level [dict get $runs $level] $corner $role $signoff $views] netlist($level) spef($level) origin tree estimate
   foreach file [list $netlist($level) $spef($level)] {
     if {![file exists $file]} { error "$level: missing $file" }
   }

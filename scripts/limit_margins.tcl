@@ -3,7 +3,8 @@
 #   MARGIN_LEVEL=fts_top MARGIN_MODE=func MARGIN_CORNER=slow sta -no_splash -exit scripts/limit_margins.tcl
 #
 # Reads the level's netlist and extracted parasitics as sign-off wrote them
-# (build/signoff/LEVEL/layout/final.v and parasitics/CORNER.spef), the kit's
+# (build/signoff/RUN/layout/final.v and parasitics/CORNER.spef, where RUN is
+# MARGIN_RUN or else the level's name), the kit's
 # Liberty of the corner, the tile's view of the corner at the top, and the
 # level's SDC of the mode. Every pin with a slew or load limit is listed by
 # its slack as a percentage of its limit, and the check fails when any pin
@@ -19,7 +20,7 @@ set level [setting MARGIN_LEVEL fts_top]
 set mode [setting MARGIN_MODE func]
 set role [setting MARGIN_CORNER slow]
 set margin [setting MARGIN_PERCENT 5]
-set signoff [setting MARGIN_SIGNOFF build/signoff]
+set signoff [setting MARGIN_SIGNOFF build/signoff]/[setting MARGIN_RUN $level]
 set tile_views [setting MARGIN_TILE_VIEWS build/fts_tile/results/ihp-sg13g2/fts_tile/base]
 set sdc [setting MARGIN_SDC flow/$level/$mode.sdc]
 set out [setting MARGIN_OUT build/checks/limit_margins]
@@ -45,8 +46,8 @@ if {$level eq "fts_top"} {
   }
   lappend libraries $tile_views/fts_tile_$role.lib
 }
-set netlist $signoff/$level/layout/final.v
-set spef $signoff/$level/parasitics/$corner.spef
+set netlist $signoff/layout/final.v
+set spef $signoff/parasitics/$corner.spef
 foreach file [concat $libraries [list $netlist $spef $sdc]] {
   if {![file exists $file]} { error "$label: missing $file" }
 }

@@ -24,17 +24,17 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$")
 
 
-def netlist_of(level, signoff, views):
+def netlist_of(level, run, signoff, views):
     """Sign-off's final netlist, unless the flow's database is newer and has been exported."""
-    final = f"{signoff}/{level}/layout/final.v"
+    final = f"{signoff}/{run}/layout/final.v"
     source = f"{views}/{level}/source.txt"
     database = open(source).readline().strip() if os.path.isfile(source) else ""
     exported = database and os.path.isfile(database) and os.path.isfile(f"{views}/{level}/final.v")
     if os.path.isfile(final) and not (exported and os.path.getmtime(database) > os.path.getmtime(final)):
-        return final, "from sign-off's final netlist"
+        return final, f"from sign-off's final netlist {final}"
     if exported:
         return f"{views}/{level}/final.v", f"exported from {database}"
-    raise SystemExit(f"SCAN FAIL {level}: no netlist under {signoff}/{level}/layout or {views}/{level}")
+    raise SystemExit(f"SCAN FAIL {level}: no netlist under {signoff}/{run}/layout or {views}/{level}")
 
 
 def read_netlist(path):
@@ -98,17 +98,34 @@ def chain_lengths(top_path, tile_path):
     return [tile_flops] * 4 + [by_clock["clk"], by_clock["ring_clk"]]
 
 
+def described_lengths(path):
+    """Length of each chain in a scan chain description, by its scan_in bit."""
+    if not os.path.isfile(path):
+        raise SystemExit(f"SCAN FAIL no chain description {path}")
+    lengths = {}
+    for line in open(path):
+        if not line.startswith("chain "):
+            continue
+        match = re.match(r"^chain scan_in\[(\d)\] scan_out\[\1\] clock (\w+) length (\d+)$", line.strip())
+        if not match:
+            raise SystemExit(f"SCAN FAIL unparsed line in {path}: {line.strip()}")
+        lengths[int(match.group(1))] = (match.group(2), int(match.group(3)))
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--views", default="build/checks/views")
     parser.add_argument("--out", default="build/checks/scan_sim")
+    parser.add_argument("--top-run", default="fts_top", help="the top's sign-off run under --signoff")
+    parser.add_argument("--chains", help="a scan chain description whose lengths the netlist must match")
     parser.add_argument("--edit-tile", help="a sed script applied to a copy of the tile netlist")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    top, top_origin = netlist_of("fts_top", args.signoff, args.views)
-    tile, tile_origin = netlist_of("fts_tile", args.signoff, args.views)
+    top, top_origin = netlist_of("fts_top", args.top_run, args.signoff, args.views)
+    tile, tile_origin = netlist_of("fts_tile", "fts_tile", args.signoff, args.views)
     print(f"scan sim: fts_top {top_origin}")
     print(f"scan sim: fts_tile {tile_origin}")
     if args.edit_tile:
@@ -122,6 +139,26 @@ def main():
             raise SystemExit(f"SCAN FAIL missing {path}")
 
     lengths = chain_lengths(top, tile)
+
+    # Description against the netlist
+    # The chain description goes to integration, so it must give every
+    # chain's clock and length as the netlist has them.
+    if args.chains:
+        described = described_lengths(args.chains)
+        clocks = ["clk"] * 5 + ["ring_clk"]
+        wrong = []
+        for index, (clock, length) in enumerate(zip(clocks, lengths)):
+            if index not in described:
+                wrong.append(f"chain {index} is not described")
+            elif described[index] != (clock, length):
+                wrong.append(f"chain {index}: the description gives {described[index][1]} flops on "
+                             f"{described[index][0]}, the netlist {length} on {clock}")
+        wrong += [f"chain {index} is not in the netlist" for index in sorted(described) if index >= len(lengths)]
+        for line in wrong:
+            print(f"SCAN FAIL {line} ({args.chains})")
+        if wrong:
+            return 1
+        print(f"scan sim: six chains as {args.chains} describes them")
 
     # Cells
     # Liberty gives every cell but the clock gate, whose model is our own.

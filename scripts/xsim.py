@@ -22,11 +22,18 @@ MODELS = [
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/checks/xsim")
-    parser.add_argument("--patch", help="a patch to the RTL, applied to a copy")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--patch", help="a patch to the RTL of design.json, applied to a copy")
     args = parser.parse_args()
+    if args.patch and args.design != "design.json":
+        parser.error("--patch applies to the RTL of design.json only")
 
-    sources = json.load(open("design.json"))["files"]
-    missing = [path for path in sources + MODELS if not os.path.isfile(path)]
+    # The four-state bench stands beside the design's own testbench, so a
+    # patched copy of the sources brings its copy along.
+    design = json.load(open(args.design))
+    sources = design["files"]
+    bench = os.path.join(os.path.dirname(design["bench"]["files"][0]), "xsim_tb.sv")
+    missing = [path for path in sources + [bench] + MODELS if not os.path.isfile(path)]
     if missing:
         print(f"XSIM FAIL missing input {missing[0]}")
         return 1
@@ -40,7 +47,7 @@ def main():
         sources = [os.path.join(args.out, path) for path in sources]
 
     binary = os.path.join(args.out, "xsim.vvp")
-    build = ["iverilog", "-g2012", "-gno-specify", "-o", binary, "-s", "xsim_tb", *sources, "tb/xsim_tb.sv", *MODELS]
+    build = ["iverilog", "-g2012", "-gno-specify", "-o", binary, "-s", "xsim_tb", *sources, bench, *MODELS]
     compile_log = os.path.join(args.out, "compile.log")
     with open(compile_log, "w") as output:
         if subprocess.run(build, stdout=output, stderr=subprocess.STDOUT).returncode:

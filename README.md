@@ -152,7 +152,12 @@ the hand-off views with their check. `SIGNOFF_FLAGS` passes flags such as
 separate runs only. `make limit-margins` is the own check of the slew and load
 limits: on the sign-off's netlist and extraction of each level, mode and
 corner it lists every pin's slack as a percentage of its limit and fails under
-5% (`make bad-limit-margins` shows it failing). `make scan-chains-tile
+5% (`make bad-limit-margins` shows it failing). `make own-checks-eco` runs
+the same checks on the release 1.2 ECO top, from its database, its sign-off
+run, the patched RTL and its scan chain description, into `build/checks_eco`.
+There the scan simulation also holds the chain description to the netlist,
+and `make own-checks-eco-bad` shows it failing on the released top's
+description. `make scan-chains-tile
 scan-chains-top` renews the committed scan chain descriptions in `views/`, and
 `make pictures` the layout pictures in `runs/`. `make power-tables` sorts
 each level's sign-off power run into parts (clock network by role and tree
