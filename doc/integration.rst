@@ -11,10 +11,20 @@ chains and one BIST bus. The behaviour at the ports is specified in the
 interface document (Graffias-FTS interface) and the design in the block plan
 (Graffias-FTS block plan).
 
-Every figure here comes from the release 1.1.1 run (``runs/release.rst``),
-whose sign-off logs are ``runs/fts_top_signoff.txt`` and
-``runs/fts_tile_signoff.txt``, with the project's own checks in
-``runs/own_checks.txt`` and the main figures in ``runs/signoff.csv``.
+Release 1.2 is the block that is handed off. It is release 1.1.1 with the two
+saturation flags of ``STATUS`` added by an ECO on the routed top (the plan's
+"Release 1.2 ECO" section). The ports, the outline, the pins, the placement
+of every released cell and the clock tree are those of release 1.1.1, and the
+tile is the same. Bits 18 and 19 of ``STATUS`` read 0 in release 1.1.1 and
+hold the flags in release 1.2, and chain 4 of the scan chains is two flops
+longer. Everything else that these notes say holds for both revisions.
+
+Every figure here comes from the release 1.2 run (``runs/release.rst``),
+whose sign-off logs are ``runs/fts_top_eco_signoff.txt`` for the changed top
+and ``runs/fts_top_signoff.txt`` and ``runs/fts_tile_signoff.txt`` for the
+released levels, with the project's own checks in ``runs/own_checks.txt``
+and ``runs/own_checks_eco.txt`` and the main figures in
+``runs/signoff.csv``. Where release 1.1.1 differs, both figures are given.
 
 
 Outline and placement
@@ -553,15 +563,17 @@ clock domain, and the SRAMs are not in any chain (``test_mode`` disables them).
    * - 4
      - top, compute domain
      - ``clk``
-     - 1,911
+     - 1,913 (1,911 in release 1.1.1)
    * - 5
      - top, ring domain
      - ``ring_clk``
      - 238
 
-The order of every flop is in ``views/fts_top_scan_chains.txt`` and, for the
-tile's chain, ``views/fts_tile_scan_chains.txt`` (``make scan-chains-tile
-scan-chains-top``), with the first flop listed nearest the scan input.
+The order of every flop is in ``views/fts_top_eco_scan_chains.txt`` for
+release 1.2 (``views/fts_top_scan_chains.txt`` for release 1.1.1) and, for
+the tile's chain, ``views/fts_tile_scan_chains.txt`` (``make
+scan-chains-tile scan-chains-top scan-chains-top-eco``), with the first flop
+listed nearest the scan input.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -578,8 +590,8 @@ scan-chains-top``), with the first flop listed nearest the scan input.
    * - shift
      - 1
      - 1
-     - both clocks at 40 ns (25 MHz). The longest chain (1,911 flops) shifts
-       in about 76 us.
+     - both clocks at 40 ns (25 MHz). The longest chain (1,913 flops) shifts
+       in about 77 us.
 
 ``test_mode`` holds every clock gate open, bypasses both reset synchronizers
 and forces the functional and BIST enables of every SRAM low. Capture with

@@ -125,8 +125,10 @@ scan-chains-top-eco: $(SCAN_BUILT)/fts_top_eco_scan_chains.txt
 signoff-top-eco: eco-saturation $(SCAN_BUILT)/fts_top_eco_scan_chains.txt | signoff-tile
 	signoff run signoff/fts_top_eco.toml -j 6 $(SIGNOFF_FLAGS)
 
-# Layout picture of the changed top for the run records
+# Layout picture of the changed top for the run records, with the cells
+# that the ECO added in red
 runs/fts_top_eco_route/fts_top_eco_route.png: $(ECO_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py
+runs/fts_top_eco_route/fts_top_eco_route.png: export NEW_CELLS = eco_cell_* eco_fanout_* *saturated*
 
 # Own checks of the changed top
 # Every own check runs again on the ECO's database, sign-off run, patched RTL

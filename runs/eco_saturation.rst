@@ -128,6 +128,12 @@ Build 4 against release 1.1.1 (the sign-off runs ``fts_top_eco`` and
    * - block power at the workload
      - 63.39 mW
      - 63.42 mW
+   * - top register spread, slow and fast (own clock report)
+     - 0.168 ns, 0.074 ns
+     - 0.172 ns, 0.076 ns
+   * - least slew and load limit in hand, top, slow (own limit margins)
+     - 10.39%, 11.22%
+     - 10.80%, 11.22%
    * - hold delay cells
      - 2,067
      - 2,067

@@ -91,3 +91,28 @@ File                               Change
 ``rtl/fts_top.sv``                 ``macro_bist_en`` declared ahead of the sequencer, which
                                    now reads it
 =================================  ==========================================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds two sticky flags to ``STATUS`` so that a host can tell a
+scenario whose gains and shifts overflow the DAC range from one that fits.
+Until then the reduction clamped each output's I and Q to 16 bits without any
+trace at the ports or in the registers. The released RTL is not edited. The
+change is a patch in ``eco/`` that ``make`` applies to a copy under
+``build/eco/src``, and it reaches the layout as an ECO on the routed top
+(``runs/eco_saturation.rst``). The patched RTL passes the bench's twelve runs,
+coverage (99.35% of lines, 99.26% of branches) and the mutant bars (30/30 and
+16/20, the same four control survivors as release 1.1.1), and the ECO's
+netlist is proved against its synthesis (``runs/fts_top_eco_signoff.txt``).
+
+=================================  ==========================================================
+File                               Change
+=================================  ==========================================================
+``rtl/fts_reduction.sv``           ``out_clamped``, one bit an output, set in the cycle before
+                                   a DAC register of the output loads a clamped value
+``rtl/fts_regs.sv``                ``out0_saturated`` and ``out1_saturated`` on the compute
+                                   reset, cleared by a ``STATUS`` write unless a clamp comes
+                                   in the same cycle, and read in ``STATUS`` bits 18 and 19
+``rtl/fts_top.sv``                 ``out_clamped`` from the reduction to the register file
+=================================  ==========================================================

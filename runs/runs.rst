@@ -64,4 +64,8 @@ recorded 1.1.1 build, tile             tile    sign-off PASS   +0.144    0      
 recorded 1.1.1 build, top              top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
 release 1.1.1, tile                    tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
 release 1.1.1, top                     top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
+ECO build 1, gates by their pins       top     detailed route  -         -         -          -         26     -            eco_saturation.rst
+ECO build 2, new session               top     sign-off FAIL   -         -         -          0         0      -            eco_saturation.rst
+ECO build 3, new nets joined again     top     detailed route  -         -         -          -         0      -            eco_saturation.rst
+ECO build 4, one session               top     sign-off FAIL   +0.399    0         +0.057     0         0      354,345      eco_saturation.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

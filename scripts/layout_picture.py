@@ -8,6 +8,7 @@ COLOURS = {
     "cell": (60, 170, 60),
     "macro": (70, 90, 200),
     "pin": (255, 120, 0),
+    "new": (220, 0, 0),
 }
 
 
@@ -41,13 +42,13 @@ def main():
                 if not outline or row in (top, bottom) or column in (left, right):
                     image[row][column] = colour
 
-    # macros under cells, pins on top
-    for kind in ("macro", "cell", "pin"):
+    # macros under cells, pins and cells marked new on top
+    for kind in ("macro", "cell", "pin", "new"):
         for item in items:
             if item[0] != kind:
                 continue
             xa, ya, xb, yb = map(int, item[1:5])
-            if kind == "pin":
+            if kind in ("pin", "new"):
                 grow = int(2 / scale)
                 box(xa - grow, ya - grow, xb + grow, yb + grow, COLOURS[kind])
             elif kind == "macro":
