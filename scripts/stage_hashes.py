@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Hashes of every stage's result in one or two builds, for comparing rebuilds.
 
-Usage: scripts/stage_hashes.py BUILD [BUILD2]
+Usage: scripts/stage_hashes.py [--base] BUILD [BUILD2]
 
 BUILD is a build folder (what build/ links to). For each level it lists the
 sha1 (first 20 hex digits) of every stage database, the final GDS, the tile's
 views and the scan chain descriptions. With two builds it prints both columns
 and marks each row that differs; it exits 1 when a row differs or a result is
-missing in either build, and names the first stage that differs.
+missing in either build, and names the first stage that differs. The rows
+of the release 1.2 ECO (fts_top_eco) are left out with --base, for a build of
+a release before it.
 """
 import hashlib
 import os
@@ -52,6 +54,11 @@ STAGES = [
     ("fts_top", f"{TOP}/eco/6_final.odb"),
     ("fts_top", f"{TOP}/eco/6_final.gds"),
     ("fts_top", "scan/fts_top_scan_chains.txt"),
+    ("fts_top_eco", "eco/cones/cones.tcl"),
+    ("fts_top_eco", f"{TOP}/saturation/6_2_insert.odb"),
+    ("fts_top_eco", f"{TOP}/saturation/6_final.odb"),
+    ("fts_top_eco", f"{TOP}/saturation/6_final.gds"),
+    ("fts_top_eco", "scan/fts_top_eco_scan_chains.txt"),
 ]
 
 
@@ -65,23 +72,27 @@ def digest(path):
     return sha.hexdigest()[:20]
 
 
-def main(builds):
+def main(arguments):
+    base = "--base" in arguments
+    builds = [argument for argument in arguments if argument != "--base"]
     if not 1 <= len(builds) <= 2:
         print(__doc__.strip().splitlines()[2])
         return 2
     status = 0
     first = None
     for level, path in STAGES:
+        if base and level == "fts_top_eco":
+            continue
         values = [digest(os.path.join(build, path)) for build in builds]
         shown = [value or "missing" for value in values]
-        name = path.split("/")[-1] if "/eco" not in path else "/".join(path.split("/")[-2:])
+        name = path.split("/")[-1] if "/eco" not in path and "/saturation" not in path else "/".join(path.split("/")[-2:])
         mark = ""
         if None in values or (len(values) == 2 and values[0] != values[1]):
             mark = "  DIFFERS" if None not in values else "  MISSING"
             status = 1
             if first is None:
                 first = f"{level} {name}"
-        print(f"{level:9} {name:28} {'  '.join(shown)}{mark}")
+        print(f"{level:11} {name:28} {'  '.join(shown)}{mark}")
     if len(builds) == 2:
         print(f"first difference: {first}" if first else "every stage equal")
     return status
