@@ -34,3 +34,21 @@ fts_top,setup_slack_ns,0.398483
 fts_top,synth_cells,13852
 fts_top,timed_endpoints,12350
 fts_top,wire_length_um,2.65094e+06
+fts_top_eco,bench_chain4_latency_cycles,18
+fts_top_eco,bench_chain_latency_cycles,15
+fts_top_eco,bench_cycles,19385
+fts_top_eco,bench_latency_cycles,15
+fts_top_eco,bench_out_samples_per_cycle,1
+fts_top_eco,cell_area_um2,354345
+fts_top_eco,core_area_um2,5.6068e+06
+fts_top_eco,die_area_um2,5.70852e+06
+fts_top_eco,excepted_endpoints,1008
+fts_top_eco,exceptions,18
+fts_top_eco,hold_slack_ns,0.057252
+fts_top_eco,max_delays_ns,48.695
+fts_top_eco,period_ns,8.695
+fts_top_eco,power_mw,63.421
+fts_top_eco,setup_slack_ns,0.398659
+fts_top_eco,synth_cells,13805
+fts_top_eco,timed_endpoints,12362
+fts_top_eco,wire_length_um,2.66079e+06
