@@ -39,6 +39,27 @@ run on the release 1.1.1 build).
 
 ## Releases
 
+**Release 1.2: saturation flags.** Release 1.2 is release 1.1.1 with two
+sticky flags in `STATUS` (bit 18 `out0_saturated`, bit 19 `out1_saturated`),
+set when the reduction clamps an output's I or Q to 16 bits and cleared by a
+`STATUS` write. It is made the way a released block is changed, as an ECO on
+the routed top of release 1.1.1. The released RTL, flow scripts and
+sign-off configurations (`signoff/fts_tile.toml`, `signoff/fts_top.toml`) are
+as in 9a0c32c, so `make` still rebuilds release 1.1.1's databases, and both
+keep their recorded figures. `eco/status_flags.patch` holds every change to
+the RTL, the model, the testbench and its cases, which `make eco-src` applies
+to a copy under `build/eco/src`. `make eco-saturation` synthesizes the patched
+RTL, copies the fan-in cones of the two new flags and of `STATUS` bits 18 and
+19 into the top's final database (`eco/cones.tcl`, `eco/eco.tcl`), places the
+new cells in free sites beside the cells they connect to with every released
+cell fixed, stitches the two new scan flops into chain 4 on existing clock
+leaves, routes only the changed nets and writes the GDS. Its own sign-off
+configuration, `signoff/fts_top_eco.toml`, has the top's limits, a `[frozen]`
+table that keeps ports, pins, pin order, outline, placement and clock tree,
+and goals on power and cells added (runs/eco_saturation.rst). The block has
+no spare cells, so this ECO placed new cells and changed every layer from
+the base up. A change like it after masks would need new base layers.
+
 Release 1.1.1 is the build of commit 9a0c32c in a clean checkout with an
 empty `build/`, made by one uninterrupted `make signoff
 SIGNOFF_FLAGS=--release` (runs/release.rst): both levels built to GDS from the
@@ -74,8 +95,9 @@ in the tile, trunks and taps `sg13g2_buf_8`, no dummy loads) and takes
 65.46 mW, each tile 9.01 mW (runs/power.rst, with the power tables by part
 that `make power-tables` writes from the sign-off runs into `runs/power/`).
 
-Releases 1.1 (commit 5c2dfa7) and 1.0.1 (commit b6f8b44) stay buildable from
-their commits, and their figures are in runs/release.rst.
+Releases 1.1.1 (commit 9a0c32c), 1.1 (commit 5c2dfa7) and 1.0.1 (commit
+b6f8b44) stay buildable from their commits, and their figures are in
+runs/release.rst.
 
 **Repeatable builds.** Clean builds of the same flow inputs give the same
 database, bit for bit, at every stage of both levels, the ECO rounds, the GDS
@@ -186,9 +208,33 @@ in `PDK_ROOT`.
   kit's 25% minimum (TM1.c), which the chip's fill must make up.
 - The tiles and the kit's memories are black boxes inside the top's DRC and
   LVS; each tile passes its own run.
-- The top's GDS holds the kit's cells twice over where the tile's GDS brings
-  its own copies: identical shapes on top of each other, which DRC and LVS
-  accept.
+- The released top's GDS (release 1.1.1, `fts_top`) holds the kit's cells
+  twice over where the tile's GDS brings its own copies: identical shapes on
+  top of each other, which DRC and LVS accept. The ECO's GDS, which the
+  release 1.2 sign-off reads, and the hand-off GDS hold each cell once, and
+  an XOR shows them equal in geometry to the merged GDS.
+- The ECO rebuilds the whole cones of the four changed registers (117 gates
+  to replace eight), and the list of changed registers is written by hand in
+  `eco/cones.tcl`, with equivalence the only guard against a missed one
+  (design review C24). A buffered branch that a new cone taps is routed again
+  whole (C19), and the new flags take their scan enable from branches of the
+  `scan_en` tree 166 and 290 um away, because the nearer ones are at the
+  fanout limit.
+- A `STATUS` write clears every clamp since the last read, and from a read to
+  the clearing write about 400 ns pass through the ring. A clamp in that
+  window is lost unread; the interface tells the host to read again after
+  the write (C20).
+- The reduction's boundaries cannot be reached at shift 15 (no 26-bit sum
+  rounds to 32,768 there), so `+test=status_flags` covers shift 0 and the
+  rounding ties at shift 1, and at shift 15 checks only that no flag rises.
+  Of its reads, the timed ones are pinned to the exact cycle; the boundary,
+  BIST and post-reset reads land in a window in which the model shows the
+  value steady.
+- The released model (`model/fts_model.py`) applies `XBAR` and `OUT` writes
+  one cycle early and sets `late_trigger` one cycle early against the RTL.
+  No released case depends on it, and every released case regenerates byte
+  for byte from the patched model, which has both corrected; the released
+  model stays as it is.
 - Ten mutant survivors (top 96, 106, 108, 110; tile 1, 6, 22, 27, 96, 99) are
   argued from the specification in runs/bench_mutants.rst; the arguments are
   worked by hand, not proved by a tool.
@@ -226,8 +272,9 @@ in `PDK_ROOT`.
   in release 1.1.1 it replaced the slow and typical views' latest clock tree
   path of `clk` (1.341 ns written, 2.800 ns measured at the slow corner).
 - The views' check compares the top's Liberty with the layout by the same
-  timer that wrote it, so it catches wrong conditions, not a different method;
-  the Liberty views are of the functional mode only.
+  timer that wrote it, so it catches wrong conditions, not a different method.
+  The shift-mode views have no capture timing, since capture at speed is no
+  constraint mode.
 - Neither the LEF nor the SDC views have been read by a commercial tool.
 
 `signoff/pending` lists every check that does not pass, with its figure and
