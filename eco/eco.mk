@@ -34,7 +34,7 @@ ECO_SYNTH_ARGS := $(TOP_FLOW_ARGS) WORK_HOME=$(ECO_SYNTH) VERILOG_FILES="$(ECO_V
 
 # The patched RTL is read once the patch is applied, so that a change to the
 # bench or the model alone leaves the synthesis as it is.
-$(ECO)/synth.hash: $(ECO)/src.stamp FORCE
+$(ECO)/synth.hash: $(ECO)/src.stamp $(TOP_WORK)/fts_tile_ports.v $(TOP_TILE_VIEWS) FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(ECO_SYNTH_ARGS)' \
 	  $(filter $(ECO_SRC)/%,$(ECO_VERILOG)) $(filter-out %/fts_tile_ports.v $(filter rtl/%,$(TOP_INPUTS_synth)),$(TOP_INPUTS_synth)) \
 	  $(TOP_WORK)/fts_tile_ports.v
@@ -52,7 +52,8 @@ eco-synth: $(ECO)/synth.stamp
 # of the cells that the ECO adds
 # Each step after synthesis follows the content of the files that the step
 # before wrote, so that a rebuild that gives the same netlist or cones stops
-# there.
+# there. A record's prerequisites are the stages that write its inputs, so
+# that make -j reads them only once they exist.
 $(ECO)/cones.hash: $(ECO)/synth.stamp FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings 'cones' $(ECO_SYNTH_RESULTS)/1_2_yosys.v eco/cones.tcl
 
@@ -75,7 +76,7 @@ ECO_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/$(ECO_VARIANT)
 ECO_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fts_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
-$(ECO)/route.hash: $(ECO)/cones.stamp FORCE
+$(ECO)/route.hash: $(TOP_WORK)/eco.stamp $(ECO)/cones.stamp FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
 	  $(TOP_WORK)/eco.stamp $(ECO)/cones/cones.tcl eco/eco.tcl eco/insert.tcl eco/route.tcl flow/fts_top/route_setup.tcl
 
@@ -94,7 +95,7 @@ $(ECO)/route.stamp: $(TOP_WORK)/eco.stamp $(ECO)/cones.stamp $(ECO)/route.hash
 # with every cell held once and compared with the merged one by XOR.
 ECO_XOR_THREADS := 4
 
-$(ECO)/gds.hash: $(ECO)/route.stamp FORCE
+$(ECO)/gds.hash: $(ECO)/route.stamp $(TILE_WORK)/final.stamp FORCE
 	+@scripts/content_stamp.py $@ --stamp $(@:.hash=.stamp) --settings '$(FLOW_RECORD) $(TOP_FLOW_ARGS)' \
 	  $(ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds scripts/gds_dates.py scripts/gds_unique_cells.py
 
