@@ -640,8 +640,8 @@ What was checked
      - Result
      - Limits of the check
    * - setup and hold, both modes, slow, typical and fast corners
-     - top +0.398 ns setup (slow) and +0.058 ns hold (fast), tile +0.144 ns
-       and +0.055 ns
+     - top +0.399 ns setup (slow) and +0.057 ns hold (fast), tile +0.144 ns
+       and +0.055 ns (release 1.1.1 top: +0.398 ns and +0.058 ns)
      - extracted parasitics and 5% OCV. The kit's extraction rules are nominal,
        so maximum and minimum RC are their capacitance times 1.12 and 0.88.
    * - flat timing through both levels
@@ -667,11 +667,11 @@ What was checked
      - table above
      - ideal supplies at the assumed feed points
    * - power
-     - 63.39 mW for the top with its tiles
+     - 63.42 mW for the top with its tiles (63.39 mW in release 1.1.1)
      - workload at the typical corner, glitch power left out
    * - slew and load limits
-     - at the slow corner at least 10.4% of every limit in hand at the top and
-       47.3% in the tile
+     - at the slow corner at least 10.8% of every limit in hand at the top and
+       47.3% in the tile (10.4% at the top in release 1.1.1)
      - the project's own check (``make limit-margins``) on the sign-off's
        netlists and extraction, both modes, three corners; it fails under 5%
    * - TopMetal2
@@ -682,7 +682,12 @@ What was checked
      - the project's own simulation on the final netlists
    * - equivalence and RTL comparison
      - pass
-     - with ``scan_en`` = 0 and ``test_mode`` = 0 only
+     - with ``scan_en`` = 0 and ``test_mode`` = 0 only. The release 1.2 top
+       is proved against the synthesis of the patched RTL.
+   * - ECO
+     - every released cell, port, pin and clock tree sink in place; 123 cells
+       added, 8 removed, none resized or moved
+     - the sign-off's ``frozen`` check against the top of release 1.1.1
    * - clock domain crossings
      - pass
      - structure only. The ``shift`` mode was not searched.
@@ -696,8 +701,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the hand-off set under ``build/views/`` from the final
-databases of both levels (the top after its sign-off ECO, the tile as signed
-off), and ``make check-views`` compares the Liberty of ``fts_top`` in both
+databases of both levels (the top after the release 1.2 ECO, the tile as
+signed off), and ``make check-views`` compares the Liberty of ``fts_top`` in both
 modes and its LEF with the routed top (ports, arcs and insertion delay, pin
 names, layers and positions). Nothing under ``build/`` is committed. Each
 view is checked as it is written, and ``make views-bad`` and

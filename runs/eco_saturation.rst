@@ -15,8 +15,9 @@ The patch and the cones
 gives ``out_clamped``, ``fts_regs.sv`` holds the flags and reads them in bits
 18 and 19, ``fts_top.sv`` joins the two), the model and its case generator,
 the testbench and one new case folder (``tests/cases/status_flags``). The
-patched RTL synthesizes to 13,817 cells against the released 13,852, because
-ABC maps the two changed modules afresh (``fts_reduction`` 6,021 against
+patched RTL synthesizes to 13,805 cells (the sign-off's ``size`` count,
+memories and tiles aside) against the released 13,852, because ABC maps the
+two changed modules afresh (``fts_reduction`` 6,021 against
 6,058, ``fts_regs`` 753 against 764). Only the cones below go into the
 routed top.
 

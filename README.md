@@ -13,10 +13,10 @@ sequencer and the register-ring node.
 
 ## Targets
 
-| Target | Specification | Release 1.1.1 run | Source |
+| Target | Specification | Release 1.2 run | Source |
 |---|---|---|---|
-| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.144 ns, top +0.398 ns | sign-off `slack` |
-| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.058 ns | sign-off `slack` |
+| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.144 ns, top +0.399 ns (release 1.1.1: +0.398 ns) | sign-off `slack` |
+| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.057 ns (release 1.1.1: +0.058 ns) | sign-off `slack` |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
 | Tile-to-tile hop | one cycle, setup and hold flat | +2.934 ns setup (slow), +0.707 ns hold (fast) | own flat timing |
@@ -24,18 +24,22 @@ sequencer and the register-ring node.
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
 | Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.055% (0.65 mV) | sign-off `ir` |
-| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.39 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the four delay memories 12.54 mW, the four coefficient memories 0.48 mW, the top's own cells 14.31 mW (5.72 mW of it clock); 65.46 mW in release 1.1, 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst) |
-| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.168 ns (2.676 to 2.844 ns); tile registers -0.215 to +0.187 ns from the top's mean, within the 0.35 ns that the clock report allows; fast 0.074 ns | own clock report |
-| Hold delay cells | count, cause above 500 | 2,067 delay cells in the final top: 1,454 in the ring domain (1.2 ns hold uncertainty), 85 at memory inputs, 528 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
+| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.42 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the eight memories 13.02 mW, the top's own cells 14.34 mW (5.72 mW of it clock); 63.39 mW in release 1.1.1, 65.46 mW in release 1.1, 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst) |
+| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.172 ns (2.677 to 2.849 ns; 0.168 ns in release 1.1.1); tile registers -0.215 to +0.187 ns from the top's mean, within the 0.35 ns that the clock report allows; fast 0.076 ns | own clock report |
+| Hold delay cells | count, cause above 500 | 2,067 delay cells in the final top, none added by the ECO: 1,454 in the ring domain (1.2 ns hold uncertainty), 85 at memory inputs, 528 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
 | Memory clock lead | inside its window at each corner | slow 1.30 to 1.46 ns, fast 0.50 to 0.58 ns, inside the part that all eight memories' windows share (0.50 to 4.56 ns slow, 0.23 to 1.63 ns fast) | own flat timing |
-| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 47.3% of a slew limit, 48.7% of a load limit; top 10.4% and 11.2%; the own check fails under 5% | own limit margins |
-| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,852 top at synthesis; in the final layouts 17,460 a tile and 21,679 top, 91,519 in all, fill, tap and antenna cells aside | sign-off `size`, `levels`; cell count of the final databases |
-| Mutants | 85% and 70% | top 30/30 and 16/20, tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
+| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 47.3% of a slew limit, 48.7% of a load limit; top 10.8% and 11.2% (release 1.1.1: 10.4% and 11.2%); the own check fails under 5% | own limit margins |
+| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,805 top at synthesis of the patched RTL (13,852 released); in the final layouts 17,460 a tile and 21,794 top, 91,634 in all, fill, tap and antenna cells aside (release 1.1.1: 21,679 top); the ECO added 123 cells and removed 8, against its goal of at most 238 | sign-off `size`, `levels`, `frozen`, `goals`; cell count of the final databases |
+| Mutants | 85% and 70% | top with the patched RTL 30/30 and 16/20 (the same four control survivors as release 1.1.1), tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
+| Coverage | 90% lines and branches | top with the patched RTL 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
 
-"Own" checks are the project's scripts, run by `make own-checks`
-(runs/own_checks.txt); each fails on its bad input (runs/own_checks_bad.txt,
-run on the release 1.1.1 build).
+The figures of the top are the release 1.2 top's, after the ECO
+(`signoff/fts_top_eco.toml`); the released top of 1.1.1 passes its own
+sign-off in the same run with its recorded figures. "Own" checks are the
+project's scripts, run by `make own-checks` on both levels and `make
+own-checks-eco` on the ECO's top (runs/own_checks.txt,
+runs/own_checks_eco.txt); each fails on its bad input
+(runs/own_checks_bad.txt, run on the release 1.2 build).
 
 ## Releases
 
