@@ -163,7 +163,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on
-both levels, the tile's flow through placement with the early sign-off run and the
+both levels and on the release 1.2 ECO's patched design (`make eco-src` applies
+the patch first), the tile's flow through placement with the early sign-off run and the
 floorplan check, the tile's placed views, and the top through placement with its
 early run. `make place-tile`, `make place-top` and their neighbours run single
 stages; `build/` holds every result and may be a link to a cache folder.
@@ -173,9 +174,15 @@ beside the top's flow to GDS and its sign-off ECO (`make eco-top`, three rounds
 on the sign-off's own extraction, each mending every pin within 10% of a slew
 or load limit), the top's sign-off, the project's own checks (`make
 own-checks`; `make own-checks-bad` shows each failing on its bad input) and
-the hand-off views with their check. `SIGNOFF_FLAGS` passes flags such as
-`--record` and `--release` to both sign-off runs; the sign-off takes them in
-separate runs only. `make limit-margins` is the own check of the slew and load
+the hand-off views with their check. Beside the top's sign-off it builds the
+release 1.2 ECO on the top's final database (`make eco-saturation`: the
+patched synthesis, the cones, one session that places and routes them, and
+the GDS with every cell held once), its sign-off (`make signoff-top-eco`) and
+its own checks (`make own-checks-eco`), and the hand-off views come from the
+ECO's top. `make scan-chains-top-eco` renews its committed scan chain
+description. `SIGNOFF_FLAGS` passes flags such as
+`--record` and `--release` to the three sign-off runs; the sign-off takes
+them in separate runs only. `make limit-margins` is the own check of the slew and load
 limits: on the sign-off's netlist and extraction of each level, mode and
 corner it lists every pin's slack as a percentage of its limit and fails under
 5% (`make bad-limit-margins` shows it failing). `make own-checks-eco` runs
