@@ -1574,9 +1574,11 @@ cell of it in place (``eco/insert.tcl``).
    takes the new loads and, where the net was full, the old loads farthest from
    the driver. Reset and scan enable nets are only chosen with room.
 
-Only the nets whose pins changed are routed again (``eco/route.tcl``). Over a
-memory, Metal5 between the macro grid's straps has too few clean tracks for a
-new net to cross, so the global router keeps the ECO's nets off Metal5 over the
+Only the nets whose pins changed are routed again (``eco/route.tcl``), in the
+same session as the edits (``eco/eco.tcl``), because the incremental global
+router routes only the nets that change after it starts. Over a memory, Metal5
+between the macro grid's straps has too few clean tracks for a new net to
+cross, so the global router keeps the ECO's nets off Metal5 over the
 memories. The detailed router then routes them with every other wire in place.
 Antenna repair and fill follow with every other cell locked, and the GDS is
 written as for the released top, with each kit cell held once.
