@@ -1,6 +1,103 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is built from commit 5809696 in a new clean checkout with an
+empty ``build/`` linked to a cache folder, on the machine's 15 cores, by one
+command with nothing done by hand between its steps::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That is: the tile to GDS with its views and its sign-off, the top to GDS with
+its three-round sign-off ECO and its sign-off, the release 1.2 ECO on the
+top's final database (``make eco-saturation``) and its sign-off, all three
+sign-off runs with the release bars, the own checks on both levels and on the
+ECO's top, and the hand-off views of the ECO's top with their check.
+
+The figures that the sign-off compares (``record``) were written beforehand
+from another clean build. Its folder started empty at commit 6b469f2, whose
+flow inputs equal 9a0c32c's. ``make views-tile eco-top`` built both levels
+there, and ``make signoff-tile signoff-top SIGNOFF_FLAGS=--record`` signed
+them off at 538f3c7, with the same figures as recorded for release 1.1.1. At
+15923e1, whose ECO scripts, patch and configurations equal 5809696's,
+``make signoff-top-eco SIGNOFF_FLAGS=--record`` built the ECO, signed it off
+and wrote its rows, and ``make own-checks own-checks-eco views check-views``
+passed. 5809696 differs from 15923e1 in the recorded ``runs/signoff.csv``,
+the documents and records, the picture scripts, ``scripts/stage_hashes.py``
+and the prerequisites of the ECO's stage records, none of which changes what
+a flow stage reads.
+
+A first start of the release, from 31cb819, stopped after 9 minutes with the
+tile signed off: ``make -j3`` read the ECO's route record before the released
+top existed (``missing input build/fts_top/eco.stamp``), which the record
+build, with its top already built, could not show. The ECO's records now wait
+for the stages that write their inputs (5809696), and the release started
+again in another new checkout.
+
+One start, 85 minutes, ``rc=0``. The tile gave SIGNOFF PASS with the release
+bars (30 checks), the released top too (32 checks, ``record`` with 20 of 20
+figures as recorded), and the ECO's top as well (33 checks: ``frozen`` with
+its ten listed changes, ``goals`` with 63.42 mW against at most 68.0 mW and
+123 cells added against at most 238, ``rebuilt`` with its scan chain
+description, ``record`` with 20 of 20 figures). The own checks passed on both
+levels and on the ECO's top, and the views' check passed on the views of the
+ECO's top in both modes. The view script replaced the slow and typical views'
+latest clock tree path figure of ``clk`` in both modes (1.342 ns written
+against 2.805 ns measured at the slow corner), as its log says. Afterwards
+``make own-checks-bad own-checks-eco-bad views-bad check-views-bad`` on the
+same build showed each own check failing on its bad input
+(``runs/own_checks_bad.txt``).
+
+Stages
+~~~~~~
+
+``scripts/stage_hashes.py`` on this build and the recorded build finds every
+stage equal, the ECO's cones, its databases, its GDS and its scan chain
+description included, except the two levels' global route databases, whose
+pin access numbering follows the router's threads (runs/rebuild.rst)::
+
+    fts_tile    5_1_grt.odb                  a1f9ee7a5f0f98650d7d  4a776ea94fe11f77796f  DIFFERS
+    fts_top     5_1_grt.odb                  786f0e2b9e4d58132bdd  82bc15f6186675982b05  DIFFERS
+    fts_top_eco cones.tcl                    130562621c198093ef69  130562621c198093ef69
+    fts_top_eco saturation/6_2_insert.odb    85dc84b425b3d0216111  85dc84b425b3d0216111
+    fts_top_eco saturation/6_final.odb       f57b852237c47197e30c  f57b852237c47197e30c
+    fts_top_eco saturation/6_final.gds       b5740e58be617de9e7c6  b5740e58be617de9e7c6
+    fts_top_eco fts_top_eco_scan_chains.txt  82d4c816410dbcfffc31  82d4c816410dbcfffc31
+
+With ``--base``, against the release 1.1.1 build of 9a0c32c, every stage of
+both levels is equal but the top's global route database, so the released
+databases rebuild unchanged::
+
+    fts_top     5_1_grt.odb                  786f0e2b9e4d58132bdd  f3c510944f81024fb0f2  DIFFERS
+    fts_top     eco/6_final.odb              2bb552ccb99461174cf3  2bb552ccb99461174cf3
+    fts_top     eco/6_final.gds              6dbc804b276a09c4060a  6dbc804b276a09c4060a
+
+Summary lines
+~~~~~~~~~~~~~
+
+::
+
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=16083 die_area_um2=3.9777e+05 core_area_um2=3.8623e+05 cell_area_um2=2.1918e+05 wire_length_um=5.1638e+05 power_mw=9.0149 period_ns=8.695 setup_slack_ns=0.1435 hold_slack_ns=0.054583 timed_endpoints=6544 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS fts_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13852 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.5322e+05 wire_length_um=2.6509e+06 power_mw=63.395 period_ns=8.695 setup_slack_ns=0.39848 hold_slack_ns=0.057656 timed_endpoints=12350 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
+    SIGNOFF PASS fts_top: 32 passed; not applicable: frozen, faults
+    figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13805 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.5435e+05 wire_length_um=2.6608e+06 power_mw=63.421 period_ns=8.695 setup_slack_ns=0.39866 hold_slack_ns=0.057252 timed_endpoints=12362 exceptions=18 excepted_endpoints=1008 max_delays_ns=48.695
+    SIGNOFF PASS fts_top_eco: 33 passed; not applicable: faults
+
+The sign-off runs' checks are in runs/fts_tile_signoff.txt,
+runs/fts_top_signoff.txt and runs/fts_top_eco_signoff.txt, written from their
+report.json by ``scripts/signoff_summary.py`` because the three runs print
+their lines interleaved in one log. The own checks are in runs/own_checks.txt
+and runs/own_checks_eco.txt, and the views' check in runs/views_check.txt
+and runs/views_check_shift.txt. From the own checks of the ECO's top::
+
+    XSIM PASS control outputs known after every reset, 20 ring beats out, to 14610 ns
+    SCAN PASS six chains over 4338 shifts
+    clock clk, func slow: top registers spread 0.172 ns, tile registers -0.215 to +0.187 ns from the top's mean
+    clock clk, func fast: top registers spread 0.076 ns, tile registers -0.129 to +0.027 ns from the top's mean
+
 Release 1.1.1
 -------------
 
@@ -50,10 +147,10 @@ Summary lines
     figures: bench_out_samples_per_cycle=1 bench_latency_cycles=15 bench_cycles=19385 bench_chain_latency_cycles=15 bench_chain4_latency_cycles=18 synth_cells=13852 die_area_um2=5.7085e+06 core_area_um2=5.6068e+06 cell_area_um2=3.5322e+05 wire_length_um=2.6509e+06 power_mw=63.395 period_ns=8.695 setup_slack_ns=0.39848 hold_slack_ns=0.057656 timed_endpoints=12350 exceptions=18 excepted_endpoints=1004 max_delays_ns=48.695
     SIGNOFF PASS fts_top: 32 passed; not applicable: frozen, faults
 
-The sign-off logs' lines are in runs/fts_tile_signoff.txt and
-runs/fts_top_signoff.txt, the own checks in runs/own_checks.txt, the views'
-check in runs/views_check.txt and the power tables in runs/power/. From the
-own checks::
+The sign-off logs' lines were in runs/fts_tile_signoff.txt and
+runs/fts_top_signoff.txt, the own checks in runs/own_checks.txt and the views'
+check in runs/views_check.txt at d5a2a59 (release 1.2 has since replaced them),
+and the power tables are in runs/power/. From the own checks::
 
     XSIM PASS control outputs known after every reset, 20 ring beats out, to 14610 ns
     SCAN PASS six chains over 4334 shifts

@@ -68,4 +68,9 @@ ECO build 1, gates by their pins       top     detailed route  -         -      
 ECO build 2, new session               top     sign-off FAIL   -         -         -          0         0      -            eco_saturation.rst
 ECO build 3, new nets joined again     top     detailed route  -         -         -          -         0      -            eco_saturation.rst
 ECO build 4, one session               top     sign-off FAIL   +0.399    0         +0.057     0         0      354,345      eco_saturation.rst
+recorded 1.2 build, ECO                top     sign-off PASS   +0.399    0         +0.057     0         0      354,345      release.rst
+release 1.2 start 1 (31cb819)          both    tile sign-off   -         -         -          -         -      -            release.rst
+release 1.2, tile                      tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
+release 1.2, released top              top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
+release 1.2, ECO                       top     sign-off PASS   +0.399    0         +0.057     0         0      354,345      release.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -24,7 +24,7 @@ sequencer and the register-ring node.
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
 | Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.055% (0.65 mV) | sign-off `ir` |
-| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.42 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the eight memories 13.02 mW, the top's own cells 14.34 mW (5.72 mW of it clock); 63.39 mW in release 1.1.1, 65.46 mW in release 1.1, 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst) |
+| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.42 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the eight memories 13.02 mW, the top's own cells 14.34 mW (5.72 mW of it clock); 63.39 mW in release 1.1.1, 65.46 mW in release 1.1, 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst; the tables by part are release 1.1.1's) |
 | Top register clock arrivals | spread at most 0.35 ns (slow) | 0.172 ns (2.677 to 2.849 ns; 0.168 ns in release 1.1.1); tile registers -0.215 to +0.187 ns from the top's mean, within the 0.35 ns that the clock report allows; fast 0.076 ns | own clock report |
 | Hold delay cells | count, cause above 500 | 2,067 delay cells in the final top, none added by the ECO: 1,454 in the ring domain (1.2 ns hold uncertainty), 85 at memory inputs, 528 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
 | Memory clock lead | inside its window at each corner | slow 1.30 to 1.46 ns, fast 0.50 to 0.58 ns, inside the part that all eight memories' windows share (0.50 to 4.56 ns slow, 0.23 to 1.63 ns fast) | own flat timing |
@@ -47,10 +47,14 @@ runs/own_checks_eco.txt); each fails on its bad input
 sticky flags in `STATUS` (bit 18 `out0_saturated`, bit 19 `out1_saturated`),
 set when the reduction clamps an output's I or Q to 16 bits and cleared by a
 `STATUS` write. It is made the way a released block is changed, as an ECO on
-the routed top of release 1.1.1. The released RTL, flow scripts and
-sign-off configurations (`signoff/fts_tile.toml`, `signoff/fts_top.toml`) are
-as in 9a0c32c, so `make` still rebuilds release 1.1.1's databases, and both
-keep their recorded figures. `eco/status_flags.patch` holds every change to
+the routed top of release 1.1.1. The released RTL, bench, model, flow
+scripts and sign-off configurations (`signoff/fts_tile.toml`,
+`signoff/fts_top.toml`) are as in 9a0c32c, so `make` still rebuilds release
+1.1.1's databases (`scripts/stage_hashes.py --base` finds them equal to a
+build of 9a0c32c but for the global route databases), and both keep their
+recorded figures. Of `flow/`, only the make files of the own checks and the
+hand-off views changed (`flow/checks.mk`, `flow/views.mk`,
+`flow/views_check.mk`), which no flow stage reads. `eco/status_flags.patch` holds every change to
 the RTL, the model, the testbench and its cases, which `make eco-src` applies
 to a copy under `build/eco/src`. `make eco-saturation` synthesizes the patched
 RTL, copies the fan-in cones of the two new flags and of `STATUS` bits 18 and
@@ -60,9 +64,25 @@ cell fixed, stitches the two new scan flops into chain 4 on existing clock
 leaves, routes only the changed nets and writes the GDS. Its own sign-off
 configuration, `signoff/fts_top_eco.toml`, has the top's limits, a `[frozen]`
 table that keeps ports, pins, pin order, outline, placement and clock tree,
-and goals on power and cells added (runs/eco_saturation.rst). The block has
+and goals on power and cells added (runs/eco_saturation.rst, with the
+layout picture runs/fts_top_eco_route/fts_top_eco_route.png, the ECO's cells
+in red). The block has
 no spare cells, so this ECO placed new cells and changed every layer from
 the base up. A change like it after masks would need new base layers.
+
+Release 1.2 is the build of commit 5809696 in a new clean checkout with an
+empty `build/`, made by one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` in 85 minutes on 15 cores (runs/release.rst): both
+levels and the released top's sign-off ECO, the release 1.2 ECO, the three
+sign-off runs with the release bars, the own checks on both levels and on
+the ECO's top, and the hand-off views of the ECO's top with their check. It
+gives SIGNOFF PASS with the release bars for `fts_tile`, `fts_top` and
+`fts_top_eco` (runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt,
+runs/fts_top_eco_signoff.txt), with nothing in `signoff/pending`, and the
+own checks and the views' check pass. The figures in the targets table are
+that run's; they equal the ones recorded beforehand from another clean build
+(runs/signoff.csv), which the release build equals at every stage but the
+global route databases.
 
 Release 1.1.1 is the build of commit 9a0c32c in a clean checkout with an
 empty `build/`, made by one uninterrupted `make signoff
@@ -71,13 +91,13 @@ committed files, the top's three-round sign-off ECO, both levels' sign-off
 runs with the release bars (`signoff run --release`), the project's own checks
 and the hand-off views with their check, with nothing done by hand between
 the steps. It gives SIGNOFF PASS with the release bars at both levels
-(runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt), with nothing in
+(its sign-off outputs are kept in its records commit, d5a2a59), with nothing in
 `signoff/pending`, the two power goals of the sign-off configurations met
 (block at most 68.0 mW, tile at most 9.5 mW), and the own checks and the
-views' check pass. The figures in the targets table are that run's; they
-equal the ones recorded from another clean build of the same flow inputs
-(runs/signoff.csv). The RTL changes of 1.1.1 are listed in
-runs/rtl_freeze.rst.
+views' check pass. Its figures equal the ones recorded from another clean
+build of the same flow inputs (runs/signoff.csv), and those of the tile and
+the released top stand unchanged in the release 1.2 run. The RTL changes of
+1.1.1 are listed in runs/rtl_freeze.rst.
 
 **Release 1.1.1: idle registers.** Release 1.1.1 puts a clock gate in front
 of each coefficient memory's capture register, which loads 0.002 times a
@@ -280,8 +300,9 @@ in `PDK_ROOT`.
   clock insertion of 1.319 ns (one tile's clock pin) where the latest register
   arrival is 2.406 ns. The view script replaces every clock tree path figure
   that is more than 1 ps off the arrivals it measures, and says so in its log;
-  in release 1.1.1 it replaced the slow and typical views' latest clock tree
-  path of `clk` (1.341 ns written, 2.800 ns measured at the slow corner).
+  in release 1.2 it replaced the slow and typical views' latest clock tree
+  path of `clk` in both modes (1.342 ns written, 2.805 ns measured at the
+  slow corner).
 - The views' check compares the top's Liberty with the layout by the same
   timer that wrote it, so it catches wrong conditions, not a different method.
   The shift-mode views have no capture timing, since capture at speed is no
