@@ -277,6 +277,13 @@ in `PDK_ROOT`.
   cell for each register, with no limit on the count, and a register still
   early after three cells is passed over without an error (design review C11,
   C12). In release 1.1.1 eight registers needed one cell each.
+- Repeated lines that the duplicate search finds in the release 1.2 code
+  were left as built, to keep the release's flow inputs: `eco/insert.tcl`
+  places the fanout buffers with a copy of the cones' centroid loop,
+  `eco/route.tcl` repeats the antenna round of `flow/fts_top/eco.tcl` (which
+  stays as released), and `scripts/gds_unique_cells.py` reads GDS records as
+  `scripts/gds_dates.py` does and trims shapes and instances in two loops of
+  one shape.
 - `flow/fts_top/capture_place.tcl` repeats the nine-line walk from a memory
   output to its register that `memory_outputs.tcl` also has; the two were not
   merged after the release build, to keep its flow inputs.
