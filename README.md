@@ -47,28 +47,28 @@ runs/own_checks_eco.txt); each fails on its bad input
 sticky flags in `STATUS` (bit 18 `out0_saturated`, bit 19 `out1_saturated`),
 set when the reduction clamps an output's I or Q to 16 bits and cleared by a
 `STATUS` write. It is made the way a released block is changed, as an ECO on
-the routed top of release 1.1.1. The released RTL, bench, model, flow
-scripts and sign-off configurations (`signoff/fts_tile.toml`,
-`signoff/fts_top.toml`) are as in 9a0c32c, so `make` still rebuilds release
-1.1.1's databases (`scripts/stage_hashes.py --base` finds them equal to a
-build of 9a0c32c but for the global route databases), and both keep their
-recorded figures. Of `flow/`, only the make files of the own checks and the
-hand-off views changed (`flow/checks.mk`, `flow/views.mk`,
-`flow/views_check.mk`), which no flow stage reads. `eco/status_flags.patch` holds every change to
-the RTL, the model, the testbench and its cases, which `make eco-src` applies
-to a copy under `build/eco/src`. `make eco-saturation` synthesizes the patched
-RTL, copies the fan-in cones of the two new flags and of `STATUS` bits 18 and
-19 into the top's final database (`eco/cones.tcl`, `eco/eco.tcl`), places the
-new cells in free sites beside the cells they connect to with every released
-cell fixed, stitches the two new scan flops into chain 4 on existing clock
-leaves, routes only the changed nets and writes the GDS. Its own sign-off
+the routed top of release 1.1.1. The released RTL, bench, model, flow scripts
+and sign-off configurations (`signoff/fts_tile.toml`, `signoff/fts_top.toml`)
+are as in 9a0c32c, so `make` still rebuilds release 1.1.1's databases
+(`scripts/stage_hashes.py --base` finds them equal to a build of 9a0c32c but
+for the global route databases), and both keep their recorded figures. Of
+`flow/`, only the make files of the own checks and the hand-off views changed
+(`flow/checks.mk`, `flow/views.mk`, `flow/views_check.mk`), which no flow
+stage reads. `eco/status_flags.patch` holds every change to the RTL, the
+model, the testbench and its cases, which `make eco-src` applies to a copy
+under `build/eco/src`. `make eco-saturation` synthesizes the patched RTL,
+copies the fan-in cones of the two new flags and of `STATUS` bits 18 and 19
+into the top's final database (`eco/cones.tcl`, `eco/eco.tcl`), places the new
+cells in free sites beside the cells they connect to with every released cell
+fixed, stitches the two new scan flops into chain 4 on existing clock leaves,
+routes only the changed nets and writes the GDS. Its own sign-off
 configuration, `signoff/fts_top_eco.toml`, has the top's limits, a `[frozen]`
 table that keeps ports, pins, pin order, outline, placement and clock tree,
-and goals on power and cells added (runs/eco_saturation.rst, with the
-layout picture runs/fts_top_eco_route/fts_top_eco_route.png, the ECO's cells
-in red). The block has
-no spare cells, so this ECO placed new cells and changed every layer from
-the base up. A change like it after masks would need new base layers.
+and goals on power and cells added (runs/eco_saturation.rst, with the layout
+picture runs/fts_top_eco_route/fts_top_eco_route.png, the ECO's cells in red).
+The block has no spare cells, so this ECO placed new cells and changed every
+layer from the base up. A change like it after masks would need new base
+layers.
 
 Release 1.2 is the build of commit 5809696 in a new clean checkout with an
 empty `build/`, made by one uninterrupted `make signoff
