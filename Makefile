@@ -198,10 +198,9 @@ scan-chains-tile: $(SCAN_BUILT)/fts_tile_scan_chains.txt
 
 CLEAN_DIRS := $(TILE_WORK)
 
-# Checks run on every landing: the function group of both levels and of the
-# ECO's patched design beside the tile's flow through global placement, the
-# tile's and the top's placement for the early sign-off runs, and the
-# floorplan checks.
+# Checks run on every landing: the function group of both levels beside the
+# tile's flow through global placement, the tile's and the top's placement for
+# the early sign-off runs, and the floorplan checks.
 CI_OUT := build/signoff
 CI_CORES ?= 6
 
@@ -219,8 +218,6 @@ ci:
 ci-function:
 	signoff run signoff/fts_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_top_function
 	signoff run signoff/fts_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_tile_function
-	$(MAKE) eco-src
-	signoff run signoff/fts_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_top_eco_function
 
 ci-flow:
 	$(MAKE) gpl-tile
@@ -229,27 +226,24 @@ ci-flow:
 	$(MAKE) place-top
 	$(MAKE) early-top
 
-# Every level from a clean checkout to GDS, the ECO of release 1.2 on the
-# routed top, the full sign-off run of each, the project's own checks on the
-# final data of both tops and the hand-off views of the changed top. It takes
+# Every level from a clean checkout to GDS, its full sign-off run, the
+# project's own checks on the final data and the hand-off views. It takes
 # hours and runs outside CI. Once the tile and its views are built, the
 # tile's sign-off runs beside the top's flow.
 .PHONY: signoff signoff-levels
 signoff:
 	$(MAKE) views-tile
-	$(MAKE) -j3 signoff-levels
+	$(MAKE) -j2 signoff-levels
 	$(MAKE) own-checks
-	$(MAKE) own-checks-eco
 	$(MAKE) views check-views
 
-signoff-levels: signoff-tile signoff-top signoff-top-eco
+signoff-levels: signoff-tile signoff-top
 
 # fts_top
 -include flow/fts_top/top.mk
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/views_check.mk
--include eco/eco.mk
 
 # Stamps for a build kept from before them
 # The build is taken as made from the checkout as it stands: every stage's

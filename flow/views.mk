@@ -10,10 +10,10 @@ VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # Final databases, the sign-off's extraction and the scan chains
 # The Liberty views name the top's database and extraction again, and
 # views-lib fails where the two files differ.
-VIEWS_TOP_FINAL := build/fts_top/results/ihp-sg13g2/fts_top/saturation
-VIEWS_TOP_PARASITICS := build/signoff/fts_top_eco/parasitics
-VIEWS_TOP_SCAN := $(SCAN_BUILT)/fts_top_eco_scan_chains.txt
-VIEWS_TOP_SCAN_COMMITTED := views/fts_top_eco_scan_chains.txt
+VIEWS_TOP_FINAL := build/fts_top/results/ihp-sg13g2/fts_top/eco
+VIEWS_TOP_PARASITICS := build/signoff/fts_top/parasitics
+VIEWS_TOP_SCAN := $(SCAN_BUILT)/fts_top_scan_chains.txt
+VIEWS_TOP_SCAN_COMMITTED := views/fts_top_scan_chains.txt
 VIEWS_TILE_FINAL := build/fts_tile/results/ihp-sg13g2/fts_tile/base
 VIEWS_TILE_PARASITICS := build/signoff/fts_tile/parasitics
 VIEWS_TILE_SCAN := $(SCAN_BUILT)/fts_tile_scan_chains.txt

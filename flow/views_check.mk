@@ -1,7 +1,7 @@
 # Liberty views of the routed fts_top and their check against the layout,
 # read after the Makefile (make -f Makefile -f flow/views_check.mk)
-LIBERTY_DB := build/fts_top/results/ihp-sg13g2/fts_top/saturation/6_final.odb
-LIBERTY_PARASITICS := build/signoff/fts_top_eco/parasitics
+LIBERTY_DB := build/fts_top/results/ihp-sg13g2/fts_top/eco/6_final.odb
+LIBERTY_PARASITICS := build/signoff/fts_top/parasitics
 
 LIBERTY_VIEWS := build/views/lib
 VIEWS_CHECK := build/views_check

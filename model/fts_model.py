@@ -191,7 +191,8 @@ class Model:
 
     Cycle 0 is the first cycle with the free-running counter at zero after the
     compute reset, so even cycles are read cycles.  The inputs of a cycle are the
-    values held by the pin registers in that cycle.
+    values held by the pin registers in that cycle.  The saturation flags of a
+    cycle include the clamped samples on the DAC pins in that cycle.
     """
 
     def __init__(self, n_bins, image=None):
@@ -216,6 +217,8 @@ class Model:
         self.start_written = False
         self.late = 0
         self.refused = 0
+        self.saturated = [0, 0]
+        self.flags_cleared = False
 
         self.bist_state = BIST_OFF
         self.chirp_prev = 0
@@ -237,6 +240,7 @@ class Model:
             if self.delay[k].fill < FILL_DONE:
                 muted |= 1 << k
         value = self.seq_state | (self.step << 8) | (self.late << 16) | (self.refused << 17)
+        value |= (self.saturated[0] << 18) | (self.saturated[1] << 19)
         value |= muted << 20
         value |= (1 if self.bist_state != BIST_OFF else 0) << 24
         return value
@@ -280,6 +284,7 @@ class Model:
                 return RES_OK, self.status()
             self.late = 0
             self.refused = 0
+            self.flags_cleared = True
             return RES_OK, 0
         if address == ADDR_XBAR:
             if not write:
@@ -343,17 +348,26 @@ class Model:
 
         trigger = chirp and not self.chirp_prev
         accepted = False
+        late = False
         if self.bist_state == BIST_OFF and trigger:
             if self.seq_state == READY:
                 accepted = True
             elif self.seq_state in (LOAD, WAIT):
-                self.late = 1
+                late = True
 
+        # A request in this cycle is one that the register file starts in it.
+        # Its writes act from the next edge, and a read returns the registers
+        # of this cycle.
         old_source = self.source
+        xbar = self.xbar
+        out_mask = list(self.out_mask)
+        out_shift = list(self.out_shift)
         held_step = self.step
         self.load_started = False
         self.start_written = False
         self._service()
+        if late:
+            self.late = 1
 
         # Port A writes a word of two samples on odd cycles, and both ports read
         # on even cycles, so a read sees every write issued before it.
@@ -389,7 +403,7 @@ class Model:
         chain_outs = [tile.chain_out() for tile in self.tiles]
         for k in range(N_TILES):
             ctrl = self.delay[k]
-            sel = (self.xbar >> (4 * k)) & 7
+            sel = (xbar >> (4 * k)) & 7
             chain_next = chain_outs[sel - 1] if sel else (0, 0)
             self.tiles[k].clock(ctrl.top_feed, chain_next)
             ctrl.top_feed = ctrl.unpack
@@ -401,7 +415,7 @@ class Model:
             total_i = 0
             total_q = 0
             for k in range(N_TILES):
-                if (self.out_mask[out] >> k) & 1:
+                if (out_mask[out] >> k) & 1:
                     total_i += chain_outs[k][0]
                     total_q += chain_outs[k][1]
             stage1.append((total_i, total_q))
@@ -411,8 +425,16 @@ class Model:
                 dac.append((0, 0))
             else:
                 dac.append((saturate(self.stage2[out][0], 16), saturate(self.stage2[out][1], 16)))
-        self.stage2 = [(round_shift(self.stage1[out][0], self.out_shift[out]),
-                        round_shift(self.stage1[out][1], self.out_shift[out])) for out in range(2)]
+
+        # A STATUS write in this cycle clears the flags at the next edge, where
+        # a clamped sample loaded at that same edge sets its flag again.
+        for out in range(2):
+            clamped = self.bist_state == BIST_OFF and dac[out] != self.stage2[out]
+            kept = self.saturated[out] and not self.flags_cleared
+            self.saturated[out] = 1 if kept or clamped else 0
+        self.flags_cleared = False
+        self.stage2 = [(round_shift(self.stage1[out][0], out_shift[out]),
+                        round_shift(self.stage1[out][1], out_shift[out])) for out in range(2)]
         self.stage1 = stage1
         self.dac = dac
 

@@ -32,6 +32,12 @@ LATEST_CYCLES = 45
 KIND_WRITE = 1
 KIND_READ = 2
 
+# STATUS fields that stand still while a step runs (the sticky flags, the
+# muted tiles and the BIST state), and all of its fields
+STATUS_STEADY = 0x01FF_0000
+STATUS_ALL = 0x01FF_1F03
+FLAG_SHIFT = 18
+
 META_FIELDS = [
     "n_bins",
     "stim_base",
@@ -54,6 +60,19 @@ META_FIELDS = [
     "chain4_latency_cycle",
     "chain4_latency_output",
     "chain4_latency_expected",
+]
+
+# further fields of the status_flags case
+FLAG_META_FIELDS = [
+    "flag_mask",
+    "ring_reset_status",
+    "pulse_latency",
+    "write_latency",
+    "timed_count",
+    "pulse_count",
+    "hold_status",
+    "reset_status",
+    "hold_phases",
 ]
 
 
@@ -81,8 +100,11 @@ class Case:
         self.ph1 = {}
         self.chirps = set()
         self.bist = set()
+        self.meta_fields = list(META_FIELDS)
         self.meta = {field: 0 for field in META_FIELDS}
         self.meta["n_bins"] = n_bins
+        self.timed = []
+        self.pulse_words = []
         self.meta["latency_expected"] = 15
 
     # ring requests
@@ -145,7 +167,9 @@ class Case:
             assert op[1] is not None and op[1] > op[0], (self.name, op)
             model.request(op[0] + FRAME_CYCLES, op[2] == KIND_WRITE, op[3], op[4], tag=index)
         self.trace = []
+        self.flags = []
         for n in range(total):
+            self.flags.append(tuple(model.saturated))
             self.trace.append(model.clock(*self.stimulus(n)))
         done = {tag: (cycle, result, rdata) for tag, cycle, result, rdata in model.results}
         assert len(done) == len(self.ops), self.name
@@ -156,6 +180,59 @@ class Case:
             op.append(rdata)
         self.model = model
         return self.trace
+
+    def replay(self, cycles):
+        """The DAC stream and the request results with every request done in the given cycle."""
+        model = fm.Model(self.n_bins)
+        for index, (op, cycle) in enumerate(zip(self.ops, cycles)):
+            model.request(cycle, op[2] == KIND_WRITE, op[3], op[4], tag=index)
+        trace = [model.clock(*self.stimulus(n)) for n in range(self.meta["total_cycles"])]
+        return trace, {tag: (cycle, result, rdata) for tag, cycle, result, rdata in model.results}
+
+    def spread_requests(self):
+        """Checks the stream and every compared read with the requests where the testbench does them.
+
+        The testbench does one request about every 64 cycles. The requests are
+        spread that way from 30 cycles after their not-before cycles, and again
+        as late as their deadlines allow.
+        """
+        spaced = []
+        for op in self.ops:
+            spaced.append(max(op[0] + 30, spaced[-1] + 64 if spaced else 0))
+        late = []
+        for op in reversed(self.ops):
+            late.insert(0, min(op[1] - 10, late[0] - 64) if late else op[1] - 10)
+        start = self.meta["cmp_start"]
+        for cycles in (spaced, late):
+            assert all(op[0] + FRAME_CYCLES <= cycle for op, cycle in zip(self.ops, cycles)), self.name
+            trace, done = self.replay(cycles)
+            assert trace[start:] == self.trace[start:], self.name
+            for index, op in enumerate(self.ops):
+                cycle, result, rdata = done[index]
+                assert cycle <= op[1] and result == op[6], (self.name, index, cycle)
+                assert rdata & op[5] == op[7] & op[5], (self.name, index, hex(rdata), hex(op[7]))
+
+    def flag_reads(self):
+        """Saturation flags of the STATUS reads whose mask leaves them out.
+
+        Each read gives its index, the flags that hold in every cycle of its
+        window, and their values.
+        """
+        reads = []
+        flag_bits = 3 << FLAG_SHIFT
+        for index, op in enumerate(self.ops):
+            if op[2] != KIND_READ or op[3] != fm.ADDR_STATUS or op[5] & flag_bits:
+                continue
+            seen = set(self.flags[op[0] + FRAME_CYCLES:op[1] + 1])
+            known = 0
+            value = 0
+            for out in range(2):
+                levels = {flags[out] for flags in seen}
+                if len(levels) == 1:
+                    known |= 1 << out
+                    value |= levels.pop() << out
+            reads.append((index, known, value))
+        return reads
 
     def state_at(self, cycle):
         """A copy of the model before the given cycle, with the outputs up to it."""
@@ -267,8 +344,32 @@ class Case:
 
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
             handle.write(HEADER + "\n")
-            for field in META_FIELDS:
+            for field in self.meta_fields:
                 handle.write("%08x // %s\n" % (self.meta[field], field))
+
+        # timed accesses and the DAC words of each phase on ph0 and ph1
+        if self.timed:
+            with open(os.path.join(folder, "timed.hex"), "w") as handle:
+                handle.write(HEADER + "\n")
+                for kind, (phase0, offset0), (phase1, offset1), value, after in self.timed:
+                    handle.write("%02x%02x%02x%02x%02x%08x%08x\n" % (
+                        kind, phase0, offset0 & 0xFF, phase1, offset1 & 0xFF, value, after))
+            with open(os.path.join(folder, "pulses.hex"), "w") as handle:
+                handle.write(HEADER + "\n")
+                for phase, word0, word1 in self.pulse_words:
+                    handle.write("%02x%08x%08x\n" % (phase, word1, word0))
+
+    def write_flag_reads(self, root):
+        """Keeps the flags of STATUS reads that the case files leave out in the status_flags folder."""
+        reads = self.flag_reads()
+        if not reads:
+            return
+        folder = os.path.join(root, "status_flags")
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "flags_%s.hex" % self.name), "w") as handle:
+            handle.write(HEADER + "\n")
+            for index, known, value in reads:
+                handle.write("%04x%x%x\n" % (index, known, value))
 
 
 def dac_word(outputs):
@@ -848,8 +949,286 @@ def case_reset(n_bins):
     return case
 
 
+# Saturation flags
+
+# I and Q of a bin at phase 0 with Doppler step 0, for each offset
+LANE_VALUES = [(fm.SINE[(4 * offset + 256) & 1023], fm.SINE[(4 * offset) & 1023]) for offset in range(256)]
+single_bins = {}
+
+
+def exact_bins(target, limit):
+    """Offsets and gains of at most three bins whose I adds up to target, with Q within limit."""
+    if not single_bins:
+        for offset, (i, q) in enumerate(LANE_VALUES):
+            for gain in range(1, 1024):
+                best = single_bins.get(i * gain)
+                if best is None or abs(q * gain) < abs(best[2]):
+                    single_bins[i * gain] = (offset, gain, q * gain)
+    for gain in range(min(1023, target // 511), 0, -1):
+        rest = target - 511 * gain
+        if rest in single_bins:
+            offset, second, q = single_bins[rest]
+            if abs(2 * gain + q) <= limit:
+                return [(0, gain), (offset, second)]
+        for offset, (i, q) in enumerate(LANE_VALUES):
+            for second in range(1, 64):
+                last = single_bins.get(rest - i * second)
+                if last and abs(2 * gain + q * second + last[2]) <= limit:
+                    return [(0, gain), (offset, second), last[:2]]
+    raise ValueError(target)
+
+
+def lane_bins(lane, value, n_bins, limit):
+    """Bins of a tile whose chain output is value on one lane (0 I, 1 Q) at phase 0.
+
+    A quarter turn of every offset (64) moves I to Q, and a half turn negates both.
+    """
+    turn = (0 if value > 0 else 128) + 64 * lane
+    bins = [(0, (offset + turn) & 0xFF, gain) for offset, gain in exact_bins(abs(value), limit)]
+    total = [sum(LANE_VALUES[offset][k] * gain for _, offset, gain in bins) for k in range(2)]
+    assert total[lane] == value and abs(total[1 - lane]) <= limit, (lane, value, total)
+    return bins + [(0, 0, 0)] * (n_bins - len(bins))
+
+
+def dac_pair(outputs, out):
+    i, q = outputs[out]
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def pulse_run(base, inputs, requests, until):
+    """Runs a copy of the model with phases held on ph0 and ph1 and STATUS requests.
+
+    inputs maps a cycle to its (ph0, ph1), 0 elsewhere, and each request is
+    (tag, cycle, write).
+    """
+    model = copy.deepcopy(base)
+    assert not model.pending
+    for tag, cycle, write in requests:
+        model.request(cycle, write, fm.ADDR_STATUS, 0xF << 16, tag=tag)
+    trace = {}
+    while model.cycle < until:
+        n = model.cycle
+        ph0, ph1 = inputs.get(n, (0, 0))
+        trace[n] = model.clock(ph0, ph1, 0)
+    done = {result[0]: result[1:] for result in model.results if isinstance(result[0], str)}
+    for tag, cycle, _ in requests:
+        assert done[tag][0] == cycle, (tag, cycle, done[tag])
+    return trace, done
+
+
+# Timed STATUS accesses against phase pulses. Each gives the access and, for
+# ph0 and ph1, the phase of a one-sample pulse and the cycle in which the DAC
+# pins show it, counted from the cycle in which the register file starts the
+# access (phase 0 is no pulse). With the timed step, phase 224 clamps I high,
+# 32 Q high, 96 I low and 160 Q low.
+TIMED_ACCESSES = [
+    (KIND_READ, (224, 1), (0, 0)),
+    (KIND_READ, (224, 0), (0, 0)),
+    (KIND_READ, (0, 0), (160, 1)),
+    (KIND_READ, (0, 0), (160, 0)),
+    (KIND_READ, (32, 0), (96, 1)),
+    (KIND_READ, (96, 1), (32, 0)),
+    (KIND_WRITE, (224, 1), (0, 0)),
+    (KIND_WRITE, (224, 0), (0, 0)),
+    (KIND_WRITE, (224, 2), (0, 0)),
+    (KIND_WRITE, (0, 0), (160, 1)),
+    (KIND_WRITE, (0, 0), (160, 0)),
+    (KIND_WRITE, (32, 0), (96, 1)),
+    (KIND_WRITE, (96, 1), (32, 0)),
+]
+PULSE_PHASES = [0, 224, 32, 96, 160]
+
+# from the phase pin register to the DAC pins through the nearest bin at c = 0
+PULSE_LATENCY = 15
+
+
+def timed_section(case, hold_phases):
+    """Fills the pulse words, the timed accesses and their meta fields from the model at the end of the case."""
+    base = case.model
+    start = base.cycle + 40
+    quiet, _ = pulse_run(base, {}, [], start)
+    quiet = quiet[start - 1]
+
+    # pulse latency from the phase pin registers to the DAC pins
+    trace, _ = pulse_run(base, {start: (224, 0)}, [], start + 40)
+    moved = [n for n in range(start, start + 40) if trace[n] != quiet]
+    latency = moved[0] - start
+    assert latency == PULSE_LATENCY and len(moved) == 1 and dac_pair(trace[moved[0]], 1) == dac_pair(quiet, 1), moved
+
+    words = {}
+    for phase in PULSE_PHASES:
+        inputs = {n: (phase, phase) for n in range(start, start + 20)}
+        trace, _ = pulse_run(base, inputs, [], start + 40)
+        words[phase] = (dac_pair(trace[start + latency + 10], 0), dac_pair(trace[start + latency + 10], 1))
+        case.pulse_words.append((phase,) + words[phase])
+
+    def expected(n, inputs):
+        ph0, ph1 = inputs.get(n - latency, (0, 0))
+        return words[ph0][0], words[ph1][1]
+
+    def outcome(kind, pulses, access):
+        inputs = {}
+        for source, (phase, offset) in enumerate(pulses):
+            if phase:
+                pair = inputs.setdefault(access + offset - latency, [0, 0])
+                pair[source] = phase
+        requests = [("timed", access, kind == KIND_WRITE), ("after", access + 40, False),
+                    ("clear", access + 50, True), ("cleared", access + 60, False)]
+        trace, done = pulse_run(base, inputs, requests, access + 70)
+        for n in range(base.cycle + latency, access + 70):
+            assert (dac_pair(trace[n], 0), dac_pair(trace[n], 1)) == expected(n, inputs), n
+        assert done["cleared"][2] & STATUS_STEADY == 0
+        timed = done["timed"][2] & STATUS_STEADY if kind == KIND_READ else 0
+        return timed, done["after"][2] & STATUS_STEADY
+
+    # A pulse shown in the cycle of a read or before is seen by it, and the
+    # flag that a write clears is the one set before its cycle.
+    for kind, *pulses in TIMED_ACCESSES:
+        pulses = tuple(pulses)
+        timed, after = outcome(kind, pulses, start + 60)
+        assert (timed, after) == outcome(kind, pulses, start + 61), (kind, pulses)
+        shown = [1 if phase and offset <= 0 else 0 for phase, offset in pulses]
+        kept = [1 if phase and (kind == KIND_READ or offset >= 1) else 0 for phase, offset in pulses]
+        if kind == KIND_READ:
+            assert timed == (shown[0] | shown[1] << 1) << FLAG_SHIFT, (pulses, hex(timed))
+        assert after == (kept[0] | kept[1] << 1) << FLAG_SHIFT, (kind, pulses, hex(after))
+        case.timed.append((kind,) + pulses + (timed, after))
+
+    # an OUT1 write that takes output 1 away, for the testbench to find the
+    # cycle in which the register file sees a request
+    model = copy.deepcopy(base)
+    model.request(start, True, fm.ADDR_OUT1, 0x0000)
+    while model.cycle < start + 20:
+        outputs = model.clock(0, 0, 0)
+        if outputs[1] == (0, 0):
+            break
+    write_latency = model.cycle - 1 - start
+
+    # output 0 clamped for a while and one clamp on output 1, read before the
+    # compute reset
+    inputs = {n: (hold_phases[0], 0) for n in range(start, start + 200)}
+    inputs[start] = hold_phases
+    _, done = pulse_run(base, inputs, [("hold", start + latency + 40, False)], start + latency + 50)
+    hold = done["hold"][2] & STATUS_STEADY
+    assert hold == 3 << FLAG_SHIFT, hex(hold)
+
+    case.meta.update(pulse_latency=latency, write_latency=write_latency, timed_count=len(case.timed),
+                     pulse_count=len(case.pulse_words), hold_status=hold,
+                     reset_status=fm.Model(case.n_bins).status() & STATUS_ALL,
+                     hold_phases=hold_phases[0] << 8 | hold_phases[1])
+
+
+def case_status_flags(n_bins):
+    case = Case("status_flags", 1212, n_bins)
+    case.meta_fields += FLAG_META_FIELDS
+    case.meta.update({field: 0 for field in FLAG_META_FIELDS})
+    case.meta["flag_mask"] = STATUS_STEADY
+
+    # every field after reset, then one tile for each output, tile 1 on ph1
+    case.read(fm.ADDR_STATUS, mask=STATUS_ALL, deadline=600)
+    case.write(fm.ADDR_SOURCE, 0x2)
+    case.write(fm.ADDR_OUT0, 0x0001)
+    case.write(fm.ADDR_OUT1, 0x0002)
+
+    # Each test step puts a value of r on one lane of each output, with the
+    # other lane within 16,000, at phase 0 on both inputs. The boundaries come
+    # at shift 0 and at shift 1, where they are ties. At shift 15 no sum
+    # reaches them (the largest r is about 832), and the steps there take every
+    # lane far beyond the DAC range of shift 0.
+    limit = 16000
+    boundary = [
+        ((0, 32767), (1, -32768)),
+        ((0, 32768), (1, -32769)),
+        ((0, -32768), (0, 32767)),
+        ((0, -32769), (1, 32767)),
+        ((1, 32767), (0, 32768)),
+        ((1, 32768), (0, -32769)),
+        ((1, -32769), (0, -32768)),
+        ((1, -32768), (1, 32768)),
+    ]
+    tie_sums = {32767: 65534, 32768: 65535, -32768: -65536, -32769: -65537}
+    idle = [(0, 0, 0)] * n_bins
+    steps = []
+    for shift in (0, 1):
+        for points in boundary:
+            bins = [lane_bins(lane, r if shift == 0 else tie_sums[r], n_bins, limit) for lane, r in points]
+            flags = [1 if not -32768 <= r <= 32767 else 0 for _, r in points]
+            steps.append((bins, None, flags))
+        steps.append(([idle, idle], 1 if shift == 0 else 15, [0, 0]))
+    high = [(0, 32, 1023)] * n_bins
+    low = [(0, 160, 1023)] * n_bins
+    steps.append(([high, low], None, [0, 0]))
+    steps.append(([low, high], None, [0, 0]))
+    steps.append(([idle, idle], 0, [0, 0]))
+    timed = [(0, 0, 0)] * (n_bins - 1) + [(0, 32, 80)]
+    steps.append(([timed, timed], None, [0, 0]))
+
+    for step, (bins, _, _) in enumerate(steps):
+        for tile in range(2):
+            case.write_step(tile, step, bins[tile], 0, 1)
+    case.write(fm.ADDR_START, (len(steps) - 1) << 8)
+
+    # One chirp a step. Once the step's values stand at the pins, the flags
+    # are read, cleared and read again, so the second read shows whether the
+    # step clamps. The shift changes while every output is 0.
+    period = 500
+    first = case.earliest_chirp()
+    case.config_deadline(first)
+    chirps = [first + period * step for step in range(len(steps))]
+    after_clear = []
+    for chirp, (_, shift, _) in zip(chirps, steps):
+        case.pulse(chirp)
+        steady = chirp + 60
+        deadline = chirp + period - 20
+        if shift is not None:
+            case.write(fm.ADDR_OUT0, (shift << 8) | 0x1, not_before=steady, deadline=deadline)
+            case.write(fm.ADDR_OUT1, (shift << 8) | 0x2, not_before=steady, deadline=deadline)
+        case.read(fm.ADDR_STATUS, mask=STATUS_STEADY, not_before=steady, deadline=deadline)
+        case.write(fm.ADDR_STATUS, 0xF << 16, not_before=steady, deadline=deadline)
+        case.read(fm.ADDR_STATUS, mask=STATUS_STEADY, not_before=steady, deadline=deadline)
+        after_clear.append(len(case.ops) - 1)
+
+    # The ring reset comes in the step after one that clamps both outputs, so
+    # both flags are set from before it and no clamp sets them again.
+    reset_step = 2
+    ring_reset_cycle = chirps[reset_step] + 20
+    case.meta["ring_reset_cycle"] = ring_reset_cycle
+
+    # BIST after the last step. Output 1 clamps in the last cycle before the
+    # DAC registers load zero and sets its flag, and the clamp that output 0
+    # would show in the cycle after sets none. The tiles are filled again by
+    # the end of the case.
+    enter = chirps[-1] + period
+    case.bist.update(range(enter, enter + 100))
+    case.ph1[enter + 1 - PULSE_LATENCY] = 160
+    case.ph0[enter + 2 - PULSE_LATENCY] = 224
+    steady = enter + 120
+    case.read(fm.ADDR_STATUS, mask=STATUS_STEADY, not_before=steady, deadline=steady + 400)
+    bist_read = len(case.ops) - 1
+    case.write(fm.ADDR_STATUS, 0xF << 16, not_before=steady, deadline=steady + 400)
+    case.read(fm.ADDR_STATUS, mask=STATUS_STEADY, not_before=steady, deadline=steady + 400)
+
+    cmp_start = first - 50
+    cmp_len = enter + 1400 - cmp_start
+    case.run(cmp_start, cmp_len, cmp_start - 200)
+    case.spread_requests()
+    assert case.dac(enter + 1, 1)[1] == -32768 and case.dac(enter + 2, 0) == (0, 0)
+    assert case.ops[bist_read][7] & STATUS_STEADY == 0xF << 20 | 2 << FLAG_SHIFT, hex(case.ops[bist_read][7])
+
+    for index, (_, _, flags) in zip(after_clear, steps):
+        assert case.ops[index][7] >> FLAG_SHIFT & 3 == flags[0] | flags[1] << 1, (index, hex(case.ops[index][7]))
+    before_clear = case.ops[after_clear[reset_step] - 2]
+    assert steps[reset_step - 1][2] == [1, 1] and steps[reset_step][2] == [0, 0]
+    assert before_clear[7] >> FLAG_SHIFT & 3 == 3
+    assert len(set(case.flags[ring_reset_cycle - 10:before_clear[0] + FRAME_CYCLES + 1])) == 1
+    case.meta["ring_reset_status"] = before_clear[7] & STATUS_STEADY
+
+    timed_section(case, (224, 160))
+    return case
+
+
 CASES = [case_workload, case_chain, case_saturate, case_chirp, case_ring, case_first_prefetch,
-         case_spacing, case_bist, case_reset]
+         case_spacing, case_bist, case_reset, case_status_flags]
 
 
 def package_bins(root):
@@ -873,6 +1252,7 @@ def main():
             continue
         case = builder(args.bins)
         case.write_files(args.out)
+        case.write_flag_reads(args.out)
         print("%-15s %6d cycles, compare %5d from %5d, %3d ring requests" % (
             name, case.meta["total_cycles"], case.meta["cmp_len"], case.meta["cmp_start"], len(case.ops)))
 

@@ -2,7 +2,8 @@
 // Each of the four lanes (dac0 I and Q, dac1 I and Q) adds the tiles in its
 // output's mask, shifts right rounding to nearest with ties away from zero, and
 // saturates to 16 bits, one register stage each. The DAC registers load zero
-// while BIST is active.
+// while BIST is active. out_clamped flags each output whose I or Q register
+// loads a clamped value at the next edge.
 module fts_reduction
   import fts_pkg::N_TILES;
   import fts_pkg::SUM_W;
@@ -21,7 +22,8 @@ module fts_reduction
   output logic [DAC_W-1:0] dac0_i,
   output logic [DAC_W-1:0] dac0_q,
   output logic [DAC_W-1:0] dac1_i,
-  output logic [DAC_W-1:0] dac1_q
+  output logic [DAC_W-1:0] dac1_q,
+  output logic [1:0]       out_clamped
 );
 
   localparam logic signed [RED_W-1:0] DAC_MAX = RED_W'(2 ** (DAC_W - 1) - 1);
@@ -42,6 +44,7 @@ module fts_reduction
     logic signed [RED_W-1:0] shifted;
     logic signed [RED_W-1:0] rounded;
     logic [DAC_W-1:0]        dac;
+    logic                    clamp;
 
     assign mask = (lane < 2) ? out0_mask : out1_mask;
     assign shift = (lane < 2) ? out0_shift : out1_shift;
@@ -73,6 +76,8 @@ module fts_reduction
     end
 
     // saturation into the DAC register
+    assign clamp = !bist_active && (rounded > DAC_MAX || rounded < DAC_MIN);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         dac <= '0;
@@ -92,5 +97,8 @@ module fts_reduction
   assign dac0_q = g_lane[1].dac;
   assign dac1_i = g_lane[2].dac;
   assign dac1_q = g_lane[3].dac;
+
+  assign out_clamped[0] = g_lane[0].clamp || g_lane[1].clamp;
+  assign out_clamped[1] = g_lane[2].clamp || g_lane[3].clamp;
 
 endmodule

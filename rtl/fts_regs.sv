@@ -37,7 +37,8 @@ module fts_regs
   output logic [7:0]        coef_addr,
   input  logic [63:0]       coef_capture [N_TILES],
   input  logic [3:0]        muted,
-  input  logic              bist_active
+  input  logic              bist_active,
+  input  logic [1:0]        out_clamped
 );
 
   localparam logic [63:0] ID_WORD = ID_VALUE + 64'(N_BINS);
@@ -60,6 +61,8 @@ module fts_regs
   logic [3:0] path_alive [5];
   logic       xbar_refused;
   logic       xbar_ok;
+  logic       out0_saturated;
+  logic       out1_saturated;
 
   logic        coef_request;
   logic        coef_issue;
@@ -125,6 +128,8 @@ module fts_regs
       register_value[12:8] = seq_step;
       register_value[16] = late_trigger;
       register_value[17] = xbar_refused;
+      register_value[18] = out0_saturated;
+      register_value[19] = out1_saturated;
       register_value[23:20] = muted;
       register_value[24] = bist_active;
     end else if (is_xbar) begin
@@ -184,6 +189,18 @@ module fts_regs
       if (is_source) begin
         source <= cmd_wdata[3:0];
       end
+    end
+  end
+
+  // Saturation flags. A clamp in the cycle of a STATUS write still sets its
+  // flag, so that no event is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out0_saturated <= 1'b0;
+      out1_saturated <= 1'b0;
+    end else begin
+      out0_saturated <= (out0_saturated && !late_clear) || out_clamped[0];
+      out1_saturated <= (out1_saturated && !late_clear) || out_clamped[1];
     end
   end
 

@@ -168,6 +168,7 @@ module fts_top
   logic [63:0] coef_capture [N_TILES];
   logic [3:0]  muted;
   logic        bist_active;
+  logic [1:0]  out_clamped;
 
   fts_regs #(
     .N_BINS(N_BINS)
@@ -202,7 +203,8 @@ module fts_top
     .coef_addr    (ring_coef_addr),
     .coef_capture (coef_capture),
     .muted        (muted),
-    .bist_active  (bist_active)
+    .bist_active  (bist_active),
+    .out_clamped  (out_clamped)
   );
 
   // sequencer and coefficient memory port
@@ -320,7 +322,8 @@ module fts_top
     .dac0_i     (dac0_i),
     .dac0_q     (dac0_q),
     .dac1_i     (dac1_i),
-    .dac1_q     (dac1_q)
+    .dac1_q     (dac1_q),
+    .out_clamped(out_clamped)
   );
 
   assign scan_out[5:4] = 2'b00;

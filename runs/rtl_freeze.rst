@@ -116,3 +116,14 @@ File                               Change
                                    in the same cycle, and read in ``STATUS`` bits 18 and 19
 ``rtl/fts_top.sv``                 ``out_clamped`` from the reduction to the register file
 =================================  ==========================================================
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base revision, so the saturation flags of release 1.2
+enter the base RTL. The change is release 1.2's patch applied as it stood
+(``rtl/fts_reduction.sv``, ``rtl/fts_regs.sv`` and ``rtl/fts_top.sv`` as in
+the table above), with the model, the bench and the ``status_flags`` case
+that came with it. The tile's RTL is unchanged. Release 1.2's ECO targets and
+its sign-off configuration left the main line with the patch, and release 1.2
+is built from its own commit (5809696).

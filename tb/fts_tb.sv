@@ -20,11 +20,18 @@ module fts_tb;
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_START = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [15:0] ADDR_XBAR = 16'h0003;
   localparam logic [15:0] ADDR_OUT0 = 16'h0004;
   localparam logic [15:0] ADDR_OUT1 = 16'h0005;
   localparam logic [15:0] ADDR_SOURCE = 16'h0006;
 
+  // STATUS fields, and the saturation flags among them
+  localparam logic [63:0] STATUS_ALL = 64'h01FF_1F03;
+  localparam logic [63:0] FLAG_BITS = 64'h000C_0000;
+
+  localparam string CASES = "build/eco/src/tests/cases/";
+  localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_MIN_NS = 160.0;
   localparam real WATCHDOG_NS = 1.5e6;
 
@@ -132,7 +139,7 @@ module fts_tb;
     prng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h0000_0100_0000_01B3;
     ring_phase_ns = 3.0 + real'(seed % 29);
     #(ring_phase_ns);
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // Cycle n starts with the third clock edge after rst_n rises, when the
@@ -150,7 +157,7 @@ module fts_tb;
 
   // case files
   localparam int STIM_DEPTH = 16384;
-  localparam int DAC_DEPTH = 8192;
+  localparam int DAC_DEPTH = 16384;
   localparam int OPS_DEPTH = 512;
   localparam int ALT_DEPTH = 65536;
   localparam int ALT_STREAMS = 64;
@@ -176,6 +183,20 @@ module fts_tb;
   int alt_start;
   int alt_len;
   int alt_count;
+  logic [63:0] flag_mask;
+  logic [63:0] ring_reset_status;
+  int pulse_latency;
+  int write_latency;
+  int timed_count;
+  int pulse_count;
+  logic [63:0] hold_status;
+  logic [63:0] reset_status;
+  logic [7:0] hold_phase0;
+  logic [7:0] hold_phase1;
+
+  // Flags of the STATUS reads whose ring.hex mask leaves them out: the read's
+  // index, the flags that the model holds over its window, and their values.
+  logic [23:0] flag_reads [0:OPS_DEPTH-1];
 
   // latency probes
   localparam int PROBES = 2;
@@ -185,9 +206,12 @@ module fts_tb;
 
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    string flag_file;
+    int handle;
+    folder = {CASES, name, "/"};
     foreach (meta_mem[i]) meta_mem[i] = '0;
     foreach (ops_mem[i]) ops_mem[i] = '0;
+    foreach (flag_reads[i]) flag_reads[i] = '1;
     $readmemh({folder, "meta.hex"}, meta_mem);
     $readmemh({folder, "stim.hex"}, stim_mem);
     $readmemh({folder, "dac.hex"}, dac_mem);
@@ -213,7 +237,23 @@ module fts_tb;
     latency_cycle[1] = int'(meta_mem[18]);
     latency_output[1] = int'(meta_mem[19]);
     latency_expected[1] = int'(meta_mem[20]);
+    flag_mask = 64'(meta_mem[21]);
+    ring_reset_status = 64'(meta_mem[22]);
+    pulse_latency = int'(meta_mem[23]);
+    write_latency = int'(meta_mem[24]);
+    timed_count = int'(meta_mem[25]);
+    pulse_count = int'(meta_mem[26]);
+    hold_status = 64'(meta_mem[27]);
+    reset_status = 64'(meta_mem[28]);
+    hold_phase0 = meta_mem[29][15:8];
+    hold_phase1 = meta_mem[29][7:0];
     if (alt_count > 0) $readmemh({folder, "alt.hex"}, alt_mem);
+    flag_file = {CASES, "status_flags/flags_", name, ".hex"};
+    handle = $fopen(flag_file, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(flag_file, flag_reads);
+    end
     if (n_bins == 0 || stim_len > STIM_DEPTH || cmp_len > DAC_DEPTH || ring_ops > OPS_DEPTH
         || alt_count > ALT_STREAMS || alt_count * alt_len > ALT_DEPTH)
       fail($sformatf("case %s could not be read", name));
@@ -223,10 +263,15 @@ module fts_tb;
   localparam int STIM_NONE = 0;
   localparam int STIM_CASE = 1;
   localparam int STIM_RANDOM = 2;
+  localparam int STIM_PULSE = 3;
 
   int stim_mode = STIM_NONE;
   bit chirp_force = 1'b0;
   bit bist_request = 1'b0;
+
+  // phases of the timed part by cycle, 0 elsewhere
+  logic [7:0] pulse0 [int];
+  logic [7:0] pulse1 [int];
 
   always @(negedge clk) begin
     int next;
@@ -238,6 +283,10 @@ module fts_tb;
     if (stim_mode == STIM_RANDOM) begin
       word[15:0] = 16'(random64());
       word[16] = (next % 157) < 2;
+    end
+    if (stim_mode == STIM_PULSE) begin
+      if (pulse0.exists(next)) word[7:0] = pulse0[next];
+      if (pulse1.exists(next)) word[15:8] = pulse1[next];
     end
     ph0 <= word[7:0];
     ph1 <= word[15:8];
@@ -481,6 +530,17 @@ module fts_tb;
       address = op[143:128];
       value = op[127:64];
       mask = op[63:0];
+      if (kind == 8'd2 && address == ADDR_STATUS && (mask & FLAG_BITS) != FLAG_BITS) begin
+        int entry;
+        entry = -1;
+        foreach (flag_reads[j]) if (flag_reads[j][23:8] == 16'(i)) entry = j;
+        if (entry < 0) begin
+          fail($sformatf("request %0d reads STATUS without its saturation flags", i));
+        end else begin
+          mask |= 64'(flag_reads[entry][5:4]) << 18;
+          value |= 64'(flag_reads[entry][1:0]) << 18;
+        end
+      end
       while (cycle < not_before) @(negedge ring_clk);
       ring_acquire();
       ring_access(kind == 8'd1, address, value, result, rdata);
@@ -1061,6 +1121,307 @@ module fts_tb;
     foreach (scenario_outcomes[key]) $display("outcome %s: %0d", key, scenario_outcomes[key]);
   endtask
 
+  // clock edges for requests timed to a compute cycle
+  int ring_edges = 0;
+  realtime ring_rise = 0.0;
+  realtime clk_rise = 0.0;
+  realtime clk_period = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    ring_rise = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (clk_rise > 0.0) clk_period = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  // The cycle that the first clk edge after ring edge watch_edge begins. The
+  // counter behind cycle moves at this edge, so it still shows the cycle before.
+  int watch_edge = -1;
+  int watch_cycle = -1;
+
+  always @(posedge clk) if (watch_edge >= 0 && watch_cycle < 0 && ring_edges >= watch_edge) watch_cycle = cycle + 1;
+
+  function automatic realtime ring_edge_time(input int edge_number);
+    return ring_rise + RING_PERIOD_NS * real'(edge_number - ring_edges);
+  endfunction
+
+  // the cycle that begins at the first clk edge after time t
+  function automatic int cycle_after(input realtime t);
+    return cycle + int'($ceil((t - clk_rise) / clk_period));
+  endfunction
+
+  function automatic bit near_clk_edge(input realtime t);
+    real offset;
+    offset = (t - clk_rise) / clk_period;
+    offset = (offset - $floor(offset)) * clk_period;
+    return offset < 0.5 || offset > clk_period - 0.5;
+  endfunction
+
+  // DAC words of the timed part for each phase held on ph0 and ph1
+  logic [71:0] pulse_mem [0:15];
+  logic [103:0] timed_mem [0:63];
+
+  function automatic logic [63:0] pulse_words(input logic [7:0] phase);
+    for (int i = 0; i < pulse_count; i++)
+      if (pulse_mem[i][71:64] == phase) return pulse_mem[i][63:0];
+    return 'x;
+  endfunction
+
+  // In the timed part the pins follow the phases pulse_latency cycles earlier.
+  // An OUT1 write that is on its way switches output 1 between its tile and
+  // zero in the first cycle in which the pins show the other one.
+  bit pulse_check = 1'b0;
+  bit out1_off = 1'b0;
+  bit out1_moving = 1'b0;
+  int out1_moved = -1;
+
+  always @(negedge clk) begin
+    logic [7:0] phase0;
+    logic [7:0] phase1;
+    logic [31:0] expect0;
+    logic [31:0] expect1;
+    logic [31:0] moved1;
+    if (pulse_check && rst_n) begin
+      phase0 = pulse0.exists(cycle - pulse_latency) ? pulse0[cycle - pulse_latency] : 8'h00;
+      phase1 = pulse1.exists(cycle - pulse_latency) ? pulse1[cycle - pulse_latency] : 8'h00;
+      expect0 = pulse_words(phase0)[31:0];
+      expect1 = out1_off ? 32'h0 : pulse_words(phase1)[63:32];
+      moved1 = out1_off ? pulse_words(phase1)[63:32] : 32'h0;
+      if (out1_moving && {dac1_q, dac1_i} === moved1) begin
+        out1_off = !out1_off;
+        out1_moving = 1'b0;
+        out1_moved = cycle;
+        expect1 = moved1;
+      end
+      if ({dac0_q, dac0_i} !== expect0 || {dac1_q, dac1_i} !== expect1)
+        fail($sformatf("cycle %0d dac0 I/Q expected %0d/%0d seen %0d/%0d, dac1 I/Q expected %0d/%0d seen %0d/%0d",
+                       cycle, $signed(expect0[15:0]), $signed(expect0[31:16]), $signed(dac0_i), $signed(dac0_q),
+                       $signed(expect1[15:0]), $signed(expect1[31:16]), $signed(dac1_i), $signed(dac1_q)));
+    end
+  end
+
+  // The request of a frame rises two ring edges after its last beat is taken,
+  // and the register file sees it a fixed number of clk edges later, which
+  // the calibration finds from an OUT1 write. A ring edge whose request rises
+  // within 0.5 ns of a clk edge is passed over, because the synchronizer could
+  // take it at either edge.
+  int cross_cycles = -1;
+
+  task automatic plan_frame(input bit write, input int earliest, output int header_edge, output int first_edge);
+    realtime request;
+    header_edge = ring_edges + 3;
+    forever begin
+      request = ring_edge_time(header_edge + (write ? 4 : 2));
+      first_edge = cycle_after(request);
+      if (!near_clk_edge(request) && first_edge >= earliest) return;
+      header_edge++;
+    end
+  endtask
+
+  task automatic frame_at(input int header_edge, input logic [3:0] command, input logic [15:0] address,
+                          input logic [63:0] data);
+    logic [7:0] status;
+    logic [63:0] rdata;
+    do @(negedge ring_clk); while (ring_edges < header_edge - 2);
+    if (ring_edges != header_edge - 2) fail("timed frame missed its ring edge");
+    ring_frame(command, address, data, status, rdata);
+    if (status != ST_ACCEPTED) fail($sformatf("timed request to %04x got status %02x", address, status));
+  endtask
+
+  task automatic calibrate(input logic [63:0] out1_value);
+    int header_edge;
+    int first_edge;
+    int crossing;
+    logic [7:0] result;
+    logic [63:0] rdata;
+    ring_idle(8);
+    plan_frame(1'b1, 0, header_edge, first_edge);
+    watch_edge = header_edge + 4;
+    watch_cycle = -1;
+    out1_moving = 1'b1;
+    frame_at(header_edge, CMD_WRITE, ADDR_OUT1, out1_value);
+    ring_idle(3);
+    ring_fetch(result, rdata);
+    if (result != RES_OK) fail($sformatf("OUT1 write for the calibration: result %02x", result));
+    for (int i = 0; i < 40 && out1_moving; i++) @(negedge clk);
+    if (out1_moving) fail("output 1 did not follow the OUT1 write");
+    if (watch_cycle != first_edge)
+      fail($sformatf("first clk edge after the request in cycle %0d, predicted %0d", watch_cycle, first_edge));
+    crossing = out1_moved - write_latency - first_edge;
+    if (verbose) $display("OUT1 write seen in cycle %0d, %0d cycles after the first clk edge of its request",
+                          out1_moved - write_latency, crossing);
+    if (cross_cycles >= 0 && crossing != cross_cycles)
+      fail($sformatf("requests crossed in %0d and %0d cycles", cross_cycles, crossing));
+    cross_cycles = crossing;
+  endtask
+
+  // A STATUS read or write that the register file sees in a known cycle c,
+  // with a one-sample pulse on ph0 and ph1 that reaches the DAC pins in cycle
+  // c plus the line's offset, then a read of the flags that it left, a clear
+  // and a read of the cleared flags.
+  task automatic timed_access(input int index);
+    logic [103:0] line;
+    bit write;
+    logic [7:0] phase [2];
+    int offset [2];
+    int header_edge;
+    int first_edge;
+    int seen;
+    int lead;
+    logic [7:0] result;
+    logic [63:0] rdata;
+    line = timed_mem[index];
+    write = line[103:96] == 8'd1;
+    phase[0] = line[95:88];
+    offset[0] = int'($signed(line[87:80]));
+    phase[1] = line[79:72];
+    offset[1] = int'($signed(line[71:64]));
+
+    ring_idle(8);
+    lead = pulse_latency + 3;
+    foreach (offset[source]) if (phase[source] != 0 && pulse_latency + 3 - offset[source] > lead)
+      lead = pulse_latency + 3 - offset[source];
+    plan_frame(write, cycle + lead - cross_cycles, header_edge, first_edge);
+    seen = first_edge + cross_cycles;
+    if (phase[0] != 0) pulse0[seen + offset[0] - pulse_latency] = phase[0];
+    if (phase[1] != 0) pulse1[seen + offset[1] - pulse_latency] = phase[1];
+    frame_at(header_edge, write ? CMD_WRITE : CMD_READ, ADDR_STATUS, write ? 64'h000F_0000 : 64'h0);
+    ring_idle(3);
+    ring_fetch(result, rdata);
+    if (result != RES_OK) fail($sformatf("timed access %0d: result %02x", index, result));
+    else if (!write && (rdata & flag_mask) != 64'(line[63:32]))
+      fail($sformatf("timed read %0d seen in cycle %0d: STATUS %016x, expected %016x under %016x", index, seen,
+                     rdata, line[63:32], flag_mask));
+    if (verbose) $display("timed access %0d seen in cycle %0d", index, seen);
+
+    while (cycle < seen + 8) @(negedge clk);
+    ring_read_ok(ADDR_STATUS, rdata);
+    if ((rdata & flag_mask) != 64'(line[31:0]))
+      fail($sformatf("STATUS %016x after timed access %0d, expected %016x under %016x", rdata, index, line[31:0],
+                     flag_mask));
+    ring_write_ok(ADDR_STATUS, 64'h000F_0000);
+    ring_read_ok(ADDR_STATUS, rdata);
+    if ((rdata & flag_mask) != 64'h0) fail($sformatf("STATUS %016x after the clear of timed access %0d", rdata, index));
+  endtask
+
+  // saturation flags against boundaries, timed accesses and each reset alone
+  task automatic status_flags();
+    logic [7:0] status;
+    logic [7:0] result;
+    logic [63:0] rdata;
+    real hold_ns;
+    int start;
+
+    load_case("status_flags");
+    $readmemh({CASES, "status_flags/pulses.hex"}, pulse_mem);
+    $readmemh({CASES, "status_flags/timed.hex"}, timed_mem);
+    power_on();
+    start_case();
+
+    // ring reset with a STATUS read in flight and both flags set
+    while (cycle < ring_reset_cycle) @(negedge clk);
+    ring_acquire();
+    tx[0] = header(NODE, CMD_READ, 8'h00, ADDR_STATUS);
+    tx[1] = 0;
+    tx[2] = 0;
+    fork
+      ring_send(3);
+      begin
+        repeat (4) @(posedge ring_clk);
+        #13.0 ring_rst_n = 1'b0;
+        hold_ns = 200.0 + real'(random_below(40));
+        #(hold_ns) ring_rst_n = 1'b1;
+      end
+    join
+    ring_frame(CMD_READ, ADDR_STATUS, 64'h0, status, rdata);
+    if (status == ST_ACCEPTED) begin
+      ring_fetch(result, rdata);
+      if (result != RES_OK || (rdata & flag_mask) != ring_reset_status)
+        fail($sformatf("STATUS read right after the ring reset: %02x %016x", result, rdata));
+    end else if (status != 8'hFF && status != ST_IN_RESET && status != ST_BUSY) begin
+      fail($sformatf("STATUS read right after the ring reset: status %02x", status));
+    end
+    ring_read_ok(ADDR_STATUS, rdata);
+    if ((rdata & flag_mask) != ring_reset_status)
+      fail($sformatf("STATUS %016x after the ring reset, expected %016x under %016x", rdata, ring_reset_status,
+                     flag_mask));
+    ring_release();
+    finish_case();
+
+    // timed accesses
+    stim_mode = STIM_PULSE;
+    pulse_check = 1'b1;
+    ring_acquire();
+    calibrate(64'h0000);
+    calibrate(64'h0002);
+    for (int i = 0; i < timed_count; i++) timed_access(i);
+
+    // compute reset with a STATUS write in flight, output 0 clamped in every
+    // cycle and output 1 once before
+    start = cycle + 5;
+    for (int n = start; n < start + 1000; n++) pulse0[n] = hold_phase0;
+    pulse1[start] = hold_phase1;
+    while (cycle < start + pulse_latency + 40) @(negedge clk);
+    ring_read_ok(ADDR_STATUS, rdata);
+    if ((rdata & flag_mask) != hold_status)
+      fail($sformatf("STATUS %016x before the compute reset, expected %016x under %016x", rdata, hold_status,
+                     flag_mask));
+    tx[0] = header(NODE, CMD_WRITE, 8'h00, ADDR_STATUS);
+    tx[1] = 0;
+    tx[2] = 32'h000F_0000;
+    fork
+      ring_send(3);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #7.0 pulse_check = 1'b0;
+        rst_n = 1'b0;
+      end
+    join
+    repeat (3) @(negedge clk);
+    if ({dac0_i, dac0_q, dac1_i, dac1_q} != 64'h0) fail("DAC outputs not zero in compute reset");
+    #300;
+    if (rx_valid[0] && rx[0][23:16] == ST_ACCEPTED) begin
+      ring_fetch(result, rdata);
+      if (result != RES_LOST && result != RES_OK)
+        fail($sformatf("FETCH of the STATUS write cut by the compute reset: result %02x", result));
+      if (rdata != 64'h0) fail($sformatf("FETCH of the STATUS write cut by the compute reset carried %016x", rdata));
+    end else begin
+      fail($sformatf("STATUS write before the compute reset got status %02x", rx[0][23:16]));
+    end
+
+    // a chirp and a STATUS read in the first cycles after it
+    pulse0.delete();
+    pulse1.delete();
+    stim_mode = STIM_CASE;
+    chirp_force = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (3) @(negedge clk);
+        chirp_force = 1'b0;
+      end
+    join_none
+    ring_frame(CMD_READ, ADDR_STATUS, 64'h0, status, rdata);
+    if (status == ST_ACCEPTED) begin
+      ring_fetch(result, rdata);
+      if (result != RES_OK || (rdata & STATUS_ALL) != reset_status)
+        fail($sformatf("STATUS read right after the compute reset: %02x %016x", result, rdata));
+    end else if (status != ST_IN_RESET && status != ST_BUSY) begin
+      fail($sformatf("STATUS read right after the compute reset: status %02x", status));
+    end
+    ring_read_ok(ADDR_STATUS, rdata);
+    if ((rdata & STATUS_ALL) != reset_status)
+      fail($sformatf("STATUS %016x after the compute reset, expected %016x", rdata, reset_status));
+    ring_release();
+
+    start_case();
+    finish_case();
+  endtask
+
   // test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1088,6 +1449,7 @@ module fts_tb;
         finish_case();
       end
       "reset_alone": reset_alone();
+      "status_flags": status_flags();
       "reset_write": reset_sweep(1'b1);
       "reset_read": reset_sweep(1'b0);
       default: fail({"unknown test ", test_name});

@@ -43,6 +43,14 @@ runs/own_checks_eco.txt); each fails on its bad input
 
 ## Releases
 
+**Release 2.0 (in progress).** The saturation flags of release 1.2 are now
+in the base RTL, model and bench (runs/rtl_freeze.rst). The make targets of
+release 1.2's ECO and its sign-off configuration left the main line with
+them, so the ECO, its patch and `signoff/fts_top_eco.toml` are built and
+run from release 1.2's commit (5809696), and the paragraphs below that name
+them describe that commit. Until the 2.0 build is signed off, the figures in
+the targets table are release 1.2's.
+
 **Release 1.2: saturation flags.** Release 1.2 is release 1.1.1 with two
 sticky flags in `STATUS` (bit 18 `out0_saturated`, bit 19 `out1_saturated`),
 set when the reduction clamps an output's I or Q to 16 bits and cleared by a
