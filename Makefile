@@ -182,7 +182,7 @@ views-tile: $(TILE_WORK)/views.stamp
 # signed off, views included.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt
+signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt bench-cases
 	signoff run signoff/fts_tile.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Scan chain description for chip integration, from the final tile. It is
@@ -197,6 +197,17 @@ scan-chains-tile: $(SCAN_BUILT)/fts_tile_scan_chains.txt
 	cp $< views/fts_tile_scan_chains.txt
 
 CLEAN_DIRS := $(TILE_WORK)
+
+# Cases where the testbench reads them
+# The testbench of release 1.2 reads its cases from build/eco/src/tests/cases,
+# the copy of the project that release's ECO patched, so every bench run is
+# preceded by a copy of tests/cases there.
+BENCH_CASES := build/eco/src/tests/cases
+
+.PHONY: bench-cases
+bench-cases:
+	mkdir -p $(BENCH_CASES)
+	rsync -a --delete tests/cases/ $(BENCH_CASES)/
 
 # Checks run on every landing: the function group of both levels beside the
 # tile's flow through global placement, the tile's and the top's placement for
@@ -215,7 +226,7 @@ ci:
 	echo "ci: flow status $$flow_status, function status $$function_status"; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
-ci-function:
+ci-function: bench-cases
 	signoff run signoff/fts_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_top_function
 	signoff run signoff/fts_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_tile_function
 

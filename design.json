@@ -52,7 +52,8 @@
       "tb/fts_tb.sv"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -67,7 +68,8 @@
       "+test=bist",
       "+test=reset_alone",
       "+test=reset_write +seed=1",
-      "+test=reset_read +seed=2"
+      "+test=reset_read +seed=2",
+      "+test=status_flags"
     ]
   },
   "spec": "doc/plan.rst",
