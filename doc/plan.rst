@@ -783,7 +783,7 @@ There are six chains, and none crosses a clock domain.
    * - 4
      - top compute domain
      - ``clk``
-     - 1,911 flops (1,913 from release 1.2)
+     - 1,913 flops (1,911 before release 1.2)
    * - 5
      - top ring domain
      - ``ring_clk``
@@ -794,9 +794,10 @@ In the RTL the tiles' ``scan_out`` and the top's ``scan_out[5:4]`` are tied to
 The lengths are those of the routed databases, and the order of every chain
 is in ``views/fts_tile_scan_chains.txt`` and ``views/fts_top_scan_chains.txt``
 (``make scan-chains-tile scan-chains-top``). A shift through the longest chain
-takes 1,911 cycles of the 25 MHz shift clock, about 76 us. The release 1.2 ECO
-adds its two flags to chain 4, whose order is then in
-``views/fts_top_eco_scan_chains.txt`` (``make scan-chains-top-eco``).
+takes 1,913 cycles of the 25 MHz shift clock, about 77 us. Release 1.2's ECO
+added its two flags to chain 4 by hand. From release 2.0 they are in the base
+RTL, and the flow stitches them like every other flop. The spare flops
+(Spare cells) are in no chain.
 
 
 Clock plan
