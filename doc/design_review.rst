@@ -349,16 +349,27 @@ Findings
        for ``sg13g2_buf_4`` at the slow corner), and a register still early
        after three cells is passed over without an error.
      - minor
-     - None. Every register in release 1.1.1 needed one cell.
-     - the tree-stage log (``Clock pin ... delay cells``) and the clock report
+     - Every cell is now a ``sg13g2_buf_4`` (0.125 to 0.136 ns against 0.097
+       to 0.106 ns for ``sg13g2_buf_1`` in front of release 1.2's eight early
+       registers). A register still over the threshold after its last allowed
+       cell stops the tree stage, or the sign-off ECO's first round, with an
+       error that names its clock pin and its figures.
+     - the tree-stage log (``Clock pin ... delay cells``) and the clock
+       report. The error was seen on release 1.2's tree database with one
+       cell allowed and a 0.05 ns threshold.
    * - C12
      - On another placement a whole leaf net could pass the threshold and get
        one cell for each register, with no limit on the count, and a leaf
        that straddles the threshold ends with neighbours about 0.125 ns
        apart, which hold repair then pays for.
      - minor
-     - None. The tree-stage log prints every cell and their count.
-     - the tree-stage log (``Early registers``) and the hold cell count
+     - A leaf net whose registers take more cells than the clock plan allows
+       stops the tree stage with an error that names the leaf and the count.
+       A leaf that straddles the threshold still ends with neighbours about
+       one step apart, which hold repair pays for.
+     - the tree-stage log (``Early registers``) and the hold cell count. The
+       error was seen on release 1.2's tree database with a limit of one
+       cell a leaf.
    * - C13
      - The commit that adds the early-register delay changed no document.
      - minor

@@ -855,20 +855,28 @@ The taps are balanced twice. After the tree is built, each group's mean
 latency at the slow corner is timed on the placement estimate, and every group
 that arrives early gets delay cells at its tap's input until it lies within
 50 ps of the latest group. Before that, a register that arrives more than
-0.1 ns before its group's mean gets a buffer in front of its clock pin. The
+0.1 ns before its group's mean gets ``sg13g2_buf_4`` cells in front of its
+clock pin, one at a time, each adding about 0.13 ns at the slow corner. The
 tree builder hangs a few lone registers on short branches near their tap, and
-these would otherwise set the early end of the spread. The first round of the
-sign-off ECO does both again on the sign-off's own extraction, for registers
-more than 0.1 ns and groups more than 70 ps early. The smallest step, a
-``sg13g2_buf_4`` before a tap, adds about 0.12 ns. The target is a spread of
-the top's register arrivals of at most 0.35 ns at the slow corner, with every
-tile register within 0.35 ns of the top's mean, which ``make clock-report``
-checks on the extracted final database. The plan first gave 0.175 ns for the
-tiles, which no release has met (release 1.0.1 -0.209 ns, release 1.1 -0.202
-to +0.178 ns). In the release 1.1.1 run (``runs/release.rst``) the tile
-registers lie -0.215 to +0.187 ns from the top's mean at the slow corner, and
-the top's registers spread 0.168 ns. The delay in front of early clock pins
-halved that spread from the 0.336 ns of release 1.1.
+these would otherwise set the early end of the spread. A register may take
+three cells, and the registers of one leaf net four in all, half the eight
+clock pins that a leaf may drive. In release 1.2 eight registers took one
+cell each and no leaf took more than two. A register still early after its
+third cell, or a leaf that needs more than four cells, stops the tree stage
+with an error. Either points to a fault of the tree, such as a leaf that
+arrives early as a whole, which must be mended in the tree itself. The first
+round of the sign-off ECO does both again on the sign-off's own extraction,
+with the same limits, for registers more than 0.1 ns and groups more than
+70 ps early. The smallest step, a ``sg13g2_buf_4`` before a tap, adds about
+0.12 ns. The target is a spread of the top's register arrivals of at most
+0.35 ns at the slow corner, with every tile register within 0.35 ns of the
+top's mean, which ``make clock-report`` checks on the extracted final
+database. The plan first gave 0.175 ns for the tiles, which no release has
+met (release 1.0.1 -0.209 ns, release 1.1 -0.202 to +0.178 ns). In the release
+1.1.1 run (``runs/release.rst``) the tile registers lie -0.215 to +0.187 ns
+from the top's mean at the slow corner, and the top's registers spread
+0.168 ns. The delay in front of early clock pins halved that spread from the
+0.336 ns of release 1.1.
 
 ``ring_clk`` enters on the north edge at the spine between tile 1 and tile 2.
 Its 238 registers get one tree from the tree builder. Its uncertainty of

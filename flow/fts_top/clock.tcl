@@ -104,7 +104,7 @@ estimate_parasitics -placement
 # Balance of the taps on the placement estimate, after the registers far
 # ahead of their groups are delayed
 source flow/fts_top/clock_balance.tcl
-delay_early_registers 0.1 {estimate_parasitics -placement} tree
+delay_early_registers 0.1 3 4 {estimate_parasitics -placement} tree
 balance_clock_taps 0.05 {estimate_parasitics -placement} tree
 global_connect
 

@@ -133,8 +133,14 @@ proc balance_clock_taps {tolerance refresh label} {
 # 2 and channel 0 at the tree stage of release 1.1.1's first build), and
 # these set the early end of the top's register spread. Each register more
 # than the threshold before its group's mean gets delay cells in front of
-# its clock pin, one at a time, until it lies within the threshold.
-proc delay_early_registers {threshold refresh label} {
+# its clock pin, one at a time, until it lies within the threshold. Every
+# cell is a buf_4, the larger step in front of one clock pin (about 0.13 ns
+# at the slow corner, against 0.10 ns for a buf_1).
+# A register still early after register_limit cells, or a leaf net whose
+# registers take more than leaf_limit cells, stops the stage. Such a leaf
+# arrives early as a whole, and a cell for each of its registers would only
+# hide that.
+proc delay_early_registers {threshold register_limit leaf_limit refresh label} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set added 0
@@ -144,26 +150,45 @@ proc delay_early_registers {threshold refresh label} {
     sta::worst_slack_cmd max
     set values [lmap iterm $iterms { clock_pin_latency $iterm }]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+    # Early registers by leaf net
+    set leaves {}
     foreach iterm $iterms value $values {
-      if {$mean - $value <= $threshold} continue
-      set before $value
-      set step 0
-      while {$mean - $value > $threshold && $step < 3} {
-        set master [expr {$mean - $value > 0.2 ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
-        lassign [$iterm getAvgXY] found x y
-        set name clock_delay_[string map {/ _ \\ {} [ {} ] {} . _ $ {}} [[$iterm getInst] getName]]_${label}_$step
-        set net [insert_clock_cell $name $master [$iterm getNet] [expr {$x - 6 * $units}] $y]
-        $iterm disconnect
-        $iterm connect $net
-        incr step
-        incr added
-        eval $refresh
-        sta::worst_slack_cmd max
-        set value [clock_pin_latency $iterm]
+      if {$mean - $value > $threshold} {
+        dict lappend leaves [[$iterm getNet] getName] [list $iterm $value]
       }
-      incr registers
-      puts [format "Clock pin %s of %s: %.3f ns before the group's mean, %.3f ns after %d delay cells" \
-        [$iterm getName] $group [expr {$mean - $before}] [expr {$mean - $value}] $step]
+    }
+
+    dict for {leaf early} $leaves {
+      set leaf_cells 0
+      foreach register $early {
+        lassign $register iterm value
+        set before $value
+        set step 0
+        while {$mean - $value > $threshold && $step < $register_limit} {
+          lassign [$iterm getAvgXY] found x y
+          set name clock_delay_[string map {/ _ \\ {} [ {} ] {} . _ $ {}} [[$iterm getInst] getName]]_${label}_$step
+          set net [insert_clock_cell $name sg13g2_buf_4 [$iterm getNet] [expr {$x - 6 * $units}] $y]
+          $iterm disconnect
+          $iterm connect $net
+          incr step
+          incr added
+          eval $refresh
+          sta::worst_slack_cmd max
+          set value [clock_pin_latency $iterm]
+        }
+        incr registers
+        incr leaf_cells $step
+        set report [format "Clock pin %s of %s: %.3f ns before the group's mean, %.3f ns after %d delay cells" \
+          [$iterm getName] $group [expr {$mean - $before}] [expr {$mean - $value}] $step]
+        if {$mean - $value > $threshold} {
+          error "$report, over the threshold of $threshold ns after the last cell allowed"
+        }
+        puts $report
+      }
+      if {$leaf_cells > $leaf_limit} {
+        error "Leaf net $leaf of $group: $leaf_cells delay cells for [llength $early] early registers, over the limit of $leaf_limit"
+      }
     }
   }
   puts "Early registers $label: $registers, $added delay cells"

@@ -92,7 +92,7 @@ global_route -start_incremental
 if {$::env(FTS_ECO_FIRST_ROUND)} {
   source /opt/signoff/sdc.tcl
   source flow/fts_top/clock_balance.tcl
-  delay_early_registers 0.1 {} extracted
+  delay_early_registers 0.1 3 4 {} extracted
   balance_clock_taps 0.07 {} extracted
 }
 

@@ -280,11 +280,12 @@ in `PDK_ROOT`.
 - Hold repair leaves 2,067 delay cells in the top, 1,454 of them in the ring
   domain, whose 1.2 ns hold uncertainty needs about six on every path
   (runs/fts_top_route/clock_tree.rst), and 85 at memory inputs.
-- The delay in front of early clock pins works one register at a time. On
-  another placement a whole leaf could pass its 0.1 ns threshold and get one
-  cell for each register, with no limit on the count, and a register still
-  early after three cells is passed over without an error (design review C11,
-  C12). In release 1.1.1 eight registers needed one cell each.
+- The delay in front of early clock pins works one register at a time. A
+  leaf that straddles its 0.1 ns threshold ends with neighbours about 0.13 ns
+  apart, which hold repair pays for, and a placement that needs more cells
+  than the clock plan allows stops the tree stage rather than being mended
+  there (design review C11, C12). In release 1.2 eight registers needed one
+  cell each.
 - Repeated lines that the duplicate search finds in the release 1.2 code
   were left as built, to keep the release's flow inputs: `eco/insert.tcl`
   places the fanout buffers with a copy of the cones' centroid loop,
