@@ -720,8 +720,9 @@ view is checked as it is written, and ``make views-bad`` and
      - ``fts_top`` with the four tiles and the kit's SRAMs merged, and the
        tile's own GDS. The flow's merge holds every kit cell that the tile
        uses twice over and brings the two SRAMs' equal via cells under two
-       names. The hand-off GDS holds each cell once, and an XOR shows it
-       equal in geometry to the GDS that the sign-off's DRC and LVS read.
+       names, so the top's GDS stage holds each cell once and fails unless an
+       XOR shows the result equal in geometry to the merged GDS. The hand-off
+       GDS is that file, which the sign-off's DRC and LVS read.
    * - LEF
      - ``lef/fts_top.lef``, ``lef/fts_tile.lef``
      - abstract of ``fts_top``: the L outline with the notch free, every

@@ -53,21 +53,11 @@ $(VIEWS_TOP_INPUTS): FORCE
 
 # GDS
 # The top's GDS holds the four tiles and the memories, as DRC and LVS read it.
-# The flow's merge adds the tile's copy of every kit cell that the tile uses
-# to the kit's own, so those cells come out with their shapes twice, and the
-# two SRAM macros bring equal via cells under names of their own. The
-# hand-off GDS holds each cell once, and an XOR with the flow's GDS (about
-# two minutes on four threads) must find no difference on any layer.
-VIEWS_XOR_THREADS := 4
-
-$(VIEWS)/gds/fts_top.gds: $(VIEWS_TOP_FINAL)/6_final.gds $(VIEWS_TOP_INPUTS) scripts/gds_unique_cells.py scripts/gds_dates.py
-	mkdir -p $(@D) $(VIEWS)/work
-	$(PYTHON_EXE) scripts/gds_unique_cells.py $< $@ > $(VIEWS)/work/fts_top_unique.log \
-	  || { tail -5 $(VIEWS)/work/fts_top_unique.log; rm -f $@; exit 1; }
-	tail -2 $(VIEWS)/work/fts_top_unique.log
-	strmxor -n $(VIEWS_XOR_THREADS) -p 250 -l $< $@ > $(VIEWS)/work/fts_top_xor.log 2>&1 \
-	  || { tail -15 $(VIEWS)/work/fts_top_xor.log; echo "FAIL  $@ differs from $< in geometry"; rm -f $@; exit 1; }
-	grep -h 'No differences' $(VIEWS)/work/fts_top_xor.log
+# Its own GDS stage writes each cell once, which views-gds checks again on
+# the copy.
+$(VIEWS)/gds/fts_top.gds: $(VIEWS_TOP_FINAL)/6_final.gds $(VIEWS_TOP_INPUTS)
+	mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/gds/fts_tile.gds: $(VIEWS_TILE_FINAL)/6_final.gds
 	mkdir -p $(@D)

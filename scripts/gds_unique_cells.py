@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite a GDS so that every cell is held once, for the hand-off views.
+"""Rewrite a GDS so that every cell is held once, for the top's GDS stage.
 
 Usage: gds_unique_cells.py INPUT.gds OUTPUT.gds
 """

@@ -33,6 +33,7 @@ TOP_ECO_ROUNDS := eco1 eco2 eco
 # on the extraction, twice the margin that the own check asks at sign-off.
 TOP_ECO_MARGIN := 10
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fts_top/eco
+TOP_ECO_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fts_top/eco
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 
 # Inputs of each stage
@@ -48,8 +49,9 @@ TOP_INPUTS_place := flow/fts_top/capture_place.tcl flow/fts_top/scan_stitch.tcl 
 TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl)
 TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
                       hold_mend.tcl route_done.tcl)
-TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py $(TILE_RESULTS)/6_final.gds
-TOP_INPUTS_eco := flow/fts_top/eco.tcl scripts/gds_dates.py flow/fts_top/route_setup.tcl flow/fts_top/clock_balance.tcl
+TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py scripts/gds_unique_cells.py $(TILE_RESULTS)/6_final.gds
+TOP_INPUTS_eco := flow/fts_top/eco.tcl scripts/gds_dates.py scripts/gds_unique_cells.py flow/fts_top/route_setup.tcl \
+                  flow/fts_top/clock_balance.tcl
 TOP_TILE_INSERTION = $(call config_value,$(TOP_CONFIG),FTS_TILE_CLOCK_INSERTION)
 TOP_SETTINGS_cts = tile_insertion=$(TOP_TILE_INSERTION)
 TOP_SETTINGS_eco = $(TOP_ECO_ROUNDS) margin=$(TOP_ECO_MARGIN) tile_insertion=$(TOP_TILE_INSERTION)
@@ -106,11 +108,28 @@ $(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_WORK)/route.hash
 	$(TOP_FLOW) do-route
 	cp $(@:.stamp=.hash) $@
 
-# The final GDS holds the routed tile's GDS.
+# GDS
+# The merge adds the tile's copy of every kit cell that the tile uses to the
+# kit's own, so those cells come out with their shapes twice, and the two SRAM
+# macros bring equal via cells under names of their own. The final GDS is
+# therefore the merged one with each cell held once, and the stage fails when
+# an XOR of the two (six minutes on two threads) finds any difference.
+# $(call top_gds,RESULTS,LOGS)
+TOP_XOR_THREADS := 4
+define top_gds
+	scripts/gds_dates.py $(1)/6_1_merged.gds
+	$(PYTHON_EXE) scripts/gds_unique_cells.py $(1)/6_1_merged.gds $(1)/6_final.gds > $(2)/6_4_unique.log \
+	  || { tail -5 $(2)/6_4_unique.log; rm -f $(1)/6_final.gds; exit 1; }
+	tail -2 $(2)/6_4_unique.log
+	strmxor -n $(TOP_XOR_THREADS) -p 250 -l $(1)/6_1_merged.gds $(1)/6_final.gds > $(2)/6_4_xor.log 2>&1 \
+	  || { tail -15 $(2)/6_4_xor.log; echo "FAIL  $(1)/6_final.gds differs from 6_1_merged.gds"; rm -f $(1)/6_final.gds; exit 1; }
+	grep -h 'No differences' $(2)/6_4_xor.log
+endef
+
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_WORK)/final.hash
 	$(call clear_top,6_*)
 	$(TOP_FLOW) do-finish do-gds
-	scripts/gds_dates.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+	$(call top_gds,$(TOP_RESULTS),$(TOP_LOGS))
 	cp $(@:.stamp=.hash) $@
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/final.stamp $(TOP_WORK)/eco.hash
@@ -129,7 +148,7 @@ $(TOP_WORK)/eco.stamp: $(TOP_WORK)/final.stamp $(TOP_WORK)/eco.hash
 	  source=$$round; first=0; \
 	done
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
-	scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
+	$(call top_gds,$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS))
 	cp $(@:.stamp=.hash) $@
 
 synth-top: $(TOP_WORK)/synth.stamp

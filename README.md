@@ -162,7 +162,7 @@ doc/integration.rst tells the chip team what the block needs and gives.
 
 | View | Files under `build/views/` |
 |---|---|
-| GDS | `gds/fts_top.gds` (tiles and memories merged, each cell held once, by XOR equal to the GDS that DRC and LVS read), `gds/fts_tile.gds` |
+| GDS | `gds/fts_top.gds` (tiles and memories merged, each cell held once, the GDS that DRC and LVS read), `gds/fts_tile.gds` |
 | LEF | `lef/fts_top.lef` (the L with the notch free, pins, TopMetal1 supply straps, antenna areas), `lef/fts_tile.lef` |
 | Liberty | `lib/fts_top_slow.lib`, `lib/fts_top_typ.lib`, `lib/fts_top_fast.lib` in `func` mode and `lib/fts_top_shift_CORNER.lib` in `shift` mode, one corner a session, tiles and memories timed inside |
 | Netlist | `verilog/fts_top.v`, `verilog/fts_top_pwr.v`, `verilog/fts_tile.v`, `verilog/fts_tile_pwr.v` |
@@ -249,9 +249,9 @@ in `PDK_ROOT`.
   LVS; each tile passes its own run.
 - The released top's GDS (release 1.1.1, `fts_top`) holds the kit's cells
   twice over where the tile's GDS brings its own copies: identical shapes on
-  top of each other, which DRC and LVS accept. The ECO's GDS, which the
-  release 1.2 sign-off reads, and the hand-off GDS hold each cell once, and
-  an XOR shows them equal in geometry to the merged GDS.
+  top of each other, which DRC and LVS accept. From release 2.0 the top's own
+  GDS stage holds each cell once, as the release 1.2 ECO's did, and fails
+  unless an XOR shows it equal in geometry to the merged GDS.
 - The ECO rebuilds the whole cones of the four changed registers (117 gates
   to replace eight), and the list of changed registers is written by hand in
   `eco/cones.tcl`, with equivalence the only guard against a missed one
