@@ -162,7 +162,7 @@ doc/integration.rst tells the chip team what the block needs and gives.
 
 | View | Files under `build/views/` |
 |---|---|
-| GDS | `gds/fts_top.gds` (tiles and memories merged, each cell held once, by XOR equal to the GDS that DRC and LVS read), `gds/fts_tile.gds` |
+| GDS | `gds/fts_top.gds` (tiles and memories merged, each cell held once, the GDS that DRC and LVS read), `gds/fts_tile.gds` |
 | LEF | `lef/fts_top.lef` (the L with the notch free, pins, TopMetal1 supply straps, antenna areas), `lef/fts_tile.lef` |
 | Liberty | `lib/fts_top_slow.lib`, `lib/fts_top_typ.lib`, `lib/fts_top_fast.lib` in `func` mode and `lib/fts_top_shift_CORNER.lib` in `shift` mode, one corner a session, tiles and memories timed inside |
 | Netlist | `verilog/fts_top.v`, `verilog/fts_top_pwr.v`, `verilog/fts_tile.v`, `verilog/fts_tile_pwr.v` |
@@ -249,9 +249,9 @@ in `PDK_ROOT`.
   LVS; each tile passes its own run.
 - The released top's GDS (release 1.1.1, `fts_top`) holds the kit's cells
   twice over where the tile's GDS brings its own copies: identical shapes on
-  top of each other, which DRC and LVS accept. The ECO's GDS, which the
-  release 1.2 sign-off reads, and the hand-off GDS hold each cell once, and
-  an XOR shows them equal in geometry to the merged GDS.
+  top of each other, which DRC and LVS accept. From release 2.0 the top's own
+  GDS stage holds each cell once, as the release 1.2 ECO's did, and fails
+  unless an XOR shows it equal in geometry to the merged GDS.
 - The ECO rebuilds the whole cones of the four changed registers (117 gates
   to replace eight), and the list of changed registers is written by hand in
   `eco/cones.tcl`, with equivalence the only guard against a missed one
@@ -280,11 +280,12 @@ in `PDK_ROOT`.
 - Hold repair leaves 2,067 delay cells in the top, 1,454 of them in the ring
   domain, whose 1.2 ns hold uncertainty needs about six on every path
   (runs/fts_top_route/clock_tree.rst), and 85 at memory inputs.
-- The delay in front of early clock pins works one register at a time. On
-  another placement a whole leaf could pass its 0.1 ns threshold and get one
-  cell for each register, with no limit on the count, and a register still
-  early after three cells is passed over without an error (design review C11,
-  C12). In release 1.1.1 eight registers needed one cell each.
+- The delay in front of early clock pins works one register at a time. A
+  leaf that straddles its 0.1 ns threshold ends with neighbours about 0.13 ns
+  apart, which hold repair pays for, and a placement that needs more cells
+  than the clock plan allows stops the tree stage rather than being mended
+  there (design review C11, C12). In release 1.2 eight registers needed one
+  cell each.
 - Repeated lines that the duplicate search finds in the release 1.2 code
   were left as built, to keep the release's flow inputs: `eco/insert.tcl`
   places the fanout buffers with a copy of the cones' centroid loop,
