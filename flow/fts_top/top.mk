@@ -49,7 +49,7 @@ TOP_INPUTS_place := flow/fts_top/capture_place.tcl flow/fts_top/scan_stitch.tcl 
 TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl)
 TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
                       hold_mend.tcl route_done.tcl)
-TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py scripts/gds_unique_cells.py $(TILE_RESULTS)/6_final.gds
+TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py $(TILE_RESULTS)/6_final.gds
 TOP_INPUTS_eco := flow/fts_top/eco.tcl scripts/gds_dates.py scripts/gds_unique_cells.py flow/fts_top/route_setup.tcl \
                   flow/fts_top/clock_balance.tcl
 TOP_TILE_INSERTION = $(call config_value,$(TOP_CONFIG),FTS_TILE_CLOCK_INSERTION)
@@ -113,7 +113,9 @@ $(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_WORK)/route.hash
 # kit's own, so those cells come out with their shapes twice, and the two SRAM
 # macros bring equal via cells under names of their own. The final GDS is
 # therefore the merged one with each cell held once, and the stage fails when
-# an XOR of the two (six minutes on two threads) finds any difference.
+# an XOR of the two (six minutes on two threads) finds any difference. Only the
+# last ECO round's GDS is handed off and signed off, so the routed base keeps
+# the flow's merged GDS as it is.
 # $(call top_gds,RESULTS,LOGS)
 TOP_XOR_THREADS := 4
 define top_gds
@@ -129,7 +131,7 @@ endef
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_WORK)/final.hash
 	$(call clear_top,6_*)
 	$(TOP_FLOW) do-finish do-gds
-	$(call top_gds,$(TOP_RESULTS),$(TOP_LOGS))
+	scripts/gds_dates.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	cp $(@:.stamp=.hash) $@
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/final.stamp $(TOP_WORK)/eco.hash
