@@ -1,9 +1,9 @@
-# Saturation flags into the routed top
-# The cones of the patched synthesis are built again from new cells beside
-# the registers that feed them. Every cell of the released top stays where
-# it is. The two flags are scan flops on an existing leaf of the clock tree
-# and join an existing chain, and the read multiplexer gates that the new
-# cones of STATUS bits 18 and 19 replace are swept. Sourced by eco/eco.tcl.
+# Changed registers into the routed top
+# The cones of the new synthesis are built again from new cells beside the
+# registers that feed them. Every cell of the released top stays where it
+# is. New registers are scan flops on an existing leaf of their clock tree
+# and join an existing chain, and the gates that only the old cones of the
+# changed registers used are swept. Sourced by eco/eco.tcl.
 source $::env(ECO_CONES)
 
 set block [ord::get_db_block]
@@ -20,18 +20,28 @@ foreach inst [$block getInsts] {
 }
 
 # Registers of the routed top
-# Names match the patched synthesis up to the flop kind after the $ sign.
-# The tie cell of a flop without reset carries the flop's name too.
-proc routed_register {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { return $inst }
-  set stem "[lindex [split $name \$] 0]\$"
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string first $stem [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} { lappend found $inst }
+# Names match the new synthesis up to the flop kind after the $ sign and the
+# database's escapes. The tie cell of a flop without reset carries the
+# flop's name too.
+proc register_key {name} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $name] {} key
+  return $key
+}
+
+set routed_registers {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    dict lappend routed_registers [register_key [$inst getName]] $inst
   }
-  if {[llength $found] != 1} { error "ECO: [llength $found] registers for $name" }
+}
+
+proc routed_register {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} { return $inst }
+  set key [register_key $name]
+  if {![dict exists $::routed_registers $key]} { error "ECO: no register $key" }
+  set found [dict get $::routed_registers $key]
+  if {[llength $found] != 1} { error "ECO: [llength $found] registers for $key" }
   lindex $found 0
 }
 
@@ -43,19 +53,41 @@ proc touch {net} {
   }
 }
 
-# New flags
-# Scan flops with reset, as the flow's scan replacement makes of the
-# synthesis' reset flops
-set scan_master(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
-set scan_master(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+# New registers
+# Each is the scan flop that has the synthesis flop's pins, SCD and SCE, and
+# its drive strength, as the flow's scan replacement chooses.
+proc signal_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
+  }
+  lsort $pins
+}
+
+proc scan_master {name} {
+  set plain [[ord::get_db] findMaster $name]
+  set pins [lsort [concat [signal_pins $plain] SCD SCE]]
+  regexp {_[0-9]+$} $name drive
+  set found {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match *$drive [$master getName]] && [signal_pins $master] eq $pins} { lappend found $master }
+    }
+  }
+  if {[llength $found] != 1} { error "ECO: [llength $found] scan flops for $name" }
+  lindex $found 0
+}
+
 set new_registers {}
-foreach target $eco_targets {
-  lassign $target kind name master pin net
-  if {$kind ne "new"} continue
+set references {}
+foreach register $eco_new_registers {
+  lassign $register name master shared
   if {[$block findInst $name] ne "NULL"} { error "ECO: $name is in the routed top already" }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master($master)] $name]
+  set scan [scan_master $master]
+  set inst [odb::dbInst_create $block $scan $name]
   lappend new_registers $inst
-  note "new register $name ($scan_master($master))"
+  dict set references $name $shared
+  note "new register $name ([$scan getName])"
 }
 
 # Data pins of the changed registers
@@ -198,9 +230,9 @@ foreach target $eco_targets {
   note "data pin [$inst getName]/$pin from the new cone"
 }
 
-# New flags' outputs
-# Each flag's net was made where the cones read it, so the new flop drives
-# that net.
+# Outputs of the new registers
+# Each register's net was made where the cones read it, so the new flop
+# drives that net.
 foreach inst $new_registers {
   set net ""
   dict for {name net_ref} $nets {
@@ -227,72 +259,88 @@ proc pin_xy {iterm} {
   }
   list $x $y
 }
+
+# A cell moves to the mean of the pins on its nets, leaving out nets of the
+# given signal types and new cells not placed yet.
+proc move_to_pins {inst skipped} {
+  global anchors is_new placed
+  set sum_x 0.0
+  set sum_y 0.0
+  set n 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in $skipped} continue
+    set net_name [$net getName]
+    if {[dict exists $anchors $net_name]} {
+      foreach anchor [dict get $anchors $net_name] {
+        lassign $anchor x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr n
+      }
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[dict exists $anchors $net_name] && [$other isOutputSignal]} continue
+      if {[dict exists $is_new [$other_inst getName]] && ![dict exists $placed [$other_inst getName]]} continue
+      lassign [pin_xy $other] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr n
+    }
+  }
+  if {$n == 0} { return 0 }
+  $inst setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
+  $inst setPlacementStatus PLACED
+  dict set placed [$inst getName] 1
+  return 1
+}
+
+# Legalizer on the given cells, with every other cell locked
+proc legalize {cells} {
+  set moving {}
+  foreach inst $cells { dict set moving [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $moving [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_2_insert_placement.rpt
+}
+
 set movable [concat $new_cells $new_registers]
 set is_new {}
 set placed {}
 foreach inst $movable { dict set is_new [$inst getName] 1 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $movable {
-    set sum_x 0.0
-    set sum_y 0.0
-    set n 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} continue
-      set net_name [$net getName]
-      if {[dict exists $anchors $net_name]} {
-        foreach anchor [dict get $anchors $net_name] {
-          lassign $anchor x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr n
-        }
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        if {[dict exists $anchors $net_name] && [$other isOutputSignal]} continue
-        if {[dict exists $is_new [$other_inst getName]] && ![dict exists $placed [$other_inst getName]]} continue
-        lassign [pin_xy $other] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr n
-      }
-    }
-    if {$n > 0} {
-      $inst setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
-    }
+    move_to_pins $inst {POWER GROUND CLOCK RESET SCAN}
   }
 }
 foreach inst $movable {
   if {[$inst getPlacementStatus] ne "PLACED"} { error "ECO: no place for [$inst getName]" }
 }
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_2_insert_placement.rpt
+legalize $movable
 
 # Clock, reset and scan of the new flops
-# Each joins the nearest leaf of the free-running compute clock that has
-# room for it under the fanout limit, takes its reset from the nearest
-# register on the same reset buffer tree as STATUS's other flags, enters
-# the scan chain just before a flop of that leaf, and takes its scan enable
-# from the nearest branch of that tree. Reset and scan enable nets, too, must
-# have room under the fanout limit of eight.
-proc clock_root {net} {
-  # Up the tree through buffers, inverters, delay cells and clock gates,
-  # to a port or to the first other cell
-  set gated 0
+# Each joins the nearest leaf of its clock's tree that has room for every
+# new flop under the fanout limit, takes its reset from the nearest net of
+# the trees that reset the registers sharing its reset in the synthesis,
+# enters the scan chain just before a flop of that leaf, and takes its scan
+# enable from the nearest branch of that flop's scan enable tree. Reset and
+# scan enable nets, too, must have room under the fanout limit.
+proc tree_root {net} {
+  # Up the tree through buffers, inverters, delay cells and clock gates to
+  # a port or to the first other cell, with the first clock gate passed
+  set name [$net getName]
+  if {[dict exists $::tree_roots $name]} { return [dict get $::tree_roots $name] }
+  set gate ""
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -300,19 +348,35 @@ proc clock_root {net} {
     }
     if {$driver eq ""} {
       set bterms [$net getBTerms]
-      if {[llength $bterms] == 1} { return [list [[lindex $bterms 0] getName] $gated] }
-      return [list "" $gated]
+      set root [expr {[llength $bterms] == 1 ? [[lindex $bterms 0] getName] : ""}]
+      break
     }
     set master [[$driver getMaster] getName]
-    if {[string match *lgcp* $master]} { set gated 1 }
-    if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} { return [list [$driver getName] $gated] }
+    if {$gate eq "" && [string match *lgcp* $master]} { set gate [$driver getName] }
+    set root [$driver getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} break
     set input ""
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input [$iterm getNet] }
     }
-    if {$input eq "" || $input eq "NULL"} { return [list [$driver getName] $gated] }
+    if {$input eq "" || $input eq "NULL"} break
     set net $input
   }
+  dict set ::tree_roots $name [list $root $gate]
+  return [list $root $gate]
+}
+set tree_roots {}
+
+# Trees of a pin's net on the registers that a new flop shares it with
+proc reference_roots {keys pin} {
+  set roots {}
+  foreach key $keys {
+    set iterm [[routed_register $key] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set roots [tree_root [$iterm getNet]] 1
+  }
+  if {[dict size $roots] == 0} { error "ECO: no routed $pin net on [lindex $keys 0] and the others" }
+  dict keys $roots
 }
 
 proc net_loads {net} {
@@ -325,14 +389,15 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-set reference [routed_register u_regs/xbar_refused]
-set reset_reference [[$reference findITerm RESET_B] getNet]
-set reset_root [lindex [clock_root $reset_reference] 0]
-set max_leaf_loads 6
+# Liberty's fanout limit
 set max_fanout 8
+set max_leaf_loads [expr {$max_fanout - [llength $new_registers]}]
 
 foreach inst $new_registers {
+  set shared [dict get $references [$inst getName]]
+
   # clock leaf
+  set clock_roots [reference_roots [dict get $shared CLK] CLK]
   set best ""
   set best_distance inf
   foreach other [$block getInsts] {
@@ -343,8 +408,7 @@ foreach inst $new_registers {
     if {$net eq "NULL" || [net_loads $net] > $max_leaf_loads} continue
     set d [distance $inst $other]
     if {$d >= $best_distance} continue
-    lassign [clock_root $net] root gated
-    if {$root ne "clk" || $gated} continue
+    if {[tree_root $net] ni $clock_roots} continue
     set best $other
     set best_distance $d
   }
@@ -355,22 +419,27 @@ foreach inst $new_registers {
   note [format "clock of %s: leaf %s, %d loads before, beside %s (%.1f um)" [$inst getName] [$leaf getName] \
     [expr {[net_loads $leaf] - 1}] [$best getName] [expr {$best_distance / double($units)}]]
 
-  # reset
-  set best_reset ""
-  set best_distance inf
-  foreach other [$block getInsts] {
-    if {[dict exists $is_new [$other getName]]} continue
-    set reset [$other findITerm RESET_B]
-    if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [net_loads [$reset getNet]] >= $max_fanout} continue
-    set d [distance $inst $other]
-    if {$d >= $best_distance} continue
-    if {[lindex [clock_root [$reset getNet]] 0] ne $reset_root} continue
-    set best_reset [$reset getNet]
-    set best_distance $d
+  # reset, where other registers share it
+  foreach pin {RESET_B SET_B} {
+    if {![dict exists $shared $pin]} continue
+    set reset_roots [reference_roots [dict get $shared $pin] $pin]
+    set best_reset ""
+    set best_distance inf
+    foreach other [$block getInsts] {
+      if {[dict exists $is_new [$other getName]]} continue
+      set reset [$other findITerm $pin]
+      if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [net_loads [$reset getNet]] >= $max_fanout} continue
+      set d [distance $inst $other]
+      if {$d >= $best_distance} continue
+      if {[tree_root [$reset getNet]] ni $reset_roots} continue
+      set best_reset [$reset getNet]
+      set best_distance $d
+    }
+    if {$best_reset eq ""} { error "ECO: no $pin net with room for [$inst getName]" }
+    [$inst findITerm $pin] connect $best_reset
+    touch $best_reset
+    note [format "reset of %s: %s (%.1f um)" [$inst getName] [$best_reset getName] [expr {$best_distance / double($units)}]]
   }
-  [$inst findITerm RESET_B] connect $best_reset
-  touch $best_reset
-  note [format "reset of %s: %s (%.1f um)" [$inst getName] [$best_reset getName] [expr {$best_distance / double($units)}]]
 
   # scan: in front of the neighbour on the leaf
   set next_scan [$best findITerm SCD]
@@ -382,7 +451,8 @@ foreach inst $new_registers {
   touch [[$inst findITerm Q] getNet]
   note "scan of [$inst getName]: after the driver of [$previous getName], before [$best getName]"
 
-  # scan enable from the nearest branch of the scan_en tree with room
+  # scan enable from the nearest branch of the neighbour's tree with room
+  set enable_root [tree_root [[$best findITerm SCE] getNet]]
   set best_enable ""
   set best_distance inf
   foreach other [$block getInsts] {
@@ -391,7 +461,7 @@ foreach inst $new_registers {
     if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [net_loads [$enable getNet]] >= $max_fanout} continue
     set d [distance $inst $other]
     if {$d >= $best_distance} continue
-    if {[lindex [clock_root [$enable getNet]] 0] ne "scan_en"} continue
+    if {[tree_root [$enable getNet]] ne $enable_root} continue
     set best_enable [$enable getNet]
     set best_distance $d
   }
@@ -458,34 +528,9 @@ while {[llength $queue] > 0} {
 
 if {[llength $buffers] > 0} {
   foreach buffer $buffers {
-    set sum_x 0.0
-    set sum_y 0.0
-    set n 0
-    foreach iterm [$buffer getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $buffer} continue
-        lassign [pin_xy $other] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr n
-      }
-    }
-    $buffer setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
-    $buffer setPlacementStatus PLACED
+    if {![move_to_pins $buffer {POWER GROUND}]} { error "ECO: no place for [$buffer getName]" }
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $buffers $inst] >= 0} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose -report_file_name $::env(REPORTS_DIR)/6_2_insert_placement.rpt
+  legalize $buffers
 }
 
 # Supplies of the new cells
