@@ -451,10 +451,12 @@ Findings
        eight, and the list of changed registers is written by hand, with
        equivalence the only guard.
      - minor
-     - None. The estimate and its goal count the whole cones, and
-       equivalence proves every register of the ECO's netlist against the
-       patched synthesis.
-     - sign-off ``equiv``, ``rtl`` and ``goals``
+     - None for release 1.2. The estimate and its goal count the whole cones,
+       and equivalence proves every register of the ECO's netlist against the
+       patched synthesis. After the release the scripts in ``eco/`` find the
+       list by proof (plan, Later ECOs).
+     - sign-off ``equiv``, ``rtl`` and ``goals``; the generalized scripts on
+       the release 1.2 inputs (``runs/eco_saturation.rst``)
 
 Cases that held
 ===============

@@ -1521,7 +1521,8 @@ Release 1.2 adds the two saturation flags of ``STATUS`` to the signed-off top of
 release 1.1.1. The change is made as an ECO on the routed top, so that the
 released RTL, scripts and sign-off configurations stay as they are and ``make``
 still rebuilds release 1.1.1's databases. The tile does not change and no port
-changes.
+changes. The scripts in ``eco/`` were generalized after the release (see Later
+ECOs below), and this section describes them as release 1.2 ran them.
 
 The change
 ----------
@@ -1598,3 +1599,34 @@ rerouted and cells resized are recorded.
 The block has no spare cells. The ECO therefore places new cells and changes
 every layer from the base up, and a change like this after masks would need
 new base layers.
+
+Later ECOs
+----------
+
+After release 1.2 the scripts in ``eco/`` were made general, so that a later
+functional change to the routed top can use them as they are. They find every
+object by query:
+
+- ``eco/changed.py`` lists the changed registers. It cuts the routed top's own
+  synthesis netlist and the new one at every flop, clock gate, memory and tile,
+  names each cut point by its instance and pin, and has Yosys prove each input
+  pin's function of the cut points and ports equal or not. A register is listed
+  when it is new or when one of its pins differs. Every other register loads
+  the same value from the same state, so rebuilding the listed pins gives the
+  new netlist register by register.
+- ``eco/cones.tcl`` takes the cones of the listed pins from the new synthesis.
+  It stops on an empty list, on a removed register and on a changed port,
+  clock or reset, which the ECO does not rebuild.
+- ``eco/eco.tcl``, ``eco/insert.tcl`` and ``eco/route.tcl`` build the cones in
+  one session as above. A new flop joins the nearest leaf of its clock's tree
+  that has room for every new flop, takes its reset from the nearest net with
+  room on the trees that reset the registers sharing its reset in the new
+  synthesis, enters the chain before a flop of its leaf and takes its scan
+  enable from that flop's tree. The fanout buffers, the Metal5 blockage over the
+  memories, the antenna rounds and the stop on a net without a wire are kept.
+
+A later change synthesizes its RTL with the top's flow settings and runs the
+three steps in the order that the head of ``eco/eco.tcl`` gives, with make
+targets, a patch and a sign-off configuration of its own, as release 1.2 had.
+On release 1.2's inputs the scripts list exactly the four registers above and
+build the same cells, places and connections as the release.

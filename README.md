@@ -51,6 +51,16 @@ run from release 1.2's commit (5809696), and the paragraphs below that name
 them describe that commit. Until the 2.0 build is signed off, the figures in
 the targets table are release 1.2's.
 
+The ECO scripts in `eco/` are now general, for a later functional change to
+the routed top. `eco/changed.py` finds the registers that a new synthesis
+adds or changes by proof against the top's own synthesis, `eco/cones.tcl`
+takes their cones, and `eco/eco.tcl` builds them into the routed top in one
+session, with every clock leaf, reset, scan chain and scan enable found by
+query. The head of `eco/eco.tcl` gives the steps, and the plan's section
+Later ECOs the method. On release 1.2's inputs they list the same four
+registers and give the same cells, places and connections as the release
+(runs/eco_saturation.rst, Generalized scripts).
+
 **Release 1.2: saturation flags.** Release 1.2 is release 1.1.1 with two
 sticky flags in `STATUS` (bit 18 `out0_saturated`, bit 19 `out1_saturated`),
 set when the reduction clamps an output's I or Q to 16 bits and cleared by a
@@ -253,12 +263,15 @@ in `PDK_ROOT`.
   release 1.2 sign-off reads, and the hand-off GDS hold each cell once, and
   an XOR shows them equal in geometry to the merged GDS.
 - The ECO rebuilds the whole cones of the four changed registers (117 gates
-  to replace eight), and the list of changed registers is written by hand in
-  `eco/cones.tcl`, with equivalence the only guard against a missed one
-  (design review C24). A buffered branch that a new cone taps is routed again
-  whole (C19), and the new flags take their scan enable from branches of the
-  `scan_en` tree 166 and 290 um away, because the nearer ones are at the
-  fanout limit.
+  to replace eight), and its list of changed registers was written by hand,
+  with equivalence the only guard against a missed one (design review C24).
+  The scripts in `eco/` now find the list by proof, on the two synthesis
+  netlists, and have run only on this change: a new flop without a shared
+  reset, a changed clock gate or memory pin, and their stops on a removed
+  register or a changed port, clock or reset are not exercised yet. A
+  buffered branch that a new cone taps is routed again whole (C19), and the
+  new flags take their scan enable from branches of the `scan_en` tree 166
+  and 290 um away, because the nearer ones are at the fanout limit.
 - A `STATUS` write clears every clamp since the last read, and from a read to
   the clearing write about 400 ns pass through the ring. A clamp in that
   window is lost unread; the interface tells the host to read again after
@@ -286,8 +299,7 @@ in `PDK_ROOT`.
   early after three cells is passed over without an error (design review C11,
   C12). In release 1.1.1 eight registers needed one cell each.
 - Repeated lines that the duplicate search finds in the release 1.2 code
-  were left as built, to keep the release's flow inputs: `eco/insert.tcl`
-  places the fanout buffers with a copy of the cones' centroid loop,
+  were left as built, to keep the release's flow inputs:
   `eco/route.tcl` repeats the antenna round of `flow/fts_top/eco.tcl` (which
   stays as released), and `scripts/gds_unique_cells.py` reads GDS records as
   `scripts/gds_dates.py` does and trims shapes and instances in two loops of
