@@ -159,6 +159,87 @@ of the hub's tree with 3 and 6 loads before, take their reset from nets of
 ``scan_en`` tree 166 and 290 um away, and enter chain 4 before
 ``u_ring_bridge/cmd_addr[10]`` and ``u_regs/xbar_select[10]``.
 
+Generalized scripts
+-------------------
+
+After the release the scripts in ``eco/`` were made general (plan, Later
+ECOs): ``eco/changed.py`` finds the changed registers by proof, and
+``eco/cones.tcl`` and ``eco/insert.tcl`` find the clock leaf, reset, scan
+chain and scan enable of a new flop by query. They were run on the inputs of
+the release 1.2 record build, copied into a build folder of their own: the
+released top's final database (``eco/6_final.odb`` of the sign-off ECO), its
+synthesis and the patched synthesis. The steps ran in the order that the head
+of ``eco/eco.tcl`` gives, with OpenROAD on 4 threads where the record build
+had 8. ``eco/changed.py`` on the two syntheses::
+
+    changed: 6748 pins compared, 8 differ
+    changed: 2 new, 2 changed, 0 removed, 0 ports
+    changed: new u_regs/out0_saturated
+    changed: new u_regs/out1_saturated
+    changed: changed u_regs/cmd_rdata[18] D
+    changed: changed u_regs/cmd_rdata[19] D
+
+These are the four registers of the hand-written list and nothing else.
+Although the patched synthesis maps ``fts_reduction`` and ``fts_regs``
+afresh, every pin of the other 2,147 flops, the 11 clock gates, the eight
+memories and the four tiles proves equal. The cones file equals the record build's in its targets,
+gates and boundary nets, and adds the registers whose clock and reset the new
+flags share (1,172 on ``clk``, 150 on the compute reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 record build
+     - Generalized scripts
+   * - registers listed
+     - 4, by hand
+     - 4, found
+   * - cone gates, buffers joined, boundary nets
+     - 117, 19, 78
+     - 117, 19, 78
+   * - cells added, removed
+     - 123, 8
+     - 123, 8
+   * - nets in the ECO's list
+     - 215
+     - 215
+   * - antenna rounds, diodes
+     - 1, 2
+     - 1, 2
+   * - detailed route violations, nets without a wire
+     - 0, 0
+     - 0, 0
+   * - time: changed registers, cones, ECO session
+     - by hand, 1 s, 4 min 49 s (8 threads)
+     - 40 s, 1 s, 9 min 8 s (4 threads)
+
+The insert report (``6_2_insert.txt``) is equal to the record build's byte for
+byte, so the clock leaves, resets, scan neighbours, scan enables and fanout
+buffers above are chosen again. The filled database (``6_1_fill.odb``) has the
+same instances, places and connections as the record build's, and every net
+the same wire, compared shape by shape, although the router ran on half the
+threads. The GDS, the final report and the sign-off were not run again, since
+they read that database.
+
+Each new check was seen to fail on a bad input. The top's synthesis compared
+with itself gives ``0 differ`` and an empty list, on which ``eco/cones.tcl``
+stops::
+
+    Error: cones.tcl, 51 cones: no changed register in build/eco/bad/same.txt
+
+In a copy of the patched synthesis with one gate of ``u_sequencer`` changed
+from ``sg13g2_nand2_1`` to ``sg13g2_nor2_1`` (``_231_``, which reads
+``ring_addr[6]``), the finder adds ``changed u_sequencer/ram_addr[6] D``.
+
+The finder compares the two synthesis netlists, not the routed one, whose
+scan flops have pins that the new synthesis lacks. The routed top is held to
+its own synthesis by the sign-off's equivalence check. This change exercises
+neither a new flop without a shared reset (whose tie cell its cone would copy)
+nor a changed clock gate or memory pin, nor the stops on a removed register
+and on a changed port, clock or reset.
+
 Not done or not checked
 -----------------------
 

@@ -73,4 +73,5 @@ release 1.2 start 1 (31cb819)          both    tile sign-off   -         -      
 release 1.2, tile                      tile    sign-off PASS   +0.144    0         +0.055     0         0      219,185      release.rst
 release 1.2, released top              top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
 release 1.2, ECO                       top     sign-off PASS   +0.399    0         +0.057     0         0      354,345      release.rst
+generalized ECO scripts, 1.2 inputs    top     ECO, equal      -         -         -          -         0      -            eco_saturation.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================
