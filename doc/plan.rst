@@ -1523,6 +1523,131 @@ period for its buffer tree and its input delay is 60% of the period
 (5.217 ns).
 
 
+Spare cells
+===========
+
+From release 2.0 both levels carry groups of spare cells, so that a fix after
+first silicon can be made in the metal layers alone. The base layers of every
+group are in place and tied off, and a fix cuts the wires of the gates it
+changes and joins them to spare cells nearby. Release 1.2 could not be made
+that way, because the block held no spare cells and its ECO had to place new
+ones.
+
+Group contents
+--------------
+
+The contents follow from what fixes take. Release 1.2's cones held 117 gates
+(24 ``inv_1``, 12 ``nor2_1``, 11 ``o21ai_1``, 11 ``nor4_1``, 8 ``nand2_1``,
+7 ``nand3_1`` and 44 cells of 19 other kinds), but they rebuilt the whole
+``STATUS`` read decode from new cells. A metal fix changes the gates next to
+the fault instead, and the first change expected after first silicon (below)
+takes one two-input gate for each flag. So every group has a few of the
+common small gates, one each of the complex gates that most fixes can be
+mapped into, two flops for a new state bit, a strong buffer and two diodes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new state bit, the scan flop with reset that scan insertion uses
+   * - ``sg13g2_inv_1``
+     - 4
+     - polarity
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - a new term or a gated clear
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - the same without an inverter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - a set or clear term added to an enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or an inverted bit
+   * - ``sg13g2_buf_8``
+     - 1
+     - a new net of up to a millimetre
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna protection of a new net
+   * - ``sg13g2_tielo``
+     - 6
+     - the ties of the group's 47 inputs, at most 8 on each
+
+A group takes 348 um2 on two abutting rows, about 47 um wide. Every input,
+the diodes' included, is tied low by a tie cell of its own group, at most
+eight inputs on one tie cell so that the fanout limit holds. The flops take
+the first two tie cells, so each flop has its clock, reset, scan enable, scan
+data and data pins low. With its clock low it adds no sink to a clock tree,
+and with its reset low it holds 0. Outputs are left open. Instances are named
+``spare_GG_KIND_N`` (group number, kit cell without ``sg13g2_``, count in the
+group), and the tie nets ``spare_GG_tie_N``.
+
+Coverage and placement
+----------------------
+
+Every register and every logic cell of a level lies within 200 um of a
+group's centre (Manhattan distance from the cell's centre). This covers the
+whole bin chain in the tile and, in the top, the hub at the elbow, the memory
+column's read and capture registers, the ring node and the BIST logic.
+
+``flow/lib/spares.tcl`` places the groups at the end of the global placement
+hook of both levels, after the scan chains are stitched, so no chain can
+take a spare flop. It reads where the logic lies from the global placement,
+gathers the cells into 10 um bins and seeds groups on a diamond lattice of
+170 um pitch, whose Manhattan balls tile the plane. Each group then moves to
+the legal place that best reaches its bins, groups are added while a bin is
+out of reach, and groups that others can replace are dropped. Groups are
+chosen for 190 um, which leaves 10 um for the legalizer and for the cells that
+the clock tree and repair add. A legal place is a pair of abutting rows clear
+of placement blockages, macros with their halos, fixed cells, the plain
+channels between tiles and a band of 30 um along every die edge that holds
+pins. Spare cells are fixed, and every spare cell but the flops and every
+tie net is ``dont_touch`` (a ``dont_touch`` flop stops the tree builder). The
+legalizer then places the logic round them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Spare area
+     - Share of the standard-cell area
+     - Farthest logic cell
+   * - ``fts_tile``
+     - SPARE_TILE_GROUPS
+     - SPARE_TILE_CELLS
+     - SPARE_TILE_AREA
+     - SPARE_TILE_SHARE
+     - SPARE_TILE_FAR
+   * - ``fts_top``
+     - SPARE_TOP_GROUPS
+     - SPARE_TOP_CELLS
+     - SPARE_TOP_AREA
+     - SPARE_TOP_SHARE
+     - SPARE_TOP_FAR
+
+Spare cells take at most 5% of a level's standard-cell area (fill and taps
+aside). The tile's outline and both die area goals do not change. The tile's
+cells fill TILE_UTIL of its core with the spares and TILE_UTIL_BARE without
+them, within the 58% that fixed the outline.
+
+A spare-cell map of each level (group, place, cells) is written from the
+final database by ``scripts/spare_map.py`` into ``views/fts_tile_spares.txt``
+and ``views/fts_top_spares.txt``, and the sign-off compares it with the one
+just built. The floorplan check measures coverage and area on the placed
+design in CI and on the final databases in the own checks.
+
 Release 1.2 ECO
 ===============
 
