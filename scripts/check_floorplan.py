@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed block and its flow settings to the floorplan and scan targets."""
 
+import collections
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -62,6 +64,18 @@ SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
 PASS_THROUGH = {"A": "X"}
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 CLOCK_THROUGH = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_dlygate": "A", "sg13g2_slgcp_": "CLK"}
+
+# Spare cell groups, the same at both levels
+SPARE = re.compile(r"^spare_(\d\d)_(.+)_(\d+)$")
+SPARE_TIE = re.compile(r"^spare_(\d\d)_tie_(\d+)$")
+SPARE_GROUP = {"sdfrbpq_1": 2, "inv_1": 4, "nand2_1": 3, "nor2_1": 3, "and2_1": 1, "or2_1": 1, "a21oi_1": 1,
+               "o21ai_1": 1, "nand3_1": 1, "mux2_1": 1, "xor2_1": 1, "buf_8": 1, "antennanp": 2, "tielo": 6}
+SPARE_REACH_UM = 200.0
+SPARE_AREA_SHARE = 0.05
+SPARE_TIE_LOADS = 8
+SPARE_EDGE_UM = 30.0
+NOT_LOGIC = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
+NOT_CELL_AREA = ("CORE_WELLTAP", "CORE_SPACER")
 
 
 def read_settings(path, settings=None):
@@ -186,17 +200,21 @@ def check_utilization(report, block, target, units):
     core = block.getCoreArea()
     core_area = microns(core.dx(), units) * microns(core.dy(), units)
     cells = 0.0
+    spares = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
-        cells += microns(master.getWidth(), units) * microns(master.getHeight(), units)
-    utilization = cells / core_area
+        area = microns(master.getWidth(), units) * microns(master.getHeight(), units)
+        cells += area
+        if SPARE.match(inst.getName()):
+            spares += area
     low = target["utilization"] / (1 + target["growth"])
-    ok = low <= utilization <= target["utilization"]
-    report.item("utilization", ok,
-                f"{utilization:.1%} of {core_area:.0f} um2 (cells {cells:.0f} um2), "
-                f"plan {low:.1%} to {target['utilization']:.0%}")
+    for area, label in ((cells, f"cells {cells:.0f} um2 with {spares:.0f} um2 of spares"),
+                        (cells - spares, f"cells {cells - spares:.0f} um2 without spares")):
+        utilization = area / core_area
+        report.item("utilization", low <= utilization <= target["utilization"],
+                    f"{utilization:.1%} of {core_area:.0f} um2 ({label}), plan {low:.1%} to {target['utilization']:.0%}")
 
 
 def check_row_utilization(report, block, target, units):
@@ -437,10 +455,13 @@ def check_scan(report, block, target):
         report.item("scan", entry and leaves, f"chain {scan_in} to {scan_out} through {inst_name}: "
                     f"{'joined' if entry else 'not joined'} at scan_in, {'joined' if leaves else 'not joined'} at scan_out")
 
+    # Spare flops stay out of every chain, which the spare items check.
     scan_flops = [inst.getName() for inst in flops if inst.findITerm("SCD") is not None]
-    missing = [name for name in scan_flops if name not in chained]
-    report.item("scan", not missing, f"{len(scan_flops)} scan flops, {len(missing)} in no chain"
-                + (f", first {missing[0]}" if missing else ""))
+    spare_flops = [name for name in scan_flops if SPARE.match(name)]
+    missing = [name for name in scan_flops if name not in chained and not SPARE.match(name)]
+    report.item("scan", not missing, f"{len(scan_flops) - len(spare_flops)} scan flops and {len(spare_flops)} spare flops, "
+                f"{len(missing)} scan flops in no chain" + (f", first {missing[0]}" if missing else ""))
+    return chained
 
 
 def check_keepouts(report, block, units):
@@ -576,6 +597,219 @@ def check_macros(report, block, target, units):
                     else f"{inst.getName()} keep-out short: {', '.join(short)}")
 
 
+def spare_groups(block):
+    """Spare cells by group number."""
+    groups = {}
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(inst)
+    return groups
+
+
+def group_box(cells):
+    boxes = [inst.getBBox() for inst in cells]
+    return (min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+            max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
+
+
+def logic_cells(block):
+    """Placed standard cells that a spare group must reach, registers and clock buffers included."""
+    return [inst for inst in block.getInsts()
+            if inst.isPlaced() and inst.getMaster().isCore() and inst.getMaster().getType() not in NOT_LOGIC
+            and not SPARE.match(inst.getName())]
+
+
+def group_reach(cells, groups, units):
+    """Manhattan distance in um from each cell's centre to the nearest group's centre, with that group."""
+    centres = []
+    for number, members in groups.items():
+        x0, y0, x1, y1 = group_box(members)
+        centres.append((number, (x0 + x1) / 2, (y0 + y1) / 2))
+    found = []
+    for inst in cells:
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        distance, number = min((abs(x - gx) + abs(y - gy), number) for number, gx, gy in centres)
+        found.append((microns(distance, units), number))
+    return found
+
+
+def tie_fault(net, number):
+    """What keeps a net from being a tie net of spare group NUMBER, or None."""
+    if net is None:
+        return "unconnected"
+    match = SPARE_TIE.match(net.getName())
+    if match is None or match.group(1) != number:
+        return f"on {net.getName()}"
+    if net.getSigType() == "CLOCK" or net.getBTerms():
+        return f"on {net.getName()}, which carries a clock or reaches a port"
+    drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or drivers[0] not in [f"spare_{number}_tielo_{k}" for k in range(SPARE_GROUP["tielo"])]:
+        return f"on {net.getName()}, driven by {', '.join(drivers) or 'nothing'}"
+    return None
+
+
+def check_spare_groups(report, block, groups):
+    wrong = []
+    for number, cells in sorted(groups.items()):
+        kinds = collections.defaultdict(list)
+        for inst in cells:
+            _, kind, index = SPARE.match(inst.getName()).groups()
+            kinds[kind].append(int(index))
+            if inst.getMaster().getName() != f"sg13g2_{kind}":
+                wrong.append(f"{inst.getName()} is a {inst.getMaster().getName()}")
+            if not inst.isFixed():
+                wrong.append(f"{inst.getName()} {inst.getPlacementStatus().lower()}, not fixed")
+        for kind in sorted(set(kinds) | set(SPARE_GROUP)):
+            if sorted(kinds.get(kind, [])) != list(range(SPARE_GROUP.get(kind, 0))):
+                wrong.append(f"group {number} has {len(kinds.get(kind, []))} {kind}, planned {SPARE_GROUP.get(kind, 0)}")
+
+    numbers = sorted(groups)
+    placed = sorted(groups, key=lambda number: group_box(groups[number])[1::-1])
+    if numbers != [f"{k:02d}" for k in range(len(groups))] or placed != numbers:
+        wrong.append(f"groups numbered {' '.join(numbers)}, in placement order {' '.join(placed)}")
+    detail = f"{len(groups)} groups of {sum(SPARE_GROUP.values())} cells"
+    if wrong:
+        detail += f", {len(wrong)} off plan, first {wrong[0]}"
+    elif groups:
+        detail += f" as planned, fixed, numbered 00 to {numbers[-1]} in placement order"
+    report.item("spares", bool(groups) and not wrong, detail)
+    for line in wrong[1:8]:
+        print(f"      {line}")
+
+
+def check_spare_area(report, block, units):
+    cells = 0.0
+    spares = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isCore() or master.getType() in NOT_CELL_AREA:
+            continue
+        area = microns(master.getWidth(), units) * microns(master.getHeight(), units)
+        cells += area
+        if SPARE.match(inst.getName()):
+            spares += area
+    share = spares / cells if cells else 1.0
+    report.item("spare area", spares > 0 and share <= SPARE_AREA_SHARE,
+                f"{spares:.0f} um2 of spares in {cells:.0f} um2 of standard cells, {share:.2%}, "
+                f"planned at most {SPARE_AREA_SHARE:.0%}")
+
+
+def check_spare_coverage(report, block, units, groups):
+    cells = logic_cells(block)
+    if not groups or not cells:
+        report.item("spare coverage", False, f"{len(cells)} logic cells, {len(groups)} spare groups")
+        return
+    reach = group_reach(cells, groups, units)
+    beyond = [inst.getName() for inst, (distance, _) in zip(cells, reach) if distance > SPARE_REACH_UM]
+    (distance, number), inst = max(zip(reach, cells), key=lambda pair: pair[0][0])
+    report.item("spare coverage", not beyond,
+                f"{len(cells)} logic cells, farthest {inst.getName()} at {distance:.1f} um from group {number}, "
+                f"{len(beyond)} beyond {SPARE_REACH_UM:.0f} um" + (f", first {beyond[0]}" if beyond else ""))
+
+    # The farthest cell of every module instance, so that each part of the
+    # level shows its own figure
+    parts = {}
+    for inst, (distance, _) in zip(cells, reach):
+        part = inst.getName().split("/")[0] if "/" in inst.getName() else "top level"
+        parts[part] = max(parts.get(part, 0.0), distance)
+    figures = [f"{part} {distance:.0f}" for part, distance in sorted(parts.items(), key=lambda pair: -pair[1])]
+    for start in range(0, len(figures), 6):
+        print(f"      {'farthest by part (um): ' if start == 0 else '  '}{', '.join(figures[start:start + 6])}")
+
+
+def check_spare_ties(report, block, groups, chained):
+    wrong = []
+    inputs = 0
+    outputs = []
+    flops = []
+    for number, cells in sorted(groups.items()):
+        for inst in cells:
+            if SEQUENTIAL.match(inst.getMaster().getName()):
+                flops.append((number, inst))
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal():
+                    inputs += 1
+                    fault = tie_fault(iterm.getNet(), number)
+                    if fault:
+                        wrong.append(f"{inst.getName()}/{iterm.getMTerm().getName()} {fault}")
+                elif iterm.isOutputSignal() and inst.getMaster().getName() != "sg13g2_tielo":
+                    outputs.append(iterm)
+
+    loads = {}
+    for net in block.getNets():
+        match = SPARE_TIE.match(net.getName())
+        if match is None:
+            continue
+        members = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        loads[net.getName()] = len(members)
+        strangers = [iterm.getInst().getName() for iterm in members
+                     if not iterm.getInst().getName().startswith(f"spare_{match.group(1)}_")]
+        if strangers:
+            wrong.append(f"{net.getName()} also ties {strangers[0]}")
+    crowded = [name for name, count in loads.items() if count > SPARE_TIE_LOADS]
+    wrong += [f"{name} has {loads[name]} loads" for name in crowded]
+    report.item("spare ties", inputs > 0 and not wrong,
+                f"{inputs} spare inputs on {len(loads)} tie nets, at most {max(loads.values(), default=0)} loads on one, "
+                f"planned at most {SPARE_TIE_LOADS}" + (f", {len(wrong)} off plan, first {wrong[0]}" if wrong else ""))
+    for line in wrong[1:8]:
+        print(f"      {line}")
+
+    clocked = [f"{inst.getName()} {tie_fault(inst.findITerm('CLK').getNet(), number)}" for number, inst in flops
+               if tie_fault(inst.findITerm("CLK").getNet(), number)]
+    report.item("spare flops", bool(flops) and not clocked,
+                f"{len(flops)} spare flops, {len(clocked)} with CLK on a clock or on a net driven by more than a spare tie cell"
+                + (f", first {clocked[0]}" if clocked else ""))
+
+    scanned = []
+    for number, inst in flops:
+        faults = [f"{pin} {tie_fault(inst.findITerm(pin).getNet(), number)}" for pin in ("SCE", "SCD")
+                  if tie_fault(inst.findITerm(pin).getNet(), number)]
+        if inst.getName() in chained:
+            faults.append("in a chain")
+        if faults:
+            scanned.append(f"{inst.getName()} {faults[0]}")
+    report.item("spare flops", bool(flops) and not scanned,
+                f"{len(flops)} spare flops, {len(scanned)} with SCE or SCD off their tie nets or in a chain"
+                + (f", first {scanned[0]}" if scanned else ""))
+
+    connected = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in outputs
+                 if iterm.getNet() is not None]
+    report.item("spare outputs", bool(outputs) and not connected,
+                f"{len(outputs)} spare outputs, {len(connected)} connected" + (f", first {connected[0]}" if connected else ""))
+
+
+def check_spare_placement(report, block, target, units, groups):
+    planned = {edge for _, edge, _ in target["pins"]}
+    pin_edges = [segment for segment in edges(corners(block.getDieAreaPolygon())) if segment[0] in planned]
+    tiles = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fts_tile"),
+                   key=lambda box: box.xMin())
+    die = block.getDieArea()
+    middle = (die.xMin() + die.xMax()) / 2
+    channels = [(west.xMax(), max(west.yMin(), east.yMin()), east.xMin(), min(west.yMax(), east.yMax()))
+                for west, east in zip(tiles, tiles[1:]) if not west.xMax() <= middle <= east.xMin()]
+    wrong = []
+    nearest = (math.inf, None, None)
+    for number, cells in sorted(groups.items()):
+        x0, y0, x1, y1 = group_box(cells)
+        for name, ex1, ey1, ex2, ey2 in pin_edges:
+            gap = microns(math.hypot(max(ex1 - x1, x0 - ex2, 0), max(ey1 - y1, y0 - ey2, 0)), units)
+            nearest = min(nearest, (gap, number, name))
+            if gap < SPARE_EDGE_UM:
+                wrong.append(f"group {number} {gap:.1f} um from the {name} edge")
+        for cx0, cy0, cx1, cy1 in channels:
+            if x0 < cx1 and cx0 < x1 and y0 < cy1 and cy0 < y1:
+                wrong.append(f"group {number} in the channel from x = {microns(cx0, units):.1f} um")
+    detail = f"{len(groups)} groups, nearest to a pin edge group {nearest[1]} at {nearest[0]:.1f} um from the {nearest[2]} edge, " \
+        f"planned at least {SPARE_EDGE_UM:.0f} um, {len(channels)} channels between tiles" if groups else "no spare groups"
+    report.item("spare placement", bool(groups) and not wrong,
+                detail + (f", {len(wrong)} off plan, first {wrong[0]}" if wrong else ""))
+    for line in wrong[1:8]:
+        print(f"      {line}")
+
+
 def main():
     if len(sys.argv) != 3:
         print("usage: check_floorplan.py CONFIG.mk PLACED.odb")
@@ -600,10 +834,17 @@ def main():
         check_row_utilization(report, block, target, units)
     check_pins(report, block, target, units)
     check_layers(report, block, db.getTech(), settings, target)
-    check_scan(report, block, target)
+    chained = check_scan(report, block, target)
     if "keepouts_um" in target:
         check_macros(report, block, target, units)
     check_keepouts(report, block, units)
+
+    groups = spare_groups(block)
+    check_spare_groups(report, block, groups)
+    check_spare_area(report, block, units)
+    check_spare_coverage(report, block, units, groups)
+    check_spare_ties(report, block, groups, chained)
+    check_spare_placement(report, block, target, units, groups)
     print(f"{design}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     return 1 if report.failed else 0
 
