@@ -156,9 +156,17 @@ bad-check-targets:
 bad-limit-margins:
 	$(call expect_failure,limit_margins,capacitance: 1 pins within,env MARGIN_LEVEL=fts_tile MARGIN_MODE=func MARGIN_CORNER=slow MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_SDC=tests/cases/limit_margins_bad/func.sdc MARGIN_TILE_VIEWS=$(TILE_RESULTS) MARGIN_OUT=$(CHECKS)/bad/limit_margins sta -no_splash -exit -threads $(CHECK_THREADS) scripts/limit_margins.tcl)
 
+# Each level's newest database also loses the spare group that reaches the
+# most logic cells on its own.
+SPARES_BAD := tests/cases/check_floorplan_spares_bad/group_removed.py
+
 bad-check-floorplan:
 	$(call expect_failure,check_floorplan_tile,FAIL  layers,scripts/check_floorplan.py tests/cases/check_floorplan_bad/config.mk $(TILE_DB))
 	$(call expect_failure,check_floorplan_top,FAIL  layers,scripts/check_floorplan.py tests/cases/check_floorplan_top_bad/config.mk $(TOP_DB))
+	$(SPARES_BAD) $(TILE_DB) $(CHECKS)/bad/fts_tile_group_removed.odb 2>&1 | grep -v ORD-0039
+	$(call expect_failure,check_floorplan_tile_spares,FAIL  spare coverage,scripts/check_floorplan.py $(TILE_CONFIG) $(CHECKS)/bad/fts_tile_group_removed.odb)
+	$(SPARES_BAD) $(TOP_DB) $(CHECKS)/bad/fts_top_group_removed.odb 2>&1 | grep -v ORD-0039
+	$(call expect_failure,check_floorplan_top_spares,FAIL  spare coverage,scripts/check_floorplan.py $(TOP_CONFIG) $(CHECKS)/bad/fts_top_group_removed.odb)
 
 own-checks-bad:
 	@failed=""; \
