@@ -224,7 +224,7 @@ ci-flow:
 	$(MAKE) early-tile check-floorplan-tile
 	$(MAKE) abstract-tile
 	$(MAKE) place-top
-	$(MAKE) early-top
+	$(MAKE) early-top check-floorplan-top
 
 # Every level from a clean checkout to GDS, its full sign-off run, the
 # project's own checks on the final data and the hand-off views. It takes

@@ -194,8 +194,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 both levels and on the release 1.2 ECO's patched design (`make eco-src` applies
 the patch first), the tile's flow through placement with the early sign-off run and the
 floorplan check, the tile's placed views, and the top through placement with its
-early run. `make place-tile`, `make place-top` and their neighbours run single
-stages; `build/` holds every result and may be a link to a cache folder.
+early run and floorplan check. `make place-tile`, `make place-top` and their
+neighbours run single stages; `build/` holds every result and may be a link to a
+cache folder.
 
 `make signoff` builds the tile and its views, then runs the tile's sign-off
 beside the top's flow to GDS and its sign-off ECO (`make eco-top`, three rounds
