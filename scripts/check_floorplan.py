@@ -667,7 +667,7 @@ def check_spare_groups(report, block, groups):
                 wrong.append(f"group {number} has {len(kinds.get(kind, []))} {kind}, planned {SPARE_GROUP.get(kind, 0)}")
 
     numbers = sorted(groups)
-    placed = sorted(groups, key=lambda number: group_box(groups[number])[1::-1])
+    placed = sorted(groups, key=lambda number: (group_box(groups[number])[1], group_box(groups[number])[0]))
     if numbers != [f"{k:02d}" for k in range(len(groups))] or placed != numbers:
         wrong.append(f"groups numbered {' '.join(numbers)}, in placement order {' '.join(placed)}")
     detail = f"{len(groups)} groups of {sum(SPARE_GROUP.values())} cells"
@@ -709,8 +709,7 @@ def check_spare_coverage(report, block, units, groups):
                 f"{len(cells)} logic cells, farthest {inst.getName()} at {distance:.1f} um from group {number}, "
                 f"{len(beyond)} beyond {SPARE_REACH_UM:.0f} um" + (f", first {beyond[0]}" if beyond else ""))
 
-    # The farthest cell of every module instance, so that each part of the
-    # level shows its own figure
+    # Farthest cell of each module instance
     parts = {}
     for inst, (distance, _) in zip(cells, reach):
         part = inst.getName().split("/")[0] if "/" in inst.getName() else "top level"
@@ -757,20 +756,20 @@ def check_spare_ties(report, block, groups, chained):
     for line in wrong[1:8]:
         print(f"      {line}")
 
-    clocked = [f"{inst.getName()} {tie_fault(inst.findITerm('CLK').getNet(), number)}" for number, inst in flops
-               if tie_fault(inst.findITerm("CLK").getNet(), number)]
+    clocked = []
+    scanned = []
+    for number, inst in flops:
+        faults = {pin: tie_fault(inst.findITerm(pin).getNet(), number) for pin in ("CLK", "SCE", "SCD")}
+        if faults["CLK"]:
+            clocked.append(f"{inst.getName()} {faults['CLK']}")
+        wrong_scan = [f"{pin} {faults[pin]}" for pin in ("SCE", "SCD") if faults[pin]]
+        if inst.getName() in chained:
+            wrong_scan.append("in a chain")
+        if wrong_scan:
+            scanned.append(f"{inst.getName()} {wrong_scan[0]}")
     report.item("spare flops", bool(flops) and not clocked,
                 f"{len(flops)} spare flops, {len(clocked)} with CLK on a clock or on a net driven by more than a spare tie cell"
                 + (f", first {clocked[0]}" if clocked else ""))
-
-    scanned = []
-    for number, inst in flops:
-        faults = [f"{pin} {tie_fault(inst.findITerm(pin).getNet(), number)}" for pin in ("SCE", "SCD")
-                  if tie_fault(inst.findITerm(pin).getNet(), number)]
-        if inst.getName() in chained:
-            faults.append("in a chain")
-        if faults:
-            scanned.append(f"{inst.getName()} {faults[0]}")
     report.item("spare flops", bool(flops) and not scanned,
                 f"{len(flops)} spare flops, {len(scanned)} with SCE or SCD off their tie nets or in a chain"
                 + (f", first {scanned[0]}" if scanned else ""))
