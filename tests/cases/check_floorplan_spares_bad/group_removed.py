@@ -33,11 +33,15 @@ if not uncovered or max(uncovered.values()) == 0:
     print(f"no group to remove: {len(groups)} spare groups, and no removal leaves a logic cell out of reach")
     sys.exit(1)
 
+# The flow marks spare cells and tie nets dont_touch, which destroy refuses.
 number = max(uncovered, key=uncovered.get)
 for inst in groups[number]:
-    odb.dbInst.destroy(inst)
+    inst.setDoNotTouch(False)
 for net in list(block.getNets()):
     if net.getName().startswith(f"spare_{number}_tie_"):
+        net.setDoNotTouch(False)
         odb.dbNet.destroy(net)
+for inst in groups[number]:
+    odb.dbInst.destroy(inst)
 odb.write_db(db, sys.argv[2])
 print(f"group {number} removed from {sys.argv[1]}, {uncovered[number]} logic cells out of reach")
