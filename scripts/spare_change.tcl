@@ -234,6 +234,14 @@ proc input_loads {net} {
   lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }
 }
 
+# Net on the first input of a buffer
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 proc output_nets {inst} {
   lmap iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -249,7 +257,7 @@ proc register_behind {net} {
     set inst [$source getInst]
     if {[holds_state $inst]} { return $inst }
     if {[cell_kind $inst] ne "buffer"} { return "" }
-    set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+    set net [input_net $inst]
   }
   return ""
 }
@@ -462,10 +470,16 @@ heading "Flag registers"
 table {Bit Flag Register Master Module "Centre (um)" "Data net"} $flag_rows
 
 # Strobe, write command and write data
-# late_clear is the register file's STATUS write strobe. Its copies through
-# buffers and inverters count as the strobe too, with their polarity.
+# late_clear is the register file's STATUS write strobe, taken from the
+# first gate that drives it. Its copies through buffers and inverters count
+# as the strobe too, with their polarity.
 set strobe [find_net late_clear]
 if {$strobe eq "NULL"} { fail "no net late_clear (the STATUS write strobe)" }
+for {set depth 0} {$depth < 20} {incr depth} {
+  set source [driver $strobe]
+  if {$source eq "" || [cell_kind [$source getInst]] ne "buffer"} break
+  set strobe [input_net [$source getInst]]
+}
 set strobe_copies {}
 foreach entry [copies $strobe] {
   lassign $entry net polarity
@@ -481,7 +495,7 @@ set signal_rows {}
 set strobe_driver [driver $strobe]
 if {$strobe_driver eq ""} { fail "late_clear has no driver" }
 lassign [iterm_xy $strobe_driver] x y
-lappend signal_rows [list "STATUS write strobe" late_clear [pin_name $strobe_driver] "[um $x], [um $y]" \
+lappend signal_rows [list "STATUS write strobe" [$strobe getName] [pin_name $strobe_driver] "[um $x], [um $y]" \
   [llength [input_loads $strobe]] [expr {[dict size $strobe_copies] - 1}]]
 lassign [inst_centre $write_register] x y
 lappend signal_rows [list "write command" [$write_source getName] [$write_register getName] "[um $x], [um $y]" \
@@ -1037,7 +1051,7 @@ proc scan_previous {net} {
     if {[[$inst getMaster] isBlock]} { return [list block $inst] }
     if {[$inst findITerm SCD] ne "NULL"} { return [list flop $inst] }
     if {[cell_kind $inst] ne "buffer"} { return [list none ""] }
-    set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+    set net [input_net $inst]
   }
   return [list none ""]
 }
@@ -1082,45 +1096,59 @@ proc scan_chain {inst} {
   return [list "" $position]
 }
 
+# A flop counts when the free-running clk reaches it. Without a tree, the
+# nearest such flop still gives the chain.
 set leaf_rows {}
 set leaf_added {}
+set clk_loads [llength [input_loads [find_net clk]]]
 foreach {flag bit} $flags {
   set register $register_of($flag)
   set best ""
   set best_distance inf
+  set nearest ""
+  set nearest_distance inf
   foreach other [$block getInsts] {
-    if {[string match spare_* [$other getName]] || $other eq $register} continue
+    if {[string match spare_* [$other getName]]} continue
     set clock [$other findITerm CLK]
     if {$clock eq "NULL" || [$other findITerm SCD] eq "NULL" || [$clock getNet] eq "NULL"} continue
     set net [$clock getNet]
-    set added [expr {[dict exists $leaf_added $net] ? [dict get $leaf_added $net] : 0}]
-    if {[llength [input_loads $net]] + $added + 1 > $fanout_limit} continue
     set d [manhattan [inst_centre $register] [inst_centre $other]]
-    if {$d >= $best_distance} continue
+    if {$d >= $best_distance && $d >= $nearest_distance} continue
     lassign [clock_root $net] root gated
     if {$root ne "clk" || $gated} continue
-    set best $other
-    set best_distance $d
+    if {$d < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $d
+    }
+    set added [expr {[dict exists $leaf_added $net] ? [dict get $leaf_added $net] : 0}]
+    if {$d < $best_distance && [llength [input_loads $net]] + $added + 1 <= $fanout_limit} {
+      set best $other
+      set best_distance $d
+    }
   }
+  if {$nearest eq ""} { fail "no flop near $flag is clocked by the free-running clk" }
   if {$best eq ""} {
-    set tree [expr {[llength [input_loads [find_net clk]]] > $fanout_limit ? "no clock tree in this database" : "none with room"}]
-    lappend leaf_rows [list $flag "none: $tree" "" "" "" "" "" ""]
-    continue
+    set leaf [expr {$clk_loads > $fanout_limit ? "none: no clock tree in this database" : "none with room"}]
+    set loads ""
+    set best $nearest
+    set best_distance $nearest_distance
+  } else {
+    set net [[$best findITerm CLK] getNet]
+    dict incr leaf_added $net
+    set leaf [$net getName]
+    set loads [llength [input_loads $net]]
   }
-  set leaf [[$best findITerm CLK] getNet]
-  dict incr leaf_added $leaf
   lassign [scan_chain $best] scan_in position
-  regexp {\[(\d+)\]} $scan_in -> chain
+  set chain [expr {[regexp {\[(\d+)\]} $scan_in -> number] ? "$number ($scan_in)" : "none"}]
   lassign [scan_previous [[$best findITerm SCD] getNet]] kind previous
   set previous [expr {$kind in {flop block} ? [$previous getName] : $previous}]
-  lappend leaf_rows [list $flag [$leaf getName] [llength [input_loads $leaf]] [$best getName] [um $best_distance] \
-    [expr {[info exists chain] ? "$chain ($scan_in)" : "none"}] $position "$previous, [scan_next $best]"]
-  unset -nocomplain chain
+  lappend leaf_rows [list $flag $leaf $loads [$best getName] [um $best_distance] $chain $position "$previous, [scan_next $best]"]
 }
 heading "Clock leaf and scan chain for a new flop"
 line "The change needs no flop. A flop at a flag would join the nearest leaf of the"
-line "free-running clk tree with room under the fanout limit of $fanout_limit, and enter the scan chain"
-line "just before the flop beside it on that leaf (position counted from the scan input)."
+line "free-running clk tree with room under the fanout limit of $fanout_limit, and enter the scan"
+line "chain just before the flop beside it on that leaf, or before the nearest flop on"
+line "clk where there is no tree yet. Positions count flops from the scan input."
 line
 table {Flag "Clock leaf" Loads "Flop beside" "Distance (um)" Chain Position "Before, after in the chain"} $leaf_rows
 
