@@ -1,8 +1,6 @@
 # Sticky STATUS flags cleared by writing one, worked through the spare cells of a top database
 # Usage: SPARE_ODB=<top database> [SPARE_REPORT=build/spare_change.rst] [SPARE_LIB=<kit Liberty>]
 #        openroad -no_init -no_splash -threads 2 -exit scripts/spare_change.tcl
-# Writes the report (reStructuredText) and fails when a flag, its change point
-# or a spare group cannot be found.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -286,7 +284,8 @@ proc copies {net {without_delay 0} {polarity 1} {depth 0}} {
 # Simulation
 # Every net of a cone gets a vector of patterns. Nets driven by state, by a
 # port or by nothing are sources with random vectors, which a forced value
-# or an enumeration can replace, and a pin can be given its own value.
+# or an enumeration can replace, and a pin can be given its own value. The
+# seed is fixed, so that a database always gives the same report.
 expr {srand(20)}
 set width 2048
 set mask [expr {(1 << $width) - 1}]
@@ -406,11 +405,7 @@ proc downstream {inst} {
 # The complement of a net, where an inverter drives it or reads it
 proc complement {net} {
   set source [driver $net]
-  if {$source ne "" && [cell_kind [$source getInst]] eq "inverter"} {
-    foreach iterm [[$source getInst] getITerms] {
-      if {[$iterm isInputSignal]} { return [$iterm getNet] }
-    }
-  }
+  if {$source ne "" && [cell_kind [$source getInst]] eq "inverter"} { return [input_net [$source getInst]] }
   foreach load [input_loads $net] {
     if {[cell_kind [$load getInst]] eq "inverter"} {
       set outputs [output_nets [$load getInst]]
