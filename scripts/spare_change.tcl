@@ -501,7 +501,6 @@ foreach {flag bit} $flags {
   set register [register_behind $net]
   if {$register eq ""} { fail "cmd_wdata\[$bit\] comes from no register through buffers" }
   set data_source($flag) [[$register findITerm Q] getNet]
-  set data_register($flag) $register
   set data_branches($flag) {}
   foreach entry [copies $data_source($flag) 1] {
     lassign $entry branch polarity
