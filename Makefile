@@ -60,7 +60,7 @@ TILE_INPUTS_synth := $(TILE_CONFIG) flow/fts_tile/setup.tcl flow/fts_tile/func.s
                      $(addprefix flow/lib/,pins.tcl scan.tcl fanout.tcl checks.tcl pdn.tcl)
 TILE_INPUTS_floorplan := flow/fts_tile/floorplan.tcl flow/fts_tile/pdn.tcl \
                          flow/lib/tracks.tcl flow/lib/scan_replace.tcl
-TILE_INPUTS_gpl := flow/lib/post_global_place.tcl
+TILE_INPUTS_gpl := flow/lib/post_global_place.tcl flow/lib/spares.tcl
 TILE_INPUTS_place := flow/lib/place_repair.tcl flow/lib/check_design.tcl
 TILE_INPUTS_cts := flow/fts_tile/clock.mk flow/fts_tile/clock.tcl
 TILE_INPUTS_route := flow/fts_tile/route.mk flow/fts_tile/route.tcl

@@ -1,6 +1,6 @@
 # Ring domain into the spine, the coefficient memories' read registers
 # released, buffers at far memory outputs, scan chains of
-# the top by placement, then the design checks
+# the top by placement, spare cells, then the design checks
 
 # Ring domain
 # The placer spreads the ring node over the hub towards the bridge. A fence
@@ -75,5 +75,8 @@ rename all_registers_and_macros all_registers
 # The scan enable reaches every flop of the top and the four tiles, so it gets
 # a balanced tree rather than the repair's chains of small buffers.
 build_buffer_tree $::scan_enable
+
+# Spare cells, once no chain can take their flops
+source flow/lib/spares.tcl
 
 check_design_setup

@@ -44,7 +44,7 @@ TOP_INPUTS_synth := $(TOP_CONFIG) $(addprefix flow/fts_top/,setup.tcl parasitics
 TOP_INPUTS_floorplan := $(addprefix flow/fts_top/,floorplan.tcl io.tcl tracks.tcl pdn.tcl) \
                         flow/lib/scan_replace.tcl
 TOP_INPUTS_place := flow/fts_top/capture_place.tcl flow/fts_top/scan_stitch.tcl flow/fts_top/memory_outputs.tcl flow/fts_top/port_registers.tcl \
-                    flow/lib/place_repair.tcl flow/lib/check_design.tcl
+                    flow/lib/spares.tcl flow/lib/place_repair.tcl flow/lib/check_design.tcl
 TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl)
 TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
                       hold_mend.tcl route_done.tcl)

@@ -4,8 +4,30 @@
 # rest of check_setup must all be clean.
 proc check_timing_setup {} {
   sta::redirect_string_begin
-  check_setup -verbose
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+    -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
+
+  # Spare flops have their clock pin tied low, so the check for unclocked
+  # registers lists them. It runs on its own and passes over them.
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set lines [split [string trim [sta::redirect_string_end]] "\n"]
+  if {[llength $lines]} {
+    if {![regexp {There (?:is|are) (\d+) unclocked} [lindex $lines 0] -> count]
+        || $count != [llength $lines] - 1} {
+      error "check_timing_setup: unread check_setup output: [lindex $lines 0]"
+    }
+    set unclocked [lmap line [lrange $lines 1 end] {
+      set pin [string trim $line]
+      if {[regexp {^spare_\d\d_[^/]+/CLK$} $pin]} continue
+      set pin
+    }]
+    if {[llength $unclocked]} {
+      append text "\n[llength $unclocked] unclocked register/latch pins\n  [join $unclocked "\n  "]"
+    }
+  }
+  set text [string trim $text]
   if {$text ne ""} {
     puts $text
     error "check_timing_setup: check_setup is not clean"
