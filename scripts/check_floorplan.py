@@ -59,6 +59,7 @@ TARGETS = {
 
 # Flops and latches; the dlygate delay cells are neither.
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
+SPARE = re.compile(r"^spare_\d\d_")
 PASS_THROUGH = {"A": "X"}
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 CLOCK_THROUGH = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_dlygate": "A", "sg13g2_slgcp_": "CLK"}
@@ -437,10 +438,15 @@ def check_scan(report, block, target):
         report.item("scan", entry and leaves, f"chain {scan_in} to {scan_out} through {inst_name}: "
                     f"{'joined' if entry else 'not joined'} at scan_in, {'joined' if leaves else 'not joined'} at scan_out")
 
+    # Spare flops stay out of the chains, with their scan and clock pins tied low.
     scan_flops = [inst.getName() for inst in flops if inst.findITerm("SCD") is not None]
-    missing = [name for name in scan_flops if name not in chained]
-    report.item("scan", not missing, f"{len(scan_flops)} scan flops, {len(missing)} in no chain"
-                + (f", first {missing[0]}" if missing else ""))
+    spares = [name for name in scan_flops if SPARE.match(name)]
+    missing = [name for name in scan_flops if name not in chained and not SPARE.match(name)]
+    report.item("scan", not missing, f"{len(scan_flops) - len(spares)} scan flops, {len(missing)} in no chain"
+                + (f", first {missing[0]}" if missing else "") + f" ({len(spares)} spare flops aside)")
+    chained_spares = [name for name in spares if name in chained]
+    report.item("scan", not chained_spares, f"{len(chained_spares)} spare flops in a chain"
+                + (f", first {chained_spares[0]}" if chained_spares else ""))
 
 
 def check_keepouts(report, block, units):

@@ -22,6 +22,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 STATEMENT = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$")
+# Spare flops hold their clock, scan and reset pins low and are in no chain.
+SPARE = re.compile(r"^spare_\d\d_")
 
 
 def netlist_of(level, run, signoff, views):
@@ -77,7 +79,7 @@ def clock_source(net, drivers, aliases):
 def chain_lengths(top_path, tile_path):
     """Expected flops per chain: every tile flop, and the top's flops by clock."""
     tile_cells, _ = read_netlist(tile_path)
-    tile_flops = sum(1 for cell, _, _ in tile_cells if cell.startswith("sg13g2_sdf"))
+    tile_flops = sum(1 for cell, name, _ in tile_cells if cell.startswith("sg13g2_sdf") and not SPARE.match(name))
 
     top_cells, aliases = read_netlist(top_path)
     drivers = {}
@@ -87,7 +89,7 @@ def chain_lengths(top_path, tile_path):
                 drivers[pins[pin]] = (cell, pins)
     by_clock = {"clk": 0, "ring_clk": 0}
     for cell, name, pins in top_cells:
-        if not cell.startswith("sg13g2_sdf"):
+        if not cell.startswith("sg13g2_sdf") or SPARE.match(name):
             continue
         source = clock_source(pins.get("CLK", ""), drivers, aliases)
         if source is None:
