@@ -196,6 +196,13 @@ $(SCAN_BUILT)/fts_tile_scan_chains.txt: $(TILE_WORK)/final.stamp scripts/scan_ch
 scan-chains-tile: $(SCAN_BUILT)/fts_tile_scan_chains.txt
 	cp $< views/fts_tile_scan_chains.txt
 
+# Spare-cell maps for fixes in metal only, from each level's final database
+SPARE_MAPS := build/spares
+
+$(SPARE_MAPS)/fts_tile_spares.txt: $(TILE_WORK)/final.stamp scripts/spare_map.py
+	mkdir -p $(@D)
+	scripts/spare_map.py $(TILE_RESULTS)/6_final.odb $@
+
 CLEAN_DIRS := $(TILE_WORK)
 
 # Checks run on every landing: the function group of both levels beside the
@@ -277,6 +284,13 @@ $(SCAN_BUILT)/fts_top_scan_chains.txt: $(TOP_WORK)/eco.stamp scripts/scan_chains
 .PHONY: scan-chains-top
 scan-chains-top: $(SCAN_BUILT)/fts_top_scan_chains.txt
 	cp $< views/fts_top_scan_chains.txt
+
+$(SPARE_MAPS)/fts_top_spares.txt: $(TOP_WORK)/eco.stamp scripts/spare_map.py
+	mkdir -p $(@D)
+	scripts/spare_map.py $(TOP_ECO_RESULTS)/6_final.odb $@
+
+.PHONY: spare-maps
+spare-maps: $(SPARE_MAPS)/fts_tile_spares.txt $(SPARE_MAPS)/fts_top_spares.txt
 
 # Layout pictures of both routed levels for the run records
 runs/fts_tile_route/fts_tile_route.png: $(TILE_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py

@@ -9,8 +9,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 .PHONY: own-checks own-checks-bad flat-timing clock-report scan-sim xsim check-targets check-floorplan \
-        limit-margins bad-flat-timing bad-clock-report bad-scan-sim bad-xsim bad-check-targets \
-        bad-check-floorplan bad-limit-margins
+        limit-margins spare-map bad-flat-timing bad-clock-report bad-scan-sim bad-xsim bad-check-targets \
+        bad-check-floorplan bad-limit-margins bad-spare-map
 
 # Newest database of a level: routed, with its clock tree, or placed
 newest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
@@ -112,9 +112,21 @@ check-floorplan:
 	done; \
 	exit $$status
 
+# Spare-cell maps of both levels' newest databases, which fail on a group
+# whose content differs from the table
+spare-map:
+	mkdir -p $(CHECKS)/spare_map
+	@status=0; \
+	for level in "fts_tile $(TILE_DB)" "fts_top $(TOP_DB)"; do \
+	  set -- $$level; \
+	  if [ -z "$$2" ]; then echo "SPARE MAP FAIL $$1: no database"; status=1; continue; fi; \
+	  scripts/spare_map.py $$2 $(CHECKS)/spare_map/$$1.txt 2>&1 | grep -v ORD-0039 || status=1; \
+	done; \
+	exit $$status
+
 own-checks:
 	@failed=""; \
-	for check in xsim scan-sim flat-timing clock-report limit-margins check-targets check-floorplan; do \
+	for check in xsim scan-sim flat-timing clock-report limit-margins check-targets check-floorplan spare-map; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -160,9 +172,15 @@ bad-check-floorplan:
 	$(call expect_failure,check_floorplan_tile,FAIL  layers,scripts/check_floorplan.py tests/cases/check_floorplan_bad/config.mk $(TILE_DB))
 	$(call expect_failure,check_floorplan_top,FAIL  layers,scripts/check_floorplan.py tests/cases/check_floorplan_top_bad/config.mk $(TOP_DB))
 
+bad-spare-map:
+	mkdir -p $(CHECKS)/bad
+	SPARE_DB=$(TILE_DB) SPARE_BAD_DB=$(CHECKS)/bad/spare_map.odb openroad -no_splash -no_init -exit \
+	  tests/cases/spare_map_bad/missing_inverter.tcl > $(CHECKS)/bad/spare_map_edit.log 2>&1
+	$(call expect_failure,spare_map,SPARE MAP FAIL group 00: inv_1 3,scripts/spare_map.py $(CHECKS)/bad/spare_map.odb $(CHECKS)/bad/spare_map.txt)
+
 own-checks-bad:
 	@failed=""; \
-	for check in xsim scan-sim flat-timing clock-report limit-margins check-targets check-floorplan; do \
+	for check in xsim scan-sim flat-timing clock-report limit-margins check-targets check-floorplan spare-map; do \
 	  echo "== bad $$check"; \
 	  $(MAKE) --no-print-directory bad-$$check || failed="$$failed $$check"; \
 	done; \
