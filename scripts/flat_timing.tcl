@@ -209,6 +209,8 @@ if {$all_built} {
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {[string match u_tile* $name] || [string match */u_macro/* $name]} continue
+    # Spare flops hold their clock pin low and have no arrival there.
+    if {![llength [get_property $pin clocks]]} continue
     lappend register_latencies [pin_latency $pin]
   }
   set register_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
