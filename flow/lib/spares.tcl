@@ -34,20 +34,6 @@ set tie_master sg13g2_tielo
 set tie_fanout 8
 set flop_pins {D SCD SCE CLK RESET_B}
 
-# Coverage
-# Every logic cell must lie within 200 um (Manhattan) of a group's centre.
-# Groups are chosen for 190 um, which leaves 10 um for the legalizer's
-# moves.
-set reach_limit [expr {round(200.0 * $units)}]
-set reach [expr {round(190.0 * $units)}]
-set pitch [expr {round(170.0 * $units)}]
-set area_limit 0.05
-
-# Edges with pins keep the groups 30 um away, and a gap of up to 30 um
-# between blocks standing side by side is a plain channel.
-set pin_edge_margin [expr {round(30.0 * $units)}]
-set channel_limit [expr {round(30.0 * $units)}]
-
 # Shape of a group
 # The cells go, widest first, to the row with less width so far, and each
 # row keeps the order of the table.
@@ -109,6 +95,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A gap of up to 30 um between blocks standing side by side is a plain
+# channel.
+set channel_limit [expr {round(30.0 * $units)}]
 foreach west $blocks {
   lassign $west west_x1 west_y1 west_x2 west_y2
   foreach east $blocks {
@@ -156,6 +145,8 @@ proc spare_edges {polygon} {
   return $edges
 }
 
+# Edges with pins keep the groups 30 um away.
+set pin_edge_margin [expr {round(30.0 * $units)}]
 set pin_boxes {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -448,11 +439,19 @@ proc spare::owners {boxes groups reach} {
   list $owners $alone
 }
 
+# Coverage
+# Every logic cell must lie within 200 um (Manhattan) of a group's centre.
+# Groups are chosen for 190 um, which leaves 10 um for the legalizer's
+# moves.
+set reach_limit [expr {round(200.0 * $units)}]
+set reach [expr {round(190.0 * $units)}]
+
 # Seed
 # The lattice points of pitch P with x/P + y/P even form a square grid of
 # pitch 2P in u and v, whose balls of radius P tile the plane. Each bin
 # keeps its nearest point, and each kept point becomes a group at the legal
 # place nearest to it.
+set pitch [expr {round(170.0 * $units)}]
 set span [expr {2 * $pitch}]
 set points {}
 foreach box $boxes {
@@ -636,6 +635,8 @@ foreach inst [$block getInsts] {
 }
 
 # Summary
+# Spare cells may take at most 5% of the standard-cell area.
+set area_limit 0.05
 set share [expr {double($spare_area) / ($cell_area + $spare_area)}]
 puts [format "Spare cells: %d groups, %d cells, %.0f um2 (%.1f%% of standard-cell area), farthest logic cell %.1f um from a group, lattice pitch %.0f um" \
   [llength $groups] $spare_count [expr {double($spare_area) / $units / $units}] [expr {100 * $share}] \
