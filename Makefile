@@ -6,8 +6,10 @@ PLATFORM := ihp-sg13g2
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
-# Scan chain descriptions as built, beside the committed ones in views/
+# Scan chain descriptions and spare-cell maps as built, beside the committed
+# ones in views/
 SCAN_BUILT := build/scan
+SPARE_MAPS := build/spares
 
 # ORFS runs from the project's root, so every path in a design's config.mk
 # and hook scripts is relative to it.
@@ -182,7 +184,7 @@ views-tile: $(TILE_WORK)/views.stamp
 # signed off, views included.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt bench-cases
+signoff-tile: views-tile $(SCAN_BUILT)/fts_tile_scan_chains.txt $(SPARE_MAPS)/fts_tile_spares.txt bench-cases
 	signoff run signoff/fts_tile.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Scan chain description for chip integration, from the final tile. It is
@@ -197,8 +199,6 @@ scan-chains-tile: $(SCAN_BUILT)/fts_tile_scan_chains.txt
 	cp $< views/fts_tile_scan_chains.txt
 
 # Spare-cell maps for fixes in metal only, from each level's final database
-SPARE_MAPS := build/spares
-
 $(SPARE_MAPS)/fts_tile_spares.txt: $(TILE_WORK)/final.stamp scripts/spare_map.py
 	mkdir -p $(@D)
 	scripts/spare_map.py $(TILE_RESULTS)/6_final.odb $@
@@ -300,8 +300,12 @@ $(SPARE_MAPS)/fts_top_spares.txt: $(TOP_WORK)/eco.stamp scripts/spare_map.py
 	mkdir -p $(@D)
 	scripts/spare_map.py $(TOP_ECO_RESULTS)/6_final.odb $@
 
-.PHONY: spare-maps
+.PHONY: spare-maps spare-maps-views
 spare-maps: $(SPARE_MAPS)/fts_tile_spares.txt $(SPARE_MAPS)/fts_top_spares.txt
+
+# The committed maps in views/, which the sign-off compares with the built ones
+spare-maps-views: spare-maps
+	cp $(SPARE_MAPS)/fts_tile_spares.txt $(SPARE_MAPS)/fts_top_spares.txt views/
 
 # Layout pictures of both routed levels for the run records
 runs/fts_tile_route/fts_tile_route.png: $(TILE_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py

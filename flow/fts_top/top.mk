@@ -168,7 +168,7 @@ check-floorplan-top: place-top
 	scripts/check_floorplan.py $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
 
 # The top's sign-off judges the tile's own run, which comes first.
-signoff-top: eco-top $(SCAN_BUILT)/fts_top_scan_chains.txt bench-cases | signoff-tile
+signoff-top: eco-top $(SCAN_BUILT)/fts_top_scan_chains.txt $(SPARE_MAPS)/fts_top_spares.txt bench-cases | signoff-tile
 	signoff run signoff/fts_top.toml -j 6 $(SIGNOFF_FLAGS)
 
 # Feed points of the grid check, where the chip's straps cross the routed
