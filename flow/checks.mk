@@ -184,13 +184,7 @@ bad-spare-map:
 	mkdir -p $(CHECKS)/bad
 	SPARE_DB=$(TILE_DB) SPARE_BAD_DB=$(CHECKS)/bad/spare_map.odb openroad -no_splash -no_init -exit \
 	  tests/cases/spare_map_bad/missing_inverter.tcl > $(CHECKS)/bad/spare_map_edit.log 2>&1
-	$(call expect_failure,spare_map,SPARE MAP FAIL group 00: inv_1 3,scripts/spare_map.py $(CHECKS)/bad/spare_map.odb $(CHECKS)/bad/spare_map.txt)
-
-bad-spare-map:
-	mkdir -p $(CHECKS)/bad
-	SPARE_DB=$(TILE_DB) SPARE_BAD_DB=$(CHECKS)/bad/spare_map.odb openroad -no_splash -no_init -exit \
-	  tests/cases/spare_map_bad/missing_inverter.tcl > $(CHECKS)/bad/spare_map_edit.log 2>&1
-	$(call expect_failure,spare_map,SPARE MAP FAIL group 00: inv_1 3,scripts/spare_map.py $(CHECKS)/bad/spare_map.odb $(CHECKS)/bad/spare_map.txt)
+	$(call expect_failure,spare_map,SPARE MAP FAIL group 00: inv_1 2,scripts/spare_map.py $(CHECKS)/bad/spare_map.odb $(CHECKS)/bad/spare_map.txt)
 
 own-checks-bad:
 	@failed=""; \

@@ -68,8 +68,8 @@ CLOCK_THROUGH = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_dlygate": "A", 
 # Spare cell groups, the same at both levels
 SPARE = re.compile(r"^spare_(\d\d)_(.+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_(\d\d)_tie_(\d+)$")
-SPARE_GROUP = {"sdfrbpq_1": 2, "inv_1": 4, "nand2_1": 3, "nor2_1": 3, "and2_1": 1, "or2_1": 1, "a21oi_1": 1,
-               "o21ai_1": 1, "nand3_1": 1, "mux2_1": 1, "xor2_1": 1, "buf_8": 1, "antennanp": 2, "tielo": 6}
+SPARE_GROUP = {"sdfrbpq_1": 2, "inv_1": 3, "nand2_1": 2, "nor2_1": 2, "and2_1": 1, "or2_1": 1, "a21oi_1": 1,
+               "o21ai_1": 1, "mux2_1": 1, "xor2_1": 1, "buf_8": 1, "antennanp": 2, "tielo": 5}
 SPARE_REACH_UM = 200.0
 SPARE_AREA_SHARE = 0.05
 SPARE_TIE_LOADS = 8

@@ -19,19 +19,18 @@ NAME = re.compile(r"^spare_(\d\d)_(.+)_(\d+)$")
 # Content of every group, by kind (the kit master's name without sg13g2_)
 CONTENT = [
     ("sdfrbpq_1", 2),
-    ("inv_1", 4),
-    ("nand2_1", 3),
-    ("nor2_1", 3),
+    ("inv_1", 3),
+    ("nand2_1", 2),
+    ("nor2_1", 2),
     ("and2_1", 1),
     ("or2_1", 1),
     ("a21oi_1", 1),
     ("o21ai_1", 1),
-    ("nand3_1", 1),
     ("mux2_1", 1),
     ("xor2_1", 1),
     ("buf_8", 1),
     ("antennanp", 2),
-    ("tielo", 6),
+    ("tielo", 5),
 ]
 
 

@@ -145,6 +145,11 @@ while {[set lead [memory_lead]] > $planned_lead + 0.05 && $step < 12} {
 }
 puts [format "Memory clock lead at the slow corner: %.3f ns (planned %.2f ns, %d delay cells)" [memory_lead] $planned_lead $step]
 
+# Spare groups for the trunk repeaters, taps and memory branch, which go
+# where the placement had no logic
+set ::spare_top_up 1
+source flow/lib/spares.tcl
+
 # Timing repair, setup at the slow corner and hold at both
 repair_timing_helper
 detailed_placement

@@ -94,3 +94,7 @@ foreach buffer [port_buffers chirp] {
 place_beside [input_register chirp] $x $y 0 -12
 
 source flow/lib/place_repair.tcl
+
+# Spare groups for the repair buffers that landed out of reach
+set ::spare_top_up 1
+source flow/lib/spares.tcl

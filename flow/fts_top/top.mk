@@ -46,7 +46,8 @@ TOP_INPUTS_floorplan := $(addprefix flow/fts_top/,floorplan.tcl io.tcl tracks.tc
                         flow/lib/scan_replace.tcl
 TOP_INPUTS_place := flow/fts_top/capture_place.tcl flow/fts_top/scan_stitch.tcl flow/fts_top/memory_outputs.tcl flow/fts_top/port_registers.tcl \
                     flow/lib/spares.tcl flow/lib/place_repair.tcl flow/lib/check_design.tcl
-TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl)
+TOP_INPUTS_cts := $(addprefix flow/fts_top/,clock.mk clock_prepare.tcl clock.tcl clock_balance.tcl hold_mend.tcl) \
+                  flow/lib/spares.tcl
 TOP_INPUTS_route := $(addprefix flow/fts_top/,route.mk route_setup.tcl route.tcl route_repair.tcl \
                       hold_mend.tcl route_done.tcl)
 TOP_INPUTS_final := flow/fts_top/final.tcl scripts/gds_dates.py $(TILE_RESULTS)/6_final.gds

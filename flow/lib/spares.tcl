@@ -6,29 +6,37 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
+# A second run tops up: it keeps the groups in place and adds groups for
+# the cells that later steps put out of reach (repair buffers, clock trunks).
+set top_up [expr {[info exists ::spare_top_up] && $::spare_top_up}]
+set existing {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {![regexp {^spare_(\d\d)_} [$inst getName]]} continue
+  if {!$top_up} {
     error "spare cells are in the design already, [$inst getName] first"
   }
+  lappend existing $inst
+}
+if {$top_up && ![llength $existing]} {
+  error "no spare group to top up"
 }
 
 # Content of every group
 # The flops come first, because the ties take the inputs in this order.
 set content {
   sg13g2_sdfrbpq_1 2
-  sg13g2_inv_1     4
-  sg13g2_nand2_1   3
-  sg13g2_nor2_1    3
+  sg13g2_inv_1     3
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
   sg13g2_and2_1    1
   sg13g2_or2_1     1
   sg13g2_a21oi_1   1
   sg13g2_o21ai_1   1
-  sg13g2_nand3_1   1
   sg13g2_mux2_1    1
   sg13g2_xor2_1    1
   sg13g2_buf_8     1
   sg13g2_antennanp 2
-  sg13g2_tielo     6
+  sg13g2_tielo     5
 }
 set tie_master sg13g2_tielo
 set tie_fanout 8
@@ -80,6 +88,7 @@ foreach blockage [$block getBlockages] {
   lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set blocks {}
+set macro_margin [expr {round(20.0 * $units)}]
 foreach inst [$block getInsts] {
   if {![$inst isFixed] && ![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -91,6 +100,11 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
   }
   if {[[$inst getMaster] isBlock]} {
+    # The rows along a macro's edges hold its capture registers and the wires
+    # that run along it, where the top's global route overflowed with groups
+    # beside the memories, so groups keep 20 um from every macro.
+    lappend obstructions [list [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+      [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
     lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
@@ -221,7 +235,7 @@ set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![string match CORE* [$master getType]]
-      || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+      || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match spare_* [$inst getName]]} continue
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
   if {[$master getType] eq "CORE_ANTENNACELL" || ![$inst isPlaced]} continue
   set box [$inst getBBox]
@@ -446,99 +460,129 @@ proc spare::owners {boxes groups reach} {
 set reach_limit [expr {round(200.0 * $units)}]
 set reach [expr {round(190.0 * $units)}]
 
-# Seed
-# The lattice points of pitch P with x/P + y/P even form a square grid of
-# pitch 2P in u and v, whose balls of radius P tile the plane. Each bin
-# keeps its nearest point, and each kept point becomes a group at the legal
-# place nearest to it.
+# Groups in place
+# A top-up keeps the groups where they are and adds one for the farthest
+# cell out of reach until none is left.
 set pitch [expr {round(170.0 * $units)}]
-set span [expr {2 * $pitch}]
-set points {}
-foreach box $boxes {
-  lassign $box u_low u_high v_low v_high
-  dict set points [list [expr {round(($u_low + $u_high) / 2.0 / $span)}] \
-                        [expr {round(($v_low + $v_high) / 2.0 / $span)}]] 1
+set kept {}
+foreach inst $existing {
+  regexp {^spare_(\d\d)_} [$inst getName] -> label
+  lassign [$inst getLocation] x y
+  if {[dict exists $kept $label]} {
+    lassign [dict get $kept $label] kept_x kept_y
+    set x [expr {min($x, $kept_x)}]
+    set y [expr {min($y, $kept_y)}]
+  }
+  dict set kept $label [list $x $y]
 }
-set groups {}
-foreach point [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $points]]] {
-  lassign $point i j
-  set u [expr {$i * $span}]
-  set v [expr {$j * $span}]
-  set place [spare::place $groups [list $u $u $v $v]]
-  if {$place ne ""} {
+if {$top_up} {
+  set groups {}
+  while {1} {
+    lassign [spare::clusters $boxes [concat [dict values $kept] $groups]] worst worst_box
+    if {$worst <= $reach} break
+    set place [spare::place [concat [dict values $kept] $groups] $worst_box]
+    if {$place eq "" || [lindex $place 2] > $reach} {
+      lassign $worst_box u_low u_high v_low v_high
+      error [format "logic cells near %.1f %.1f um have no legal place for a spare group within %.1f um" \
+        [ord::dbu_to_microns [expr {($u_low + $v_low) / 2}]] [ord::dbu_to_microns [expr {($u_low - $v_low) / 2}]] \
+        [ord::dbu_to_microns $reach]]
+    }
     lappend groups [lrange $place 0 1]
   }
-}
-
-# Full coverage
-# The groups move towards their bins, and a group is added for the bin
-# farthest out while any is out of reach.
-while {1} {
-  lassign [spare::relocate $boxes $groups {} $reach 10] groups worst worst_box
-  if {$worst <= $reach} break
-  set place [spare::place $groups $worst_box]
-  if {$place eq "" || [lindex $place 2] > $reach} {
-    lassign $worst_box u_low u_high v_low v_high
-    error [format "logic cells near %.1f %.1f um have no legal place for a spare group within %.1f um" \
-      [ord::dbu_to_microns [expr {($u_low + $v_low) / 2}]] [ord::dbu_to_microns [expr {($u_low - $v_low) / 2}]] \
-      [ord::dbu_to_microns $reach]]
+} else {
+  # Seed
+  # The lattice points of pitch P with x/P + y/P even form a square grid of
+  # pitch 2P in u and v, whose balls of radius P tile the plane. Each bin
+  # keeps its nearest point, and each kept point becomes a group at the legal
+  # place nearest to it.
+  set span [expr {2 * $pitch}]
+  set points {}
+  foreach box $boxes {
+    lassign $box u_low u_high v_low v_high
+    dict set points [list [expr {round(($u_low + $u_high) / 2.0 / $span)}] \
+                          [expr {round(($v_low + $v_high) / 2.0 / $span)}]] 1
   }
-  lappend groups [lrange $place 0 1]
-}
+  set groups {}
+  foreach point [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $points]]] {
+    lassign $point i j
+    set u [expr {$i * $span}]
+    set v [expr {$j * $span}]
+    set place [spare::place $groups [list $u $u $v $v]]
+    if {$place ne ""} {
+      lappend groups [lrange $place 0 1]
+    }
+  }
 
-# Fewest groups
-# Each group is taken out in turn, those reaching fewest bins alone first,
-# and the groups within four reaches of it move over its bins. A removal
-# that leaves a bin out of reach is undone and not tried again from the
-# same place.
-set failed {}
-set neighbourhood [expr {4 * $reach}]
-while {1} {
-  lassign [spare::owners $boxes $groups $reach] owners alone
-  set removed 0
-  foreach entry [lsort -integer -index 1 [lmap group $groups count $alone { list $group $count }]] {
-    set candidate [lindex $entry 0]
-    if {$candidate in $failed} continue
-    lassign $candidate candidate_x candidate_y
-    set neighbours {}
-    set others {}
-    set local {}
-    set index 0
-    foreach group $groups {
-      lassign $group x y
-      if {$group eq $candidate} {
-        lappend local $index
-      } elseif {abs($x - $candidate_x) + abs($y - $candidate_y) <= $neighbourhood} {
-        lappend neighbours $group
-        lappend local $index
-      } else {
-        lappend others $group
-      }
-      incr index
+  # Full coverage
+  # The groups move towards their bins, and a group is added for the bin
+  # farthest out while any is out of reach.
+  while {1} {
+    lassign [spare::relocate $boxes $groups {} $reach 10] groups worst worst_box
+    if {$worst <= $reach} break
+    set place [spare::place $groups $worst_box]
+    if {$place eq "" || [lindex $place 2] > $reach} {
+      lassign $worst_box u_low u_high v_low v_high
+      error [format "logic cells near %.1f %.1f um have no legal place for a spare group within %.1f um" \
+        [ord::dbu_to_microns [expr {($u_low + $v_low) / 2}]] [ord::dbu_to_microns [expr {($u_low - $v_low) / 2}]] \
+        [ord::dbu_to_microns $reach]]
     }
-    set local_boxes {}
-    foreach box $boxes owner $owners {
-      if {$owner in $local} {
-        lappend local_boxes $box
+    lappend groups [lrange $place 0 1]
+  }
+
+  # Fewest groups
+  # Each group is taken out in turn, those reaching fewest bins alone first,
+  # and the groups within four reaches of it move over its bins. A removal
+  # that leaves a bin out of reach is undone and not tried again from the
+  # same place.
+  set failed {}
+  set neighbourhood [expr {4 * $reach}]
+  while {1} {
+    lassign [spare::owners $boxes $groups $reach] owners alone
+    set removed 0
+    foreach entry [lsort -integer -index 1 [lmap group $groups count $alone { list $group $count }]] {
+      set candidate [lindex $entry 0]
+      if {$candidate in $failed} continue
+      lassign $candidate candidate_x candidate_y
+      set neighbours {}
+      set others {}
+      set local {}
+      set index 0
+      foreach group $groups {
+        lassign $group x y
+        if {$group eq $candidate} {
+          lappend local $index
+        } elseif {abs($x - $candidate_x) + abs($y - $candidate_y) <= $neighbourhood} {
+          lappend neighbours $group
+          lappend local $index
+        } else {
+          lappend others $group
+        }
+        incr index
       }
-    }
-    if {![llength $neighbours] && [llength $local_boxes]} {
+      set local_boxes {}
+      foreach box $boxes owner $owners {
+        if {$owner in $local} {
+          lappend local_boxes $box
+        }
+      }
+      if {![llength $neighbours] && [llength $local_boxes]} {
+        lappend failed $candidate
+        continue
+      }
+      lassign [spare::relocate $local_boxes $neighbours $others $reach 10] moved worst
+      if {$worst <= $reach} {
+        set groups [concat $others $moved]
+        set removed 1
+        break
+      }
       lappend failed $candidate
-      continue
     }
-    lassign [spare::relocate $local_boxes $neighbours $others $reach 10] moved worst
-    if {$worst <= $reach} {
-      set groups [concat $others $moved]
-      set removed 1
-      break
-    }
-    lappend failed $candidate
+    if {!$removed} break
   }
-  if {!$removed} break
 }
 
 # Farthest logic cell from its nearest group
-set centres [spare::centres $groups]
+set centres [spare::centres [concat [dict values $kept] $groups]]
 set farthest 0
 foreach x $xs y $ys {
   set u [expr {$x + $y}]
@@ -554,12 +598,46 @@ if {$farthest > $reach_limit} {
 }
 
 # Groups, numbered south to north, then west to east
-set groups [lsort -integer -index 1 [lsort -integer -index 0 $groups]]
+# Groups in place take their new numbers under a passing name first, so that
+# no two cells or nets share a name on the way.
+set all_groups [lsort -integer -index 1 [lsort -integer -index 0 [concat [dict values $kept] $groups]]]
 set spare_area 0
 set spare_count 0
+set renames {}
+dict for {label origin} $kept {
+  set new_label [format %02d [lsearch -exact $all_groups $origin]]
+  foreach inst $existing {
+    if {![string match spare_${label}_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+    incr spare_count
+    if {$new_label eq $label} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match spare_${label}_tie_* [$net getName]] && [$iterm isOutputSignal]} {
+        lappend renames $net net [string map [list spare_${label}_ spare_${new_label}_] [$net getName]]
+      }
+    }
+    lappend renames $inst cell [string map [list spare_${label}_ spare_${new_label}_] [$inst getName]]
+  }
+}
+foreach {object kind name} $renames {
+  $object setDoNotTouch 0
+  $object rename passing_$name
+}
+foreach {object kind name} $renames {
+  $object rename $name
+  if {$kind eq "net" || [$object findITerm SCD] eq "NULL"} {
+    $object setDoNotTouch 1
+  }
+}
 set number 0
-foreach group $groups {
+foreach group $all_groups {
   lassign $group group_x group_y
+  if {$group ni $groups} {
+    incr number
+    continue
+  }
   foreach place $spare::places {
     lassign $place bottom from to lower_orient upper_orient
     if {$bottom == $group_y && $from <= $group_x && $group_x <= $to} break
@@ -639,7 +717,7 @@ foreach inst [$block getInsts] {
 set area_limit 0.05
 set share [expr {double($spare_area) / ($cell_area + $spare_area)}]
 puts [format "Spare cells: %d groups, %d cells, %.0f um2 (%.1f%% of standard-cell area), farthest logic cell %.1f um from a group, lattice pitch %.0f um" \
-  [llength $groups] $spare_count [expr {double($spare_area) / $units / $units}] [expr {100 * $share}] \
+  [llength $all_groups] $spare_count [expr {double($spare_area) / $units / $units}] [expr {100 * $share}] \
   [ord::dbu_to_microns $farthest] [ord::dbu_to_microns $pitch]]
 if {$share > $area_limit} {
   error [format "spare cells take %.1f%% of the standard-cell area" [expr {100 * $share}]]
