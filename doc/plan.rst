@@ -1541,9 +1541,13 @@ The contents follow from what fixes take. Release 1.2's cones held 117 gates
 7 ``nand3_1`` and 44 cells of 19 other kinds), but they rebuilt the whole
 ``STATUS`` read decode from new cells. A metal fix changes the gates next to
 the fault instead, and the first change expected after first silicon (below)
-takes one two-input gate for each flag. So every group has a few of the
+takes one or two small gates for each flag. So every group has a few of the
 common small gates, one each of the complex gates that most fixes can be
 mapped into, two flops for a new state bit, a strong buffer and two diodes.
+The top needs about fifty groups within its 5% (below), which bounds a group
+at about 330 um2, so each group holds two of each two-input gate rather than
+three and no ``nand3_1``, whose work an ``a21oi_1`` or ``o21ai_1`` with an
+inverter can do.
 
 .. list-table::
    :header-rows: 1
@@ -1556,15 +1560,15 @@ mapped into, two flops for a new state bit, a strong buffer and two diodes.
      - 2
      - a new state bit, the scan flop with reset that scan insertion uses
    * - ``sg13g2_inv_1``
-     - 4
+     - 3
      - polarity
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 3 each
+     - 2 each
      - a new term or a gated clear
    * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
      - 1 each
      - the same without an inverter
-   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 1 each
      - a set or clear term added to an enable
    * - ``sg13g2_mux2_1``
@@ -1580,10 +1584,10 @@ mapped into, two flops for a new state bit, a strong buffer and two diodes.
      - 2
      - antenna protection of a new net
    * - ``sg13g2_tielo``
-     - 6
-     - the ties of the group's 47 inputs, at most 8 on each
+     - 5
+     - the ties of the group's 39 inputs, at most 8 on each
 
-A group takes 348 um2 on two abutting rows, about 47 um wide. Every input,
+A group of 27 cells takes 312 um2 on two abutting rows, about 42 um wide. Every input,
 the diodes' included, is tied low by a tie cell of its own group, at most
 eight inputs on one tie cell so that the fanout limit holds. The flops take
 the first two tie cells, so each flop has its clock, reset, scan enable, scan
@@ -1607,11 +1611,21 @@ gathers the cells into 10 um bins and seeds groups on a diamond lattice of
 170 um pitch, whose Manhattan balls tile the plane. Each group then moves to
 the legal place that best reaches its bins, groups are added while a bin is
 out of reach, and groups that others can replace are dropped. Groups are
-chosen for 190 um, which leaves 10 um for the legalizer and for the cells that
-the clock tree and repair add. A legal place is a pair of abutting rows clear
-of placement blockages, macros with their halos, fixed cells, the plain
-channels between tiles and a band of 30 um along every die edge that holds
-pins. Spare cells are fixed, and every spare cell but the flops and every
+chosen for 190 um, which leaves 10 um for the legalizer. A legal place is a
+pair of abutting rows clear of placement blockages, fixed cells, the plain
+channels between tiles, a band of 30 um along every die edge that holds pins
+and 20 um round every macro. The last keeps the rows along a memory's edge for
+its capture registers and for the wires that run along it. With groups there,
+the top's first global route overflowed by 50 in the channel between the two
+upper coefficient memories.
+
+The top's repair and clock tree put cells where the placement had no logic:
+repair buffers on the long feed nets and the trunk repeaters and taps of the
+tiles' clocks across the empty east half of the hub. The step therefore runs
+again at the end of the top's place stage and in its tree stage, before
+timing repair. It then keeps every group in place, adds a group at the legal
+place nearest to the farthest cell out of reach until none is left, and
+numbers all groups again in placement order. Spare cells are fixed, and every spare cell but the flops and every
 tie net is ``dont_touch`` (a ``dont_touch`` flop stops the tree builder). The
 legalizer then places the logic round them.
 
@@ -1641,6 +1655,139 @@ Spare cells take at most 5% of a level's standard-cell area (fill and taps
 aside). The tile's outline and both die area goals do not change. The tile's
 cells fill TILE_UTIL of its core with the spares and TILE_UTIL_BARE without
 them, within the 58% that fixed the outline.
+
+The next change: sticky flags cleared by writing one
+----------------------------------------------------
+
+In release 2.0 a write of any data to ``STATUS`` clears all four sticky flags
+(``late_trigger``, ``xbar_refused``, ``out0_saturated`` and ``out1_saturated``
+in bits 16 to 19). An event that comes between a host's read and its clearing
+write, about 400 ns later through the ring, is therefore lost unread (C20 in
+the design review). The first metal-only change we expect after first
+silicon closes that window. A ``STATUS`` write will clear flag k only where bit
+k of its data is 1, so a host clears exactly the flags that it has read as set.
+An event in the cycle of the write still sets its flag, as today. Release 2.0
+keeps the plain write that the interface document specifies, and the change is
+worked out here through the spare cells of the 2.0 layout.
+
+Every flag is cleared by the register file's ``STATUS`` write strobe
+``late_clear``. ``late_trigger`` is kept in the sequencer, which takes the
+strobe across the module boundary, and the other three flags are kept in the
+register file. The change gives one input of each flag's own next-state gates
+the strobe AND ``cmd_wdata[k]`` in place of the strobe. ``cmd_wdata`` is the
+ring bridge's command write data register, which holds the write data in every
+cycle in which ``late_clear`` is asserted. A gate input that takes the strobe
+itself needs an AND2, or a NAND2 and an inverter. One that takes the inverted
+strobe needs a NAND2. No flop is added and no clock or scan connection changes.
+
+Synthesis does not always keep the strobe as one net at a flag. In the trial
+placement below, ``out0_saturated`` has the decode built into its own gates.
+Its ``sg13g2_o21ai_1`` takes the inverted address decode on A1 and the inverted
+write decode on A2, and A1 then receives A1 OR NOT ``cmd_wdata[18]``, which is a
+NAND2 of the data bit and A1's complement, an inverter output that is already
+there. ``scripts/spare_change.tcl`` finds such inputs in any top database. It
+simulates every input of a flag's own gates, with the strobe asserted in half
+of 2,048 patterns, against the rule that a ``STATUS`` write with data bit k at 0
+leaves flag k as a ``STATUS`` read does. It then takes the spare cells from the
+group nearest the flag's register that has them, the fewest cells first, and
+checks the result again with the spare cells' own functions.
+
+The figures below come from a trial placement of release 2.0
+(``fts_top_3_place.odb``, before the clock tree) and will be replaced by those
+of the final layout.
+
+.. list-table:: Change for each flag (trial placement)
+   :header-rows: 1
+
+   * - Flag (bit)
+     - Gate and input
+     - Input now
+     - Input after the change
+     - Spare cells of group 26
+   * - ``late_trigger`` (16)
+     - ``u_sequencer/_407_`` (``sg13g2_nand2b_1``), A_N
+     - ``late_clear``
+     - ``late_clear`` AND ``cmd_wdata[16]``
+     - ``and2_1_0``
+   * - ``xbar_refused`` (17)
+     - ``u_regs/_1157_`` (``sg13g2_a21oi_1``), B1
+     - ``late_clear``
+     - ``late_clear`` AND ``cmd_wdata[17]``
+     - ``nand2_1_0``, ``inv_1_0``
+   * - ``out0_saturated`` (18)
+     - ``u_regs/_1087_`` (``sg13g2_o21ai_1``), A1
+     - ``u_regs/_0208_``
+     - NOT (``u_regs/_0209_`` AND ``cmd_wdata[18]``)
+     - ``nand2_1_1``
+   * - ``out1_saturated`` (19)
+     - ``u_regs/_1093_`` (``sg13g2_o21ai_1``), A2
+     - ``late_clear``
+     - ``late_clear`` AND ``cmd_wdata[19]``
+     - ``nand2_1_2``, ``inv_1_1``
+
+All four flags take their cells from group 26, whose centre lies 93 to 130 um
+from the flag registers. The group has one AND2, which goes to
+``late_trigger``, so ``xbar_refused`` and ``out1_saturated`` each take a NAND2
+and an inverter. The change uses six spare cells (one AND2, three NAND2 and two
+inverters) of one group, and cuts four pins from their nets. Each spare input
+leaves its tie net, ten pins in all, and every tie net of the group keeps at
+least four loads.
+
+The data bits come from the bridge's registers near (480, 1340) um, so the
+longest new connections run from the group to them. A spare cell joins a net
+at its nearest pin once the cut pins have left it, and a later cell on
+``late_clear`` joins at the spare pin of an earlier one.
+
+.. list-table:: New connections in um (trial placement)
+   :header-rows: 1
+
+   * - Flag
+     - To the strobe or its complement
+     - To ``cmd_wdata[k]``
+     - To the cut input
+     - Inside the group
+   * - ``late_trigger``
+     - 118.6
+     - 102.3
+     - 107.0
+     -
+   * - ``xbar_refused``
+     - 1.9
+     - 171.0
+     - 114.3
+     - 3.9
+   * - ``out0_saturated``
+     - 83.5
+     - 204.6
+     - 113.8
+     -
+   * - ``out1_saturated``
+     - 3.9
+     - 150.6
+     - 113.5
+     - 10.0
+
+The longest new connection is 204.6 um, from the NAND2 of ``out0_saturated``
+to ``cmd_wdata[18]``. Each data bit register has three loads, so no new load
+takes a net past the fanout limit of eight. The group's two spare antenna
+diodes (``sg13g2_antennanp``) can join the two longest new connections,
+``cmd_wdata[18]`` and ``cmd_wdata[17]``, 19.4 um from the spare cells' pins. A
+net that still fails the antenna check must be repaired by routing, because
+the group has no further diode.
+
+Should a later change need a flop at a flag, it would join the nearest leaf of
+the free-running ``clk`` tree with room under the fanout limit of eight, and
+enter scan chain 4 just before the flop beside it on that leaf. The trial
+placement has no tree yet. There the flags stand at positions 890
+(``late_trigger``), 894 (``out1_saturated``), 895 (``xbar_refused``) and 1,209
+(``out0_saturated``) of chain 4, counted from ``scan_in[4]``.
+
+The change also changes the interface. ``STATUS`` becomes write-one-to-clear
+for bits 16 to 19, the note that tells a host to read again after the clearing
+write goes, and the testbench's ``STATUS`` cases follow. The new paths from
+``cmd_wdata[k]`` through one or two spare gates to the flags have not been
+timed. Each is a single-cycle path with about 300 um of new wire.
+
 
 A spare-cell map of each level (group, place, cells) is written from the
 final database by ``scripts/spare_map.py`` into ``views/fts_tile_spares.txt``
