@@ -310,6 +310,8 @@ spare-maps-views: spare-maps
 # Layout pictures of both routed levels for the run records
 runs/fts_tile_route/fts_tile_route.png: $(TILE_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py
 runs/fts_top_route/fts_top_route.png: $(TOP_ECO_RESULTS)/6_final.odb scripts/layout_dump.tcl scripts/layout_picture.py
+# The spare groups are drawn in red.
+runs/fts_tile_route/fts_tile_route.png runs/fts_top_route/fts_top_route.png: export NEW_CELLS = spare_*
 runs/%.png:
 	mkdir -p $(@D) build
 	ODB=$< DUMP=build/$(*F).dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl > build/$(*F).dump.log 2>&1

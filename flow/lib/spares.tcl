@@ -276,6 +276,23 @@ foreach x $xs y $ys {
   incr index
 }
 
+# Global placement also leaves cells over the macros. Such a cell counts at
+# the nearest point of the macro's edge.
+set index 0
+foreach x $xs y $ys {
+  foreach box $blocks {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+    set edges [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                    [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance edge_x edge_y
+    lset xs $index $edge_x
+    lset ys $index $edge_y
+    break
+  }
+  incr index
+}
+
 # Bins
 # In u = x + y and v = x - y a Manhattan ball is a square. The cells are
 # gathered into 10 um squares there, each bin keeping the extent of its
