@@ -149,6 +149,7 @@ puts [format "Memory clock lead at the slow corner: %.3f ns (planned %.2f ns, %d
 # where the placement had no logic
 set ::spare_top_up 1
 source flow/lib/spares.tcl
+estimate_parasitics -placement
 
 # Timing repair, setup at the slow corner and hold at both
 repair_timing_helper
