@@ -1587,7 +1587,7 @@ inverter can do.
      - 5
      - the ties of the group's 39 inputs, at most 8 on each
 
-A group of 27 cells takes 312 um2 on two abutting rows, about 42 um wide. Every input,
+A group of 23 cells takes 312 um2 on two abutting rows, about 42 um wide. Every input,
 the diodes' included, is tied low by a tie cell of its own group, at most
 eight inputs on one tie cell so that the fanout limit holds. The flops take
 the first two tie cells, so each flop has its clock, reset, scan enable, scan
