@@ -145,12 +145,6 @@ while {[set lead [memory_lead]] > $planned_lead + 0.05 && $step < 12} {
 }
 puts [format "Memory clock lead at the slow corner: %.3f ns (planned %.2f ns, %d delay cells)" [memory_lead] $planned_lead $step]
 
-# Spare groups for the trunk repeaters, taps and memory branch, which go
-# where the placement had no logic
-set ::spare_top_up 1
-source flow/lib/spares.tcl
-estimate_parasitics -placement
-
 # Timing repair, setup at the slow corner and hold at both
 repair_timing_helper
 detailed_placement
@@ -158,6 +152,14 @@ source flow/fts_top/hold_mend.tcl
 if {[mend_hold $::env(HOLD_SLACK_MARGIN) placement]} {
   detailed_placement
 }
+
+# Spare groups for the trunk repeaters, taps and hold cells, which go where
+# the placement had no logic. They come after the repair, whose hold cells
+# push neighbours aside by up to 30 um.
+set ::spare_top_up 1
+source flow/lib/spares.tcl
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 
 report_clock_latency -clock clk -include_internal_latency
