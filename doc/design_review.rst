@@ -15,7 +15,10 @@ C10 come from the review of the gated top with its read registers held at the
 pins, made on its first routed build, and C11 to C13 from the review of the
 delay in front of early clock pins, made before the release build. C14 to C24
 come from the review of the release 1.2 ECO plan, made on its first ECO
-database and before the record and release builds. Bench runs are named as
+database and before the record and release builds. D1 to D9 come from the
+review of release 2.0's spare-cell plan and of the change worked on paper,
+made on the first placements and tree of both levels, before the first
+routed build. Bench runs are named as
 the testbench selects them (``+test=NAME``), and run records by their file in
 ``runs/``.
 
@@ -469,6 +472,90 @@ Findings
      - sign-off ``equiv``, ``rtl`` and ``goals``; the generalized scripts on
        the release 1.2 inputs (``runs/eco_saturation.rst``)
 
+   * - D1
+     - The worked ``STATUS`` change used three NAND2 of one group, but a group
+       holds two. With the smaller group the script spread the four flags over
+       three groups and the longest new wire grew from 205 um to 503 um.
+     - serious
+     - ``scripts/spare_change.tcl`` also tries the forms that the mux2,
+       a21oi and o21ai give, prefers one group for the whole change, and the
+       plan's tables are its output on the final layout.
+     - ``make spare-change`` on the final top (plan, The next change)
+   * - D2
+     - The plan gave a group as 27 cells. The table sums to 23.
+     - minor
+     - Corrected.
+     - floorplan check ``spares``
+   * - D3
+     - After the tree stage's top-up, timing and hold repair added 1,949
+       cells and pushed a ring node tie cell 28 um aside, so three ring node
+       cells ended 200 to 202 um from their group.
+     - serious
+     - The tree stage's top-up runs after the repair. Cells that the
+       global-route repair and the ECO rounds add are not covered by a
+       top-up, and the own check on the final database judges them.
+     - floorplan check ``spare coverage`` on the final databases
+       (``runs/own_checks.txt``)
+   * - D4
+     - A spare flop used for a new state bit needs a clock leaf, a reset and
+       a scan enable with room. 262 of 267 scan-enable nets and 11 of 16
+       reset nets of the top already drive eight loads, and far from the
+       flags the nearest leaf with room is up to 316 um away. A synchronous
+       flag such as ``late_trigger`` needs ``RESET_B`` high, and the group
+       has no tie-high cell.
+     - serious
+     - The plan states the procedure. The flop takes over one load of a full
+       net and the group's ``buf_8`` drives that load and the flop's pin, a
+       spare inverter on a tie-low net gives the constant 1, and the flop
+       joins the chain of its nearest neighbour, so the chain description
+       and its length change with the fix.
+     - plan (Spare cells, Using a spare flop); not exercised in a layout
+   * - D5
+     - The own checks fail a layout with any spare cell in use, because a
+       used input leaves its tie net and a used output is connected.
+     - serious
+     - A metal change renames each spare cell it uses out of the ``spare_``
+       pattern (``eco_`` in front), so that the checks and the map treat it
+       as logic and judge the group by what is left. The map and the check
+       of the group's content must then allow a partly used group, which is
+       left to that change.
+     - plan (Spare cells, Using a spare flop); not exercised
+   * - D6
+     - One group (near 963, 1648 um) is the only group in reach of the
+       crossbar's whole select decode, which a fix would repeat for four
+       destinations. The group's single ``mux2_1`` serves one of them.
+     - minor
+     - None. The other copies can be built from the group's NAND2, NOR2 and
+       AOI cells or taken from the next group at about 290 um, and the plan
+       says so.
+     - plan (Spare cells, Group contents)
+   * - D7
+     - Manhattan distance can name a group across a memory. Four cells on the
+       hub side of ``u_cmem3`` are nearest to a group in the channel below
+       it, which a wire reaches only round the column (over 400 um).
+     - minor
+     - Coverage still holds round the memory (168 to 186 um). The change
+       script measures from the cell's own side, and the plan notes it.
+     - plan (Spare cells, Coverage and placement)
+   * - D8
+     - The plan bounded a group at about 330 um2 from about fifty groups, but
+       50 x 330 um2 is 5.3% of the top's cell area at the tree stage, and four
+       of 47 groups reach no cell alone.
+     - minor
+     - The bound is stated from the measured figures. Groups are not pruned
+       after a top-up.
+     - floorplan check ``spare area``
+   * - D9
+     - The plan said that groups beside the memories made the top's global
+       route overflow. A global route of one placement without spare cells
+       overflowed by 32 in the same channel, and with the 20 um margin by 34.
+     - serious
+     - The margin stays, because it keeps the capture rows free, but the
+       channel's overflow is treated on its own: the global router gets more
+       rounds and leaves the last overflows to the detailed router.
+     - the top's global and detailed route (``runs/spare_cells.rst``), sign-off
+       ``routing``
+
 Cases that held
 ===============
 
@@ -512,3 +599,25 @@ Cases that held
        bridge's result registers, and the held-data crossing covers both
        bits.
      - sign-off ``slack`` and ``crossings`` on the routed ECO
+   * - A crossbar fix near the elbow, the rounding registers (about 1120,
+       1291 um), reaches three groups at 109 to 183 um, and the hop keeps
+       about 2.9 ns of setup slack for a spare gate and its wire.
+     - the review's reading of the tree-stage top database
+   * - Each memory channel keeps three or four groups 20 um clear of the
+       memories, and going round the memories no cell of the placed or
+       tree-stage top is beyond 200 um.
+     - floorplan check ``spare coverage``
+   * - A fix in a tile bin keeps 3.2 ns (sum) and 4.2 ns (accumulator) of
+       setup slack at the slow corner for a spare gate and about 400 um of
+       wire. The saturation of bins 2 and 3 reaches only one group, which
+       holds one fix of each kind.
+     - the review's timing of the trial tile
+   * - A group's 39 inputs sit on five ties with 8, 8, 8, 8 and 7 loads. A fix
+       that empties a tie net leaves a tie cell with no load, and no spare
+       input floats.
+     - floorplan check ``spare ties``
+   * - Write-one-to-clear as the change gives it clears exactly the flags
+       written with 1 and lets a set in the same cycle win. ``cmd_wdata`` is
+       held through the strobe, and the flags' inputs keep 3.6 to 4.7 ns of
+       setup slack for the new wires.
+     - the review's timing of the tree-stage top; ``make spare-change``
