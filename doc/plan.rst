@@ -1544,10 +1544,13 @@ the fault instead, and the first change expected after first silicon (below)
 takes one or two small gates for each flag. So every group has a few of the
 common small gates, one each of the complex gates that most fixes can be
 mapped into, two flops for a new state bit, a strong buffer and two diodes.
-The top needs about fifty groups within its 5% (below), which bounds a group
-at about 330 um2, so each group holds two of each two-input gate rather than
+The top needs about 47 groups, and 5% of its cell area at the tree stage
+(about 297,000 um2) allows about 15,600 um2, so a group must stay near
+330 um2. Each group therefore holds two of each two-input gate rather than
 three and no ``nand3_1``, whose work an ``a21oi_1`` or ``o21ai_1`` with an
-inverter can do.
+inverter can do. A fix repeated over many copies of one decode, such as the
+crossbar's four destinations, takes the other copies from the group's NAND2,
+NOR2 and AOI cells or from the next group.
 
 .. list-table::
    :header-rows: 1
@@ -1615,9 +1618,13 @@ chosen for 190 um, which leaves 10 um for the legalizer. A legal place is a
 pair of abutting rows clear of placement blockages, fixed cells, the plain
 channels between tiles, a band of 30 um along every die edge that holds pins
 and 20 um round every macro. The last keeps the rows along a memory's edge for
-its capture registers and for the wires that run along it. With groups there,
-the top's first global route overflowed by 50 in the channel between the two
-upper coefficient memories.
+its capture registers and for the wires that run along it. It does not decide
+the global route: the channel between the two upper coefficient memories
+overflows by about 30 in 2.0's placements with or without spare cells, which
+the route stage handles (runs/spare_cells.rst). Distance is measured straight
+across, so a cell beside a memory can be nearest to a group on the memory's
+other side, which a wire reaches only round the column. Every such cell
+found is also within 200 um of a group on its own side.
 
 The top's repair and clock tree put cells where the placement had no logic:
 repair buffers on the long feed nets and the trunk repeaters and taps of the
@@ -1625,7 +1632,31 @@ tiles' clocks across the empty east half of the hub. The step therefore runs
 again at the end of the top's place stage and in its tree stage, before
 timing repair. It then keeps every group in place, adds a group at the legal
 place nearest to the farthest cell out of reach until none is left, and
-numbers all groups again in placement order. Spare cells are fixed, and every spare cell but the flops and every
+numbers all groups again in placement order. The tree stage's top-up comes
+after its timing and hold repair, whose cells push their neighbours aside.
+Cells that the global-route repair and the ECO rounds add later get no
+top-up, and the own check judges them on the final database.
+
+Using a spare cell
+------------------
+
+A metal change cuts a spare gate's inputs from its tie net and joins them,
+and its output, to the nets of the fix. A spare inverter whose input stays on
+its tie net gives a constant 1. The change renames every spare cell that it
+uses out of the ``spare_`` pattern (``eco_`` in front), so that the map and
+the own checks treat it as logic, and the map's check must then accept the
+group's remaining cells. Tie nets and spare cells other than flops are
+``dont_touch``, which a change script clears first.
+
+A spare flop is clocked from the nearest leaf of its clock's tree with room
+under the fanout limit of eight. Near the ``STATUS`` flags such a leaf is 9 to
+22 um away, elsewhere up to about 300 um. Most reset and scan-enable nets
+already drive eight loads, so the flop takes over one load of the nearest
+such net, and the group's ``buf_8``, joined to that net, drives the load and
+the flop's pin. A flop with a synchronous reset only keeps ``RESET_B`` high
+from a spare inverter. The flop enters the scan chain of its nearest
+neighbour just ahead of it, so the chain description and the chain's length
+change with the fix, and the shift path into it is timed like any other. Spare cells are fixed, and every spare cell but the flops and every
 tie net is ``dont_touch`` (a ``dont_touch`` flop stops the tree builder). The
 legalizer then places the logic round them.
 
