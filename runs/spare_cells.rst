@@ -1,0 +1,119 @@
+Release 2.0: spare cells
+========================
+
+Release 2.0 carries groups of spare cells at both levels (the plan's "Spare
+cells" section). This record covers the builds that decided the method, all
+in one development build folder, and the before-and-after table against
+release 1.2. The record and release builds, made from clean checkouts, are
+in ``runs/release.rst``.
+
+Trial placements
+----------------
+
+The first step placed groups of 28 cells (348 um2, two scan flops, twelve
+gates, a ``buf_8``, two diodes and six ties) after global placement, on a
+diamond lattice of 170 um pitch, moved towards their cells and thinned until
+every logic cell lay within 190 um of a group's centre. The lattice alone
+needed 51 to 59 groups in the top, 6.4% of its cell area, against the 5% that
+the plan allows, so the thinning is needed. Both placements were legal and
+the timing cost at placement was small (slow corner, ideal clocks)::
+
+    Spare cells: 9 groups, 252 cells, 3135 um2 (1.5% of standard-cell area), farthest logic cell 189.7 um from a group, lattice pitch 170 um
+    Spare cells: 38 groups, 1064 cells, 13238 um2 (4.6% of standard-cell area), farthest logic cell 189.4 um from a group, lattice pitch 170 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, register to register
+     - Without spares
+     - With spares
+   * - tile
+     - +1.092 ns
+     - +1.053 ns
+   * - top
+     - +1.246 ns
+     - +1.246 ns
+
+The tile without spares came out bit for bit equal to release 1.2's placed
+tile, so the tile's difference is the spares alone.
+
+Builds
+------
+
+**Build 1: cells added after the spares.** The first full build placed 39
+groups in the top (4.7%). The floorplan check then found a repair buffer of
+the placement's ``repair_design`` on the feed net of delay controller 3,
+``wire7646``, 265 um from the nearest group in the east half of the hub, where
+global placement had no logic. A trial tree stage showed the same for the
+trunk repeaters and taps of tiles 2 and 3 (``trunk_u_tile3_4`` at 384 um).
+The step therefore runs again at the end of the top's place stage and in its
+tree stage, keeps the groups in place and adds a group for the farthest cell
+out of reach until none is left.
+
+The same build's global route stopped with 50 overflows between the two
+upper coefficient memories, ``u_cmem2`` and ``u_cmem3``::
+
+    Metal3          417589        121340           29.06%             1 /  1 /  2
+    Metal4          428136         70544           16.48%             1 /  1 / 37
+    Metal5          643431         95842           14.90%             1 /  1 / 11
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Two of the overflow's sources were tie nets of a group beside ``u_cmem3``, and
+five groups stood in that channel, two of them 17 um from ``u_cmem2``'s pin
+edge. Groups now keep 20 um from every macro.
+
+**Top-up on the first tree.** A top-up of the first build's tree-stage
+database added 12 groups, one for each lone trunk buffer, tap and repeater,
+and reached 51 groups and 5.1%, over the limit::
+
+    Error: spare cells take 5.1% of the standard-cell area
+
+The group was cut to 23 cells (312 um2): two of each two-input gate rather
+than three, three inverters, no ``nand3_1`` and five ties for its 39 inputs.
+
+**Build 2: cells over a memory.** With the 20 um margin, global placement
+left cells over ``u_dmem3`` that no legal place could reach::
+
+    Error: global_place.tcl, 78 logic cells near 575.7 516.3 um have no legal place for a spare group within 190.0 um
+
+Such a cell now counts at the nearest edge of the macro, where the legalizer
+takes it, as a cell in the notch counts at the core's edge.
+
+**Build 3: parasitics after the top-up.** The tree stage's top-up added eight
+groups (47, 4.7%), and timing repair then stopped on the new cells with
+``[ERROR EST-0104] inconsistent parasitics state``. The parasitics are
+estimated again after the top-up.
+
+**Build 4: the memory channel.** The global route overflowed by 19 (Metal4
+18), at ``u_cmem2``'s pin edge and ``u_cmem3``'s south edge, with no spare net
+among the sources. The design review (D9) routed one tree-stage placement
+three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare groups
+     - Overflow after 30 rounds
+   * - none
+     - 32
+   * - with the 20 um margin
+     - 34
+   * - as in build 1
+     - 47
+
+The channel overflows without any spare cell, and release 1.2's placement
+needed 16 of the 30 rounds there, so 2.0's placements of the changed RTL
+simply land on the other side of the margin. The margin removes the groups'
+share. The router now gets 100 rounds and leaves what remains to the
+detailed router. The same review found three ring node cells 200 to 202 um
+from their group after the tree stage's repair had pushed a tie cell 28 um
+aside (D3), so the tree stage's top-up moved after the repair.
+
+**Build 5.** The tree stage's top-up reached 48 groups (4.4% of the cell area
+then). The global router ended its 100 rounds with 11 overflows::
+
+    Metal3          417589        121876           29.19%             1 /  0 /  2
+    Metal4          428136         70655           16.50%             0 /  1 /  8
+    Metal5          643431         97102           15.09%             1 /  0 /  1
+
+BUILD5_RESULT
