@@ -10,7 +10,7 @@ FLAT_CORNERS := slow fast
 
 .PHONY: own-checks own-checks-bad flat-timing clock-report scan-sim xsim check-targets check-floorplan \
         limit-margins spare-map bad-flat-timing bad-clock-report bad-scan-sim bad-xsim bad-check-targets \
-        bad-check-floorplan bad-limit-margins bad-spare-map
+        bad-check-floorplan bad-limit-margins bad-spare-map spare-change
 
 # Newest database of a level: routed, with its clock tree, or placed
 newest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
@@ -123,6 +123,16 @@ spare-map:
 	  scripts/spare_map.py $$2 $(CHECKS)/spare_map/$$1.txt 2>&1 | grep -v ORD-0039 || status=1; \
 	done; \
 	exit $$status
+
+# The write-one-to-clear change of the STATUS flags, worked through the spare
+# cells of the newest top database. It is a plan for a later metal change,
+# not a check, so own-checks leaves it out.
+spare-change:
+	@if [ -z "$(TOP_DB)" ]; then echo "SPARE CHANGE FAIL no top database"; exit 1; fi
+	mkdir -p $(CHECKS)
+	SPARE_ODB=$(TOP_DB) SPARE_REPORT=$(CHECKS)/spare_change.rst openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+	  scripts/spare_change.tcl > $(CHECKS)/spare_change.log 2>&1 || { tail -5 $(CHECKS)/spare_change.log; echo "SPARE CHANGE FAIL"; exit 1; }
+	grep '^spare change' $(CHECKS)/spare_change.log
 
 own-checks:
 	@failed=""; \

@@ -1,5 +1,5 @@
 # Sticky STATUS flags cleared by writing one, worked through the spare cells of a top database
-# Usage: SPARE_ODB=<top database> [SPARE_REPORT=build/spare_change.rst] [SPARE_LIB=<kit Liberty>]
+# Usage: SPARE_ODB=<top database> [SPARE_REPORT=build/checks/spare_change.rst] [SPARE_LIB=<kit Liberty>]
 #        openroad -no_init -no_splash -threads 2 -exit scripts/spare_change.tcl
 
 proc setting {name default} {
@@ -9,7 +9,7 @@ proc setting {name default} {
 
 set odb [setting SPARE_ODB ""]
 if {$odb eq "" || ![file exists $odb]} { error "SPARE_ODB is not set or names no file: '$odb'" }
-set report_path [setting SPARE_REPORT build/spare_change.rst]
+set report_path [setting SPARE_REPORT build/checks/spare_change.rst]
 set liberty [setting SPARE_LIB [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 
 read_liberty $liberty
@@ -33,7 +33,9 @@ proc heading {text {mark -}} {
 # Simple table, with "-" for an empty cell so that no row reads as a continuation
 proc table {header rows} {
   set rows [lmap row $rows {
-    lmap cell $row { expr {$cell eq "" ? "-" : [string map {\\[ [ \\] ]} $cell]} }
+    lmap cell $row {
+      if {$cell eq ""} { set _ - } else { string map {\\[ [ \\] ]} $cell }
+    }
   }]
   set widths [lmap cell $header { string length $cell }]
   foreach row $rows {
@@ -415,24 +417,6 @@ proc complement {net} {
   return ""
 }
 
-# Ways to build the changed pin's value from spare cells. Each cell is
-# {role kind {pin source ...}}, where a source is v (the pin's present net),
-# nv (its complement), w (the write data bit) or a role. The last cell drives
-# the changed pin.
-proc options {form has_complement} {
-  if {$form eq "and"} {
-    return {
-      {{gate and2_1 {A v B w}}}
-      {{gate nand2_1 {A v B w}} {invert inv_1 {A gate}}}
-    }
-  }
-  set found {}
-  if {$has_complement} { lappend found {{gate nand2_1 {A nv B w}}} }
-  lappend found {{invert inv_1 {A v}} {gate nand2_1 {A invert B w}}}
-  lappend found {{invert inv_1 {A w}} {gate or2_1 {A v B invert}}}
-  return $found
-}
-
 proc output_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -651,37 +635,6 @@ line "buffers and inverters, drives. Own gates lead to this flag's data pin alon
 line
 table {Flag Pin Master Level Net Carries Gate} $entry_rows
 
-# Candidates are ranked in tiers: strobe inputs first, then by level.
-set point_rows {}
-foreach {flag bit} $flags {
-  set tiers {}
-  foreach candidate $candidates_of($flag) {
-    dict lappend tiers [format "%d %03d" [lindex $candidate 0] [lindex $candidate 1]] $candidate
-  }
-  set tiers_of($flag) $tiers
-  foreach candidate [dict get $tiers [lindex [lsort [dict keys $tiers]] 0]] {
-    lassign $candidate strobe_rank level pin_key iterm v form
-    set gate [$iterm getInst]
-    set function [dict get [cell_info [master_of $gate]] functions [[[output_pin $gate] getMTerm] getName]]
-    set receives [expr {$form eq "and" ? "[$v getName] AND cmd_wdata\[$bit\]" : "[$v getName] OR NOT cmd_wdata\[$bit\]"}]
-    set nv [complement $v]
-    set fewest [join [lmap cell [lindex [options $form [expr {$nv ne ""}]] 0] { lindex $cell 1 }] " + "]
-    if {$nv ne "" && $form eq "or"} { append fewest " on [$nv getName]" }
-    lappend point_rows [list $flag [$gate getName] [master_of $gate] "Y = $function" [file tail $pin_key] $level \
-      [$v getName] $receives $fewest]
-  }
-}
-heading "Change points"
-line "Gate inputs that would receive the strobe AND the write data bit, by flag. A"
-line "strobe input is taken where one is the flag's own, otherwise the inputs nearest"
-line "the register (the level counts gates from its data pin). Each point was"
-line "simulated on $width patterns, $strobe_patterns of them with late_clear asserted,"
-line "against a next state in which a STATUS write with data bit k at 0 leaves flag k"
-line "as a STATUS read does."
-line
-table {Flag Gate Master Function Pin Level "Net now" "Pin receives" "Fewest cells"} $point_rows
-table {Flag "Points that work" "Patterns that clear"} $count_rows
-
 # Spare groups
 # Cells whose inputs are all on their group's tie nets and whose outputs are
 # open are free.
@@ -700,6 +653,7 @@ if {[dict size $groups] == 0} {
   fail "no spare group found in $odb: no instance is named spare_<group>_<kind>_<number>"
 }
 set group_centre {}
+set group_corner {}
 foreach group [lsort [dict keys $groups]] {
   set x0 inf
   set y0 inf
@@ -713,8 +667,202 @@ foreach group [lsort [dict keys $groups]] {
     set y1 [expr {max($y1, [$box yMax])}]
   }
   dict set group_centre $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  dict set group_corner $group "[um $x0], [um $y0]"
 }
 set taken {}
+
+# Forms
+# Every circuit of up to three spare gates that gives the changed pin its new
+# value is found from the gates' Liberty functions. A truth table holds one
+# bit for each value of v and w (bit v + 2w). An input that stays on its tie
+# net is low, so a mux2_1 with A0 low is an AND2, an a21oi_1 with B1 low or an
+# o21ai_1 with A2 low a NAND2, and a nor2_1 with B low an inverter. Of the
+# circuits made of the same gates, the one with the fewest connections to v,
+# nv and w is kept.
+set gate_kinds {}
+dict for {group members} $groups {
+  foreach entry $members {
+    lassign $entry number kind inst free
+    if {[dict exists $gate_kinds $kind]} continue
+    set info [cell_info [master_of $inst]]
+    if {[dict get $info state] || [llength [dict get $info inputs]] == 0 || [dict size [dict get $info lambdas]] != 1} continue
+    if {[cell_kind $inst] eq "buffer"} continue
+    dict set gate_kinds $kind [list [dict get $info inputs] [lindex [dict values [dict get $info lambdas]] 0]]
+  }
+}
+if {[dict size $gate_kinds] == 0} { fail "the spare groups hold no combinational gate" }
+
+proc tuples {count alphabet} {
+  set found {{}}
+  for {set index 0} {$index < $count} {incr index} {
+    set next {}
+    foreach tuple $found {
+      foreach symbol $alphabet { lappend next [concat $tuple [list $symbol]] }
+    }
+    set found $next
+  }
+  return $found
+}
+
+# A circuit is {kind {pin source ...} {symbol circuit ...}}.
+proc form_kinds {tree} {
+  lassign $tree kind pins inner
+  set kinds [list $kind]
+  dict for {symbol subtree} $inner { lappend kinds {*}[form_kinds $subtree] }
+  return $kinds
+}
+
+proc form_links {tree} {
+  lassign $tree kind pins inner
+  set links [llength [lsearch -all -regexp [dict values $pins] {^(v|nv|w)$}]]
+  dict for {symbol subtree} $inner { incr links [form_links $subtree] }
+  return $links
+}
+
+proc add_form {truth tree} {
+  global form_library
+  set key [list $truth [lsort [form_kinds $tree]]]
+  set links [form_links $tree]
+  if {![dict exists $form_library $key] || $links < [lindex [dict get $form_library $key] 0]} {
+    dict set form_library $key [list $links $tree]
+  }
+}
+
+proc forms_of_size {size} {
+  set found {}
+  dict for {key entry} $::form_library {
+    if {[llength [lindex $key 1]] == $size} { dict lappend found [lindex $key 0] [lindex $entry 1] }
+  }
+  return $found
+}
+
+# One gate on the leaves and on the outputs of smaller circuits. inner holds,
+# for each symbol, the smaller circuits by truth table, and every symbol must
+# be used. A result equal to a leaf or to a smaller circuit is of no use. No
+# signal goes to two inputs of one gate, so that no gate stands in for an
+# inverter that way.
+proc compose {leaves inner targets} {
+  set symbols [dict keys $inner]
+  set combinations {{}}
+  foreach symbol $symbols {
+    set next {}
+    foreach combination $combinations {
+      foreach truth [dict keys [dict get $inner $symbol]] { lappend next [concat $combination $truth] }
+    }
+    set combinations $next
+  }
+  dict for {kind gate} $::gate_kinds {
+    lassign $gate inputs lambda
+    foreach tuple [tuples [llength $inputs] [concat [dict keys $leaves] $symbols]] {
+      set complete 1
+      foreach symbol $symbols { if {$symbol ni $tuple} { set complete 0 } }
+      set signals [lsearch -all -inline -not -exact $tuple low]
+      if {!$complete || [llength [lsort -unique $signals]] < [llength $signals]} continue
+      set pins {}
+      foreach pin $inputs symbol $tuple { dict set pins $pin $symbol }
+      foreach combination $combinations {
+        if {[llength [lsort -unique $combination]] < [llength $combination]} continue
+        set values $leaves
+        foreach symbol $symbols truth $combination { dict set values $symbol $truth }
+        set truth [apply $lambda 15 {*}[lmap symbol $tuple { dict get $values $symbol }]]
+        if {$truth in [concat [dict values $leaves] $combination]} continue
+        if {[llength $targets] > 0 && $truth ni $targets} continue
+        set choices {{}}
+        foreach symbol $symbols value $combination {
+          set next {}
+          foreach choice $choices {
+            foreach tree [dict get $inner $symbol $value] { lappend next [concat $choice [list $symbol $tree]] }
+          }
+          set choices $next
+        }
+        foreach choice $choices { add_form $truth [list $kind $pins $choice] }
+      }
+    }
+  }
+}
+
+# Circuit as a list of cells, each {role kind {pin source ...}}, where a
+# source is v (the pin's present net), nv (its complement), w (the write
+# data bit), low (the cell's own tie net) or the role of an earlier cell.
+# The last cell drives the changed pin.
+proc flatten {tree} {
+  set ::flat {}
+  flatten_into $tree
+  return $::flat
+}
+
+proc flatten_into {tree} {
+  lassign $tree kind pins inner
+  set roles {}
+  dict for {symbol subtree} $inner { dict set roles $symbol [flatten_into $subtree] }
+  set sources {}
+  dict for {pin source} $pins {
+    if {[dict exists $roles $source]} { set source [dict get $roles $source] }
+    lappend sources $pin $source
+  }
+  set role gate[llength $::flat]
+  lappend ::flat [list $role $kind $sources]
+  return $role
+}
+
+# v AND w for an input that takes the strobe, v OR NOT w for one that takes
+# its complement
+set target_truths {and 8 or 11}
+foreach has_complement {0 1} {
+  set leaves [dict create v 10 w 12 low 0]
+  if {$has_complement} { dict set leaves nv 5 }
+  set form_library {}
+  compose $leaves {} {}
+  set single [forms_of_size 1]
+  compose $leaves [dict create X $single] {}
+  set double [forms_of_size 2]
+  compose $leaves [dict create X $double] [dict values $target_truths]
+  compose $leaves [dict create X $single Y $single] [dict values $target_truths]
+  foreach {form truth} $target_truths {
+    set found {}
+    dict for {key entry} $form_library {
+      lassign $key value kinds
+      if {$value != $truth} continue
+      lappend found [list [llength $kinds] [lindex $entry 0] [flatten [lindex $entry 1]]]
+    }
+    set found [lsort -integer -index 0 [lsort -integer -index 1 $found]]
+    set forms($form,$has_complement) [lmap entry $found { lindex $entry 2 }]
+  }
+}
+
+# Candidates are ranked in tiers: strobe inputs first, then by level.
+set point_rows {}
+foreach {flag bit} $flags {
+  set tiers {}
+  foreach candidate $candidates_of($flag) {
+    dict lappend tiers [format "%d %03d" [lindex $candidate 0] [lindex $candidate 1]] $candidate
+  }
+  set tiers_of($flag) $tiers
+  foreach candidate [dict get $tiers [lindex [lsort [dict keys $tiers]] 0]] {
+    lassign $candidate strobe_rank level pin_key iterm v form
+    set gate [$iterm getInst]
+    set function [dict get [cell_info [master_of $gate]] functions [[[output_pin $gate] getMTerm] getName]]
+    set receives [expr {$form eq "and" ? "[$v getName] AND cmd_wdata\[$bit\]" : "[$v getName] OR NOT cmd_wdata\[$bit\]"}]
+    set nv [complement $v]
+    set first [lindex $forms($form,[expr {$nv ne ""}]) 0]
+    set fewest [join [lmap cell $first { lindex $cell 1 }] " + "]
+    if {[lsearch -exact [concat {*}[lmap cell $first { dict values [lindex $cell 2] }]] nv] >= 0} {
+      append fewest " on [$nv getName]"
+    }
+    lappend point_rows [list $flag [$gate getName] [master_of $gate] "Y = $function" [file tail $pin_key] $level \
+      [$v getName] $receives $fewest]
+  }
+}
+heading "Change points"
+line "Gate inputs that would receive the strobe AND the write data bit, by flag. A"
+line "strobe input is taken where one is the flag's own, otherwise the inputs nearest"
+line "the register (the level counts gates from its data pin). Each point was"
+line "simulated on $width patterns, $strobe_patterns of them with late_clear asserted,"
+line "against a next state in which a STATUS write with data bit k at 0 leaves flag k"
+line "as a STATUS read does."
+line
+table {Flag Gate Master Function Pin Level "Net now" "Pin receives" "Fewest cells"} $point_rows
+table {Flag "Points that work" "Patterns that clear"} $count_rows
 
 # Free cell of a kind in a group, lowest number first
 proc free_cell {group kind exclude} {
@@ -750,6 +898,7 @@ proc fit {option group changed v nv flag} {
     lassign $cell role kind pins
     set inst [dict get $roles $role]
     foreach {pin source} $pins {
+      if {$source eq "low"} continue
       set xy [iterm_xy [$inst findITerm $pin]]
       switch $source {
         v {
@@ -799,37 +948,175 @@ proc ranks_before {key other} {
   return 0
 }
 
-# In the first tier that fits, every option in every group is tried. The
-# group nearest the flag register wins, then the fewest cells, then the
-# least new wire.
-foreach {flag bit} $flags {
-  set tiers $tiers_of($flag)
-  set group_distance {}
-  foreach group [dict keys $group_centre] {
-    dict set group_distance $group [manhattan [dict get $group_centre $group] [inst_centre $register_of($flag)]]
+# Free cells of each kind in a group
+proc free_counts {group} {
+  set counts {}
+  foreach entry [dict get $::groups $group] {
+    lassign $entry number kind inst free
+    if {$free && ![dict exists $::taken [$inst getName]]} { dict incr counts $kind }
   }
-  set best ""
-  foreach tier [lsort [dict keys $tiers]] {
-    foreach candidate [dict get $tiers $tier] {
-      lassign $candidate strobe_rank level pin_key iterm v form
-      set nv [complement $v]
-      foreach option [options $form [expr {$nv ne ""}]] {
-        foreach group [lsort [dict keys $groups]] {
-          set placed [fit $option $group $iterm $v $nv $flag]
-          if {$placed eq ""} continue
-          lassign $placed roles joins total longest
-          set key [list [dict get $group_distance $group] [llength $option] $total]
-          if {$best eq "" || [ranks_before $key [lindex $best 0]]} {
-            set best [list $key $candidate $option $group $roles $joins $nv]
+  return $counts
+}
+
+# Ways to change one flag with the cells of one group, one for each set of
+# gates (the least wire), sorted by cells and then wire. Each flag keeps to
+# its first tier of change points.
+proc flag_options {flag group} {
+  set tiers $::tiers_of($flag)
+  set counts [free_counts $group]
+  set found {}
+  foreach candidate [dict get $tiers [lindex [lsort [dict keys $tiers]] 0]] {
+    lassign $candidate strobe_rank level pin_key iterm v form
+    set nv [complement $v]
+    foreach option $::forms($form,[expr {$nv ne ""}]) {
+      set kinds [lsort [lmap cell $option { lindex $cell 1 }]]
+      set needed {}
+      set room 1
+      foreach kind $kinds {
+        dict incr needed $kind
+        if {![dict exists $counts $kind] || [dict get $needed $kind] > [dict get $counts $kind]} { set room 0 }
+      }
+      if {!$room} continue
+      set placed [fit $option $group $iterm $v $nv $flag]
+      if {$placed eq ""} continue
+      set total [lindex $placed 2]
+      set key [join $kinds +]
+      if {[dict exists $found $key] && [lindex [dict get $found $key] 1] <= $total} continue
+      dict set found $key [list [llength $option] $total $kinds $candidate $option $nv]
+    }
+  }
+  lsort -integer -index 0 [lsort -integer -index 1 [dict values $found]]
+}
+
+# Fewest cells, then least wire, over one way for each flag, within the
+# group's free cells. The ways are sorted, so a way whose bound is no better
+# than the best ends the loop.
+proc best_ways {index used cells wire picks} {
+  global search
+  if {$index == [llength $search(flags)]} {
+    if {$search(best) eq "" || [ranks_before [list $cells $wire] [lrange $search(best) 0 1]]} {
+      set search(best) [list $cells $wire $picks]
+    }
+    return
+  }
+  foreach way [lindex $search(ways) $index] {
+    lassign $way way_cells way_wire kinds
+    set bound [list [expr {$cells + $way_cells + [lindex $search(rest_cells) $index]}] \
+      [expr {$wire + $way_wire + [lindex $search(rest_wire) $index]}]]
+    if {$search(best) ne "" && ![ranks_before $bound [lrange $search(best) 0 1]]} break
+    set next $used
+    set room 1
+    foreach kind $kinds {
+      dict incr next $kind
+      if {[dict get $next $kind] > [dict get $search(free) $kind]} { set room 0 }
+    }
+    if {!$room} continue
+    best_ways [expr {$index + 1}] $next [expr {$cells + $way_cells}] [expr {$wire + $way_wire}] [concat $picks [list $way]]
+  }
+}
+
+# Whole change in one group, or "" with the flag that does not fit
+proc whole_change {group} {
+  global search
+  set search(flags) {}
+  set search(ways) {}
+  foreach {flag bit} $::flags {
+    set ways [flag_options $flag $group]
+    if {[llength $ways] == 0} { return [list "" "no form fits $flag"] }
+    lappend search(flags) $flag
+    lappend search(ways) $ways
+  }
+  set search(rest_cells) {}
+  set search(rest_wire) {}
+  set cells 0
+  set wire 0
+  foreach ways [lreverse $search(ways)] {
+    set search(rest_cells) [concat [list $cells] $search(rest_cells)]
+    set search(rest_wire) [concat [list $wire] $search(rest_wire)]
+    incr cells [tcl::mathfunc::min {*}[lmap way $ways { lindex $way 0 }]]
+    incr wire [tcl::mathfunc::min {*}[lmap way $ways { lindex $way 1 }]]
+  }
+  set search(free) [free_counts $group]
+  set search(best) ""
+  best_ways 0 {} 0 0 {}
+  if {$search(best) eq ""} { return [list "" "too few free cells for all four flags"] }
+  return [list $search(best) ""]
+}
+
+# Groups by their mean distance to the flag registers
+set group_distance {}
+foreach group [dict keys $group_centre] {
+  set total 0
+  foreach {flag bit} $flags {
+    incr total [manhattan [dict get $group_centre $group] [inst_centre $register_of($flag)]]
+  }
+  dict set group_distance $group [expr {$total / ([llength $flags] / 2)}]
+}
+set nearest_groups [lsort -integer -stride 2 -index 1 $group_distance]
+
+# The whole change comes from one group where one can hold it: the nearest
+# such group, then the fewest cells, then the least new wire. The report
+# shows the five nearest groups and the one chosen.
+set group_rows {}
+set chosen ""
+set rank 0
+foreach {group distance} $nearest_groups {
+  if {$chosen ne "" && $rank >= 5} break
+  incr rank
+  lassign [whole_change $group] result reason
+  set row [list $group [dict get $group_corner $group] [um $distance] $reason ""]
+  if {$result ne ""} {
+    lassign $result cell_count wire_total picks
+    set row [list $group [dict get $group_corner $group] [um $distance] "$cell_count cells" [um $wire_total]]
+  }
+  if {$rank <= 5 || ($result ne "" && $chosen eq "")} { lappend group_rows $row }
+  if {$result ne "" && $chosen eq ""} { set chosen [list $group $picks] }
+}
+
+if {$chosen ne ""} {
+  lassign $chosen group picks
+  foreach {flag bit} $flags way $picks {
+    lassign $way cell_count wire_total kinds candidate option nv
+    lassign $candidate strobe_rank level pin_key iterm v form
+    set placed [fit $option $group $iterm $v $nv $flag]
+    if {$placed eq ""} { fail "the cells found in group $group for $flag are no longer free" }
+    lassign $placed roles joins total longest
+    set choice($flag) [list [list [dict get $group_distance $group] $cell_count $total] $candidate $option $group $roles $joins $nv]
+    dict for {role inst} $roles { dict set taken [$inst getName] $flag }
+  }
+} else {
+  # No group holds the whole change, so each flag takes the group nearest
+  # its own register that holds its part, the first tier that fits first.
+  foreach {flag bit} $flags {
+    set tiers $tiers_of($flag)
+    set distances {}
+    foreach group [dict keys $group_centre] {
+      dict set distances $group [manhattan [dict get $group_centre $group] [inst_centre $register_of($flag)]]
+    }
+    set best ""
+    foreach tier [lsort [dict keys $tiers]] {
+      foreach {group distance} [lsort -integer -stride 2 -index 1 $distances] {
+        foreach candidate [dict get $tiers $tier] {
+          lassign $candidate strobe_rank level pin_key iterm v form
+          set nv [complement $v]
+          foreach option $forms($form,[expr {$nv ne ""}]) {
+            set placed [fit $option $group $iterm $v $nv $flag]
+            if {$placed eq ""} continue
+            lassign $placed roles joins total longest
+            set key [list $distance [llength $option] $total]
+            if {$best eq "" || [ranks_before $key [lindex $best 0]]} {
+              set best [list $key $candidate $option $group $roles $joins $nv]
+            }
           }
         }
+        if {$best ne ""} break
       }
+      if {$best ne ""} break
     }
-    if {$best ne ""} break
+    if {$best eq ""} { fail "no spare group has free cells for any change point of $flag" }
+    set choice($flag) $best
+    dict for {role inst} [lindex $best 4] { dict set taken [$inst getName] $flag }
   }
-  if {$best eq ""} { fail "no spare group has free cells for any change point of $flag" }
-  set choice($flag) $best
-  dict for {role inst} [lindex $best 4] { dict set taken [$inst getName] $flag }
 }
 
 # Check of each change with the spare cells' own functions
@@ -840,7 +1127,7 @@ foreach {flag bit} $flags {
   set forced {}
   set pin_values {}
   set memo {}
-  set values [dict create v [dict get $base_memo $v] w [net_value $data_source($flag)]]
+  set values [dict create v [dict get $base_memo $v] w [net_value $data_source($flag)] low 0]
   if {$nv ne ""} { dict set values nv [net_value $nv] }
   foreach cell $option {
     lassign $cell role kind pins
@@ -909,14 +1196,25 @@ set cell_rows {}
 set net_rows {}
 set tie_pins {}
 set longest {0 ""}
+set new_wire 0
 foreach {flag bit} $flags {
   lassign $choice($flag) key candidate option group roles joins nv
   lassign $candidate strobe_rank level pin_key iterm v form
-  set distance [manhattan [dict get $group_centre $group] [inst_centre $register_of($flag)]]
+  set labels [dict create v [$v getName] w "cmd_wdata\[$bit\]" low low]
+  if {$nv ne ""} { dict set labels nv [$nv getName] }
+  dict for {role inst} $roles { dict set labels $role [$inst getName] }
   foreach cell $option {
-    set inst [dict get $roles [lindex $cell 0]]
+    lassign $cell role kind pins
+    set inst [dict get $roles $role]
+    set inputs [join [lmap {pin source} $pins { set _ "$pin [dict get $labels $source]" }] ", "]
+    set loads [expr {$role eq [lindex $option end 0] ? [list $pin_key] : {}}]
+    foreach other $option {
+      foreach {pin source} [lindex $other 2] {
+        if {$source eq $role} { lappend loads "[[dict get $roles [lindex $other 0]] getName]/$pin" }
+      }
+    }
     lassign [inst_centre $inst] x y
-    lappend cell_rows [list $flag $group [$inst getName] [master_of $inst] "[um $x], [um $y]" [um $distance]]
+    lappend cell_rows [list $flag [$inst getName] $inputs [join $loads ", "] "[um $x], [um $y]"]
   }
 
   lappend net_rows [list $flag cut $pin_key [$v getName] ""]
@@ -929,32 +1227,44 @@ foreach {flag bit} $flags {
     } else {
       lappend net_rows [list $flag join $pin "[$net getName] (nearest $to)" [um $d]]
     }
+    incr new_wire $d
     if {$d > [lindex $longest 0]} { set longest [list $d "$flag, $pin to $to"] }
-    if {$source ne "out"} { lappend tie_pins [list $flag $pin] }
+    if {$source ne "out"} { lappend tie_pins $pin }
   }
 }
+set used_groups [lsort -unique [lmap {flag bit} $flags { lindex $choice($flag) 3 }]]
 
-# Tie nets lose the pins taken from them
-set tie_rows {}
-set removed {}
-foreach entry $tie_pins {
-  lassign $entry flag pin
-  set name [lindex [split $pin /] 0]
-  set tie [[[$block findInst $name] findITerm [lindex [split $pin /] 1]] getNet]
-  dict incr removed [$tie getName]
-  lappend tie_rows [list $flag $pin [$tie getName] $tie]
+heading "Spare group"
+if {$chosen ne ""} {
+  set group [lindex $chosen 0]
+  line "The whole change takes [llength $cell_rows] cells of group $group, whose lower-left corner is at"
+  line "[dict get $group_corner $group] um, [um [dict get $group_distance $group]] um from the flag registers on average. Group"
+  line "numbers change from stage to stage, so the group is known by its place too."
+  line "The nearest groups were each tried for all four flags, and the nearest that"
+  line "holds them is taken, then the fewest cells and the least new wire. The wire"
+  line "below joins each flag's pins on their own, before spare pins on one net share"
+  line "their wire."
+  line
+  table {Group "Lower-left (um)" "Mean distance to the flags (um)" "Whole change" "Wire (um)"} $group_rows
+} else {
+  line "No group holds all four flags, so each flag takes its cells from the group"
+  line "nearest its own register that has them, then the fewest cells and the least"
+  line "new wire. Group numbers change from stage to stage, so each group is known by"
+  line "its place too."
+  line
+  table {Group "Lower-left (um)" "Mean distance to the flags (um)" "Whole change" "Wire (um)"} $group_rows
+  table {Group "Lower-left (um)" Flags} [lmap group $used_groups {
+    list $group [dict get $group_corner $group] [join [lmap {flag bit} $flags {
+      if {[lindex $choice($flag) 3] ne $group} continue
+      set flag
+    }] ", "]
+  }]
 }
-set tie_rows [lmap row $tie_rows {
-  lassign $row flag pin name tie
-  list $flag $pin $name [expr {[llength [input_loads $tie]] - [dict get $removed $name]}]
-}]
 
 heading "Spare cells"
-line "Each flag takes its cells from the group nearest its register that has them,"
-line "with the fewest cells and then the shortest new connections. The last column is"
-line "the distance from the group's centre to the flag register's."
+line "Each cell's inputs, by pin, with low for an input that stays on its tie net."
 line
-table {Flag Group Cell Master "Centre (um)" "Group to register (um)"} $cell_rows
+table {Flag Cell Inputs "Output to" "Centre (um)"} $cell_rows
 
 heading "Nets cut and joined"
 line "Distances run from the spare cell's pin to the nearest pin of the net it joins, once"
@@ -962,9 +1272,6 @@ line "the cut pins have left it. Where spare pins of several flags join one net,
 line "may join at a spare pin joined before it, the nearest first."
 line
 table {Flag Change Pin Net "Distance (um)"} $net_rows
-
-heading "Spare tie connections removed"
-table {Flag Pin "Tie net" "Loads left"} $tie_rows
 
 # Antenna diodes
 # The group's free diodes can join the new and lengthened nets of its
@@ -1003,6 +1310,41 @@ line "diode to the spare cell's pin on the net. The new connection is the one th
 line "the change adds to the net."
 line
 table {Flag Net "New connection (um)" "Diodes (um)" Joins} $diode_rows
+
+# Tie nets of the groups used
+# Every input that joins a signal or a new net leaves its tie net, the
+# joined diodes' too. Inputs kept low and the unused cells stay.
+set leaving {}
+foreach pin [concat $tie_pins [lmap diode [dict keys $diode_taken] { set _ $diode/A }]] {
+  lassign [split $pin /] name terminal
+  dict incr leaving [[[[$block findInst $name] findITerm $terminal] getNet] getName]
+}
+set tie_rows {}
+set emptied {}
+set fewest_left inf
+foreach group $used_groups {
+  foreach entry [lsort -integer -index 0 [dict get $groups $group]] {
+    lassign $entry number kind inst free
+    if {$kind ne "tielo"} continue
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net eq "NULL"} continue
+    set loads [llength [input_loads $net]]
+    set gone [expr {[dict exists $leaving [$net getName]] ? [dict get $leaving [$net getName]] : 0}]
+    set left [expr {$loads - $gone}]
+    set fewest_left [expr {min($fewest_left, $left)}]
+    if {$left == 0} { lappend emptied [$net getName] }
+    lappend tie_rows [list $group [$net getName] [$inst getName] $loads $gone $left [expr {$left == 0 ? "no load" : ""}]]
+  }
+}
+heading "Tie nets"
+if {[llength $emptied] > 0} {
+  line "The change leaves [join $emptied ", "] with no load, so its tie cell drives"
+  line "nothing afterwards. No spare input floats."
+} else {
+  line "Every tie net of the groups used keeps at least $fewest_left loads."
+}
+line
+table {Group "Tie net" Tie "Loads now" Leaving "Loads after" Note} $tie_rows
 
 # Clock leaf and scan chain for a new flop
 # Not needed by this change. A flop at a flag would join the nearest leaf of
@@ -1147,17 +1489,25 @@ line
 table {Flag "Clock leaf" Loads "Flop beside" "Distance (um)" Chain Position "Before, after in the chain"} $leaf_rows
 
 # Totals
-set used {}
-dict for {name flag} $taken { dict incr used [master_of [$block findInst $name]] }
-set touched [lsort -unique [lmap {flag bit} $flags { lindex $choice($flag) 3 }]]
+set counts {}
+dict for {name flag} $taken { dict incr counts [master_of [$block findInst $name]] }
 heading "Totals"
 table {Figure Value} [list \
-  [list "spare cells used" "[dict size $taken] ([join [lmap {master count} [lsort -stride 2 $used] { set _ "$count $master" }] ", "])"] \
-  [list "groups touched" "[llength $touched] ([join $touched ", "])"] \
+  [list "spare cells used" "[dict size $taken] ([join [lmap {master count} [lsort -stride 2 $counts] { set _ "$count $master" }] ", "])"] \
+  [list "groups used" "[llength $used_groups] ([join [lmap group $used_groups { set _ "$group at [dict get $group_corner $group]" }] "; "])"] \
   [list "nets cut" [llength [lsearch -all -index 1 $net_rows cut]]] \
   [list "antenna diodes joined" [dict size $diode_taken]] \
-  [list "longest new connection" "[um [lindex $longest 0]] um ([lindex $longest 1])"]]
+  [list "new wire" "[um $new_wire] um"] \
+  [list "longest new connection" "[um [lindex $longest 0]] um ([lindex $longest 1])"] \
+  [list "tie nets left without load" [expr {[llength $emptied] ? [join $emptied ", "] : "none"}]]]
 close $out
 
-puts "spare change: [dict size $taken] spare cells in [llength $touched] groups, longest new connection [um [lindex $longest 0]] um"
+set places [join [lmap group $used_groups { set _ "$group at [dict get $group_corner $group] um" }] "; "]
+if {[llength $used_groups] == 1} {
+  puts "spare change: [dict size $taken] spare cells of group $places"
+} else {
+  puts "spare change: [dict size $taken] spare cells of [llength $used_groups] groups ($places)"
+}
+puts "spare change: longest new connection [um [lindex $longest 0]] um, new wire [um $new_wire] um"
+puts "spare change: tie nets left without load: [expr {[llength $emptied] ? [join $emptied ", "] : "none"}]"
 puts "spare change: report in $report_path"
