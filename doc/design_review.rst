@@ -534,8 +534,8 @@ Findings
        hub side of ``u_cmem3`` are nearest to a group in the channel below
        it, which a wire reaches only round the column (over 400 um).
      - minor
-     - Coverage still holds round the memory (168 to 186 um). The change
-       script measures from the cell's own side, and the plan notes it.
+     - None. Coverage still holds round the memory (168 to 186 um). The
+       change script measures straight across too, and the plan notes it.
      - plan (Spare cells, Coverage and placement)
    * - D8
      - The plan bounded a group at about 330 um2 from about fifty groups, but
