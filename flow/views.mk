@@ -35,9 +35,9 @@ VIEWS_SPEF := $(foreach level,fts_top fts_tile,$(foreach corner,$(VIEWS_CORNERS)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/sdc/fts_top_$(mode)_$(corner).sdc))
 VIEWS_SCAN := $(VIEWS)/scan/fts_top_scan_chains.txt $(VIEWS)/scan/fts_tile_scan_chains.txt
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-scan views-bad
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-scan views-spares views-bad
 
-views: views-gds views-lef views-netlist views-spef views-sdc views-scan
+views: views-gds views-lef views-netlist views-spef views-sdc views-scan views-spares
 	@echo "views written and checked in $(VIEWS)"
 
 # Record of the top's inputs
@@ -192,6 +192,23 @@ views-scan: $(VIEWS_SCAN)
 	@status=0; \
 	$(call views_scan_check,$(VIEWS_TOP_SCAN),$(VIEWS)/scan/fts_top_scan_chains.txt,6); \
 	$(call views_scan_check,$(VIEWS_TILE_SCAN),$(VIEWS)/scan/fts_tile_scan_chains.txt,1); \
+	exit $$status
+
+# Spare-cell maps, as views/ holds them, each equal to the one built from its
+# level's final database
+VIEWS_SPARES := $(VIEWS)/spares/fts_top_spares.txt $(VIEWS)/spares/fts_tile_spares.txt
+
+$(VIEWS)/spares/%.txt: views/%.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+views-spares: $(VIEWS_SPARES) $(SPARE_MAPS)/fts_top_spares.txt $(SPARE_MAPS)/fts_tile_spares.txt
+	@status=0; \
+	for level in fts_top fts_tile; do \
+	  if cmp -s $(SPARE_MAPS)/$${level}_spares.txt $(VIEWS)/spares/$${level}_spares.txt; then \
+	    echo "SPARES PASS $(VIEWS)/spares/$${level}_spares.txt: $$(grep -c '^[0-9]' $(VIEWS)/spares/$${level}_spares.txt) groups"; \
+	  else echo "FAIL  $(VIEWS)/spares/$${level}_spares.txt differs from $(SPARE_MAPS)/$${level}_spares.txt"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Bad inputs
