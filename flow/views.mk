@@ -202,13 +202,16 @@ $(VIEWS)/spares/%.txt: views/%.txt
 	mkdir -p $(@D)
 	cp $< $@
 
+# $(call views_spares_check,BUILT MAP,COPY)
+define views_spares_check
+if cmp -s $(1) $(2); then echo "SPARES PASS $(2): $$(grep -c '^[0-9]' $(2)) groups"; \
+else echo "FAIL  $(2) differs from $(1)"; status=1; fi
+endef
+
 views-spares: $(VIEWS_SPARES) $(SPARE_MAPS)/fts_top_spares.txt $(SPARE_MAPS)/fts_tile_spares.txt
 	@status=0; \
-	for level in fts_top fts_tile; do \
-	  if cmp -s $(SPARE_MAPS)/$${level}_spares.txt $(VIEWS)/spares/$${level}_spares.txt; then \
-	    echo "SPARES PASS $(VIEWS)/spares/$${level}_spares.txt: $$(grep -c '^[0-9]' $(VIEWS)/spares/$${level}_spares.txt) groups"; \
-	  else echo "FAIL  $(VIEWS)/spares/$${level}_spares.txt differs from $(SPARE_MAPS)/$${level}_spares.txt"; status=1; fi; \
-	done; \
+	$(call views_spares_check,$(SPARE_MAPS)/fts_top_spares.txt,$(VIEWS)/spares/fts_top_spares.txt); \
+	$(call views_spares_check,$(SPARE_MAPS)/fts_tile_spares.txt,$(VIEWS)/spares/fts_tile_spares.txt); \
 	exit $$status
 
 # Bad inputs
@@ -216,11 +219,12 @@ views-spares: $(VIEWS_SPARES) $(SPARE_MAPS)/fts_top_spares.txt $(SPARE_MAPS)/fts
 # obstruction in the notch, the tile's GDS named as the top, the top's GDS
 # with one kit cell's shapes twice over and another cell copied under a new
 # name, a port budget moved by 0.1 ns, the tile's SPEF on the top's netlist,
-# a netlist short of its fill cells, and a scan description short of its
-# last chain.
+# a netlist short of its fill cells, a scan description short of its last
+# chain and a spare-cell map short of its last group.
 VIEWS_BAD := $(VIEWS)/bad
 
-views-bad: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS)/sdc/fts_top_func_slow_1p08V_125C.sdc $(VIEWS_SPEF) $(VIEWS_NETLISTS) $(VIEWS_SCAN)
+views-bad: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS)/sdc/fts_top_func_slow_1p08V_125C.sdc $(VIEWS_SPEF) $(VIEWS_NETLISTS) $(VIEWS_SCAN) \
+    $(VIEWS_SPARES)
 	mkdir -p $(VIEWS_BAD)
 	@status=0; \
 	awk '/^  PIN chirp$$/ {skip = 1} skip && /^  END chirp$$/ {skip = 0; next} !skip' $(VIEWS)/lef/fts_top.lef \
@@ -257,4 +261,8 @@ views-bad: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS)/sdc/fts_top_func_slow_1p08V_125C.s
 	scan_status=$$status; status=0; \
 	$(call views_scan_check,$(VIEWS_TOP_SCAN),$(VIEWS_BAD)/fts_top_scan_chains.txt,6); \
 	if [ $$status = 0 ]; then echo "scan: passed its bad input"; status=1; else status=$$scan_status; fi; \
+	sed '$$d' $(VIEWS)/spares/fts_top_spares.txt > $(VIEWS_BAD)/fts_top_spares.txt; \
+	spares_status=$$status; status=0; \
+	$(call views_spares_check,$(SPARE_MAPS)/fts_top_spares.txt,$(VIEWS_BAD)/fts_top_spares.txt); \
+	if [ $$status = 0 ]; then echo "spares: passed its bad input"; status=1; else status=$$spares_status; fi; \
 	exit $$status
