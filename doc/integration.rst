@@ -255,6 +255,31 @@ below says otherwise.
 These are the 377 signal pins of the routed top, read from the database. The
 south and east edges of the bounding rectangle carry no pin.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry groups of spare cells for fixes in the
+metal layers alone. Every group holds the same 23 cells on two abutting rows,
+about 42 x 7.6 um: two scan flops with reset (``sg13g2_sdfrbpq_1``), three
+``inv_1``, two each of ``nand2_1`` and ``nor2_1``, one each of ``and2_1``,
+``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and ``buf_8``, two
+``antennanp`` diodes and five ``tielo`` cells. Every input is tied low by the
+group's own tie cells, at most eight on one, and every output is open. A
+spare flop has its clock, reset, scan enable and scan data low, so it is no
+clock sink, holds 0 and is in no scan chain. The chains and their lengths are
+those of the table under Test.
+
+The groups lie where the logic lies, so that every register and logic cell
+of a level is within 200 um (Manhattan) of a group's centre, and keep out of
+the channels between tiles, 30 um from every edge with pins and 20 um from
+every macro. Cells are named ``spare_GG_KIND_N`` and tie nets
+``spare_GG_tie_N``, with groups numbered from south to north and then west to
+east. ``views/fts_tile_spares.txt`` and ``views/fts_top_spares.txt`` give each
+group's corners and cells, and ``make views`` copies them with the other
+views. The tile's groups stand at the same places in all four tiles, mirrored
+with tiles 2 and 3. The plan's Spare cells section describes how a change
+uses them.
+
 
 Power
 =====
