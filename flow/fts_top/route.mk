@@ -4,9 +4,6 @@
 # route.tcl sets the layers and their reserves and puts antenna cells at the
 # tiles' edges. route_repair.tcl mends the hold misses that the repair after
 # global routing leaves.
-# Any overflow that the global router leaves after its stock 30 rounds goes
-# to the detailed router, whose result the sign-off's routing check judges.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 

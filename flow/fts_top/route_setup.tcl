@@ -6,14 +6,15 @@
 # Detailed routing is slowed most by a crowded Metal2, so the global router
 # keeps a reserve there. Over the memories only Metal5 is free (below), and
 # the memory channels' mouths need most of Metal3, so the reserves above
-# Metal2 stay small. Metal4 keeps none: with 10% kept, release 2.0's
-# placements overflowed by one track in about 18 cells of the global router's
-# grid on Metal4, where the channel between the two upper coefficient
-# memories meets their edges.
+# Metal2 stay small. With 30% of Metal3 and 10% of Metal4 kept, release 2.0's
+# placements overflowed at the mouths of the channel between the two upper
+# coefficient memories by one track, and the nets that could not pass there
+# crossed the memories on no free track. 20% of Metal3 and none of Metal4
+# routed the same placement without overflow.
 set_routing_layers -signal Metal1-TopMetal1
 set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.1
 
