@@ -103,17 +103,41 @@ three ways:
 
 The channel overflows without any spare cell, and release 1.2's placement
 needed 16 of the 30 rounds there, so 2.0's placements of the changed RTL
-simply land on the other side of the margin. The margin removes the groups'
-share. The router now gets 100 rounds and leaves what remains to the
-detailed router. The same review found three ring node cells 200 to 202 um
-from their group after the tree stage's repair had pushed a tie cell 28 um
-aside (D3), so the tree stage's top-up moved after the repair.
+simply land on the other side of the margin. The same review found three ring
+node cells 200 to 202 um from their group after the tree stage's repair had
+pushed a tie cell 28 um aside (D3), so the tree stage's top-up moved after
+the repair.
 
-**Build 5.** The tree stage's top-up reached 48 groups (4.4% of the cell area
-then). The global router ended its 100 rounds with 11 overflows::
+**Builds 5 and 6: rounds are no cure.** With 100 rounds and any last overflow
+left to the detailed router (``-allow_congestion``), the router still ended
+with 11 overflows, and the incremental global route after the stage's
+``repair_design`` then ran for over 20 minutes on one thread without
+finishing: with congestion left, it widens the set of nets it routes again
+round the overflow, round after round. Without Metal4's 10% reserve and with
+the stock 30 rounds, 12 overflows remained, and the incremental route had not
+finished after 12 minutes. Both runs were stopped. The report named where::
 
-    Metal3          417589        121876           29.19%             1 /  0 /  2
-    Metal4          428136         70655           16.50%             0 /  1 /  8
-    Metal5          643431         97102           15.09%             1 /  0 /  1
+    Horizontal congestion (878.4, 1123.2) - (885.6, 1130.4)  capacity:24 usage:25 overflow:1
+    Vertical congestion (583.2, 1152.0) - (590.4, 1159.2)  capacity:0 usage:1 overflow:1  net:coef_data[68]
 
-BUILD5_RESULT
+The horizontal overflows sit at the two mouths of the channel between
+``u_cmem2`` and ``u_cmem3``, one track short, and the vertical ones are single
+nets that the router then sent straight across a memory, where no vertical
+layer is free. The mouths' capacity is mostly Metal3, of which the route setup
+kept 30%. A global route of the same tree-stage placement with 20% kept on
+Metal3 ended with no overflow at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve on Metal3 and Metal4
+     - Overflow after 30 rounds
+   * - 30% and 0%
+     - 11 (Metal3 3, Metal4 8)
+   * - 20% and 0%
+     - 0
+
+The route setup keeps 20% of Metal3 and none of Metal4, and the router has
+its stock arguments again, so congestion stops the flow as before.
+
+BUILD7_RESULT
