@@ -43,13 +43,29 @@ runs/own_checks_eco.txt); each fails on its bad input
 
 ## Releases
 
-**Release 2.0 (in progress).** The saturation flags of release 1.2 are now
-in the base RTL, model and bench (runs/rtl_freeze.rst). The make targets of
-release 1.2's ECO and its sign-off configuration left the main line with
-them, so the ECO, its patch and `signoff/fts_top_eco.toml` are built and
-run from release 1.2's commit (5809696), and the paragraphs below that name
-them describe that commit. Until the 2.0 build is signed off, the figures in
-the targets table are release 1.2's.
+**Release 2.0: spare cells.** Release 2.0 is a new base revision: release
+1.2's saturation flags are in the RTL, model and bench (runs/rtl_freeze.rst),
+and both levels carry groups of spare cells, so that a fix after first
+silicon can be made in the metal layers alone. Every group holds 23 cells on
+two rows (two scan flops with reset, eleven gates, a `buf_8`, two antenna
+diodes and five tie cells), with every input tied low, every output open and
+no spare flop on a clock or in a scan chain. `flow/lib/spares.tcl` places
+them after global placement where each level's logic lies, so that every
+register and logic cell is within 200 um of a group, and tops them up in the
+top's place and tree stages for the cells that repair and the clock tree add
+where no logic was (the plan's "Spare cells"; runs/spare_cells.rst, with the
+builds that decided the method). The floorplan check holds coverage, area
+(at most 5% of the standard-cell area), content, ties and placement on the
+placed design in CI and on the final databases in the own checks, and
+`views/fts_tile_spares.txt` and `views/fts_top_spares.txt` map the groups.
+The plan also works the first expected metal change, the `STATUS` flags made
+write-one-to-clear, through the groups of the layout (`make spare-change`);
+release 2.0 keeps the plain write. SPARE_SUMMARY
+
+Release 1.2's ECO targets and its sign-off configuration left the main line
+with the flags, so the ECO, its patch and `signoff/fts_top_eco.toml` are
+built and run from release 1.2's commit (5809696), and the paragraphs below
+that name them describe that commit.
 
 The ECO scripts in `eco/` are now general, for a later functional change to
 the routed top. `eco/changed.py` finds the registers that a new synthesis
