@@ -1670,21 +1670,21 @@ legalizer then places the logic round them.
      - Share of the standard-cell area
      - Farthest logic cell
    * - ``fts_tile``
-     - SPARE_TILE_GROUPS
-     - SPARE_TILE_CELLS
-     - SPARE_TILE_AREA
-     - SPARE_TILE_SHARE
-     - SPARE_TILE_FAR
+     - 10
+     - 230
+     - 3,121 um2
+     - 1.41%
+     - 193.0 um
    * - ``fts_top``
-     - SPARE_TOP_GROUPS
-     - SPARE_TOP_CELLS
-     - SPARE_TOP_AREA
-     - SPARE_TOP_SHARE
-     - SPARE_TOP_FAR
+     - 48
+     - 1,104
+     - 14,980 um2
+     - 4.11%
+     - 192.0 um
 
 Spare cells take at most 5% of a level's standard-cell area (fill and taps
 aside). The tile's outline and both die area goals do not change. The tile's
-cells fill TILE_UTIL of its core with the spares and TILE_UTIL_BARE without
+cells fill 57.48% of its core with the spares and 56.67% without
 them, within the 58% that fixed the outline.
 
 The next change: sticky flags cleared by writing one
@@ -1737,17 +1737,17 @@ spare cells' own functions. Group numbers change from stage to stage, so
 a group by its number and its lower-left corner and lists the loads that each
 of its tie nets keeps.
 
-The figures below come from a placement of the top (``3_place.odb``, before
-the clock tree) and will be replaced by those of the final layout.
+The figures below come from the final top of the release 2.0 record build,
+whose whole report is ``runs/spare_change.rst``.
 
-.. list-table:: Change for each flag (placement)
+.. list-table:: Change for each flag
    :header-rows: 1
 
    * - Flag (bit)
      - Gate and input
      - Input now
      - Input after the change
-     - Spare cells of group 25
+     - Spare cells of group 28
    * - ``late_trigger`` (16)
      - ``u_sequencer/_407_`` (``sg13g2_nand2b_1``), A_N
      - ``late_clear``
@@ -1769,7 +1769,7 @@ the clock tree) and will be replaced by those of the final layout.
      - ``late_clear`` AND ``cmd_wdata[19]``
      - ``nand2_1_0``, then ``a21oi_1_0`` as an inverter (A1 and A2 low)
 
-All four flags take their cells from group 25, whose lower-left corner is at
+All four flags take their cells from group 28, whose lower-left corner is at
 (516.0, 1444.0) um and whose centre lies 175 um from the flag registers on
 average. The change uses five spare cells of the group and cuts four pins from
 their nets. Nine spare inputs and two antenna diodes leave their tie nets, and
@@ -1780,7 +1780,7 @@ longest new connections run from the group to them. A spare cell joins a net
 at its nearest pin once the cut pins have left it, and a later cell on
 ``late_clear`` joins at the spare pin of an earlier one.
 
-.. list-table:: New connections in um (placement)
+.. list-table:: New connections in um
    :header-rows: 1
 
    * - Flag
@@ -1789,18 +1789,18 @@ at its nearest pin once the cut pins have left it, and a later cell on
      - To the cut input
      - Inside the group
    * - ``late_trigger``
-     - 163.8
-     - 100.4
-     - 152.0
+     - 165.6
+     - 119.2
+     - 150.4
      -
    * - ``xbar_refused``
      - 2.9
-     - 152.3
+     - 146.0
      - 176.6
      -
    * - ``out0_saturated``
-     - 99.4
-     - 205.7
+     - 97.7
+     - 204.5
      - 144.4
      -
    * - ``out1_saturated``
@@ -1809,7 +1809,7 @@ at its nearest pin once the cut pins have left it, and a later cell on
      - 170.9
      - 5.2
 
-The longest new connection is 205.7 um, from the o21ai of ``out0_saturated``
+The longest new connection is 204.5 um, from the o21ai of ``out0_saturated``
 to ``cmd_wdata[18]``. Each data bit register has three loads, so no new load
 takes a net past the fanout limit of eight. The group's two spare antenna
 diodes (``sg13g2_antennanp``) can join the two longest new connections,
@@ -1819,10 +1819,14 @@ repaired by routing, because the group has no further diode.
 
 Should a later change need a flop at a flag, it would join the nearest leaf of
 the free-running ``clk`` tree with room under the fanout limit of eight, and
-enter scan chain 4 just before the flop beside it on that leaf. The placement
-has no tree yet. There the flags stand at positions 882 (``late_trigger``), 883
-(``xbar_refused``), 886 (``out1_saturated``) and 1,223 (``out0_saturated``) of
-chain 4, counted from ``scan_in[4]``.
+enter scan chain 4 just before the flop beside it on that leaf. For
+``late_trigger``, ``xbar_refused`` and ``out1_saturated`` that is their own
+leaf (``clknet_leaf_15`` and ``clknet_leaf_14`` of the ``hub1`` tap, four and
+five loads), and for ``out0_saturated`` ``clknet_leaf_13`` (six loads), beside
+``xbar_select[3]`` 15.6 um away. The flags stand at positions 882
+(``late_trigger``), 883 (``xbar_refused``), 886 (``out1_saturated``) and
+1,229 (``xbar_select[3]``, beside ``out0_saturated``) of chain 4, counted from
+``scan_in[4]``.
 
 The change also changes the interface. ``STATUS`` becomes write-one-to-clear
 for bits 16 to 19, the note that tells a host to read again after the clearing
