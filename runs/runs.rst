@@ -74,4 +74,13 @@ release 1.2, tile                      tile    sign-off PASS   +0.144    0      
 release 1.2, released top              top     sign-off PASS   +0.398    0         +0.058     0         0      353,218      release.rst
 release 1.2, ECO                       top     sign-off PASS   +0.399    0         +0.057     0         0      354,345      release.rst
 generalized ECO scripts, 1.2 inputs    top     ECO, equal      -         -         -          -         0      -            eco_saturation.rst
+2.0 trial placement, spares            tile    detailed place  +0.071    0         -          -         -      -            spare_cells.rst
+2.0 trial placement, spares            top     detailed place  +0.252    0         -          -         -      -            spare_cells.rst
+2.0 build 1, groups at memories        top     global route    -         -         -          50        -      -            spare_cells.rst
+2.0 build 2, cells over memories       top     global place    -         -         -          -         -      -            spare_cells.rst
+2.0 build 3, no parasitics             top     clock tree      -         -         -          -         -      -            spare_cells.rst
+2.0 build 4, 20 um margin              top     global route    -         -         -          19        -      -            spare_cells.rst
+2.0 builds 5, 6, more rounds           top     global route    -         -         -          11, 12    -      -            spare_cells.rst
+2.0 record build, tile                 tile    sign-off PASS   +0.139    0         +0.054     0         0      221,990      spare_cells.rst
+2.0 record build, top                  top     sign-off PASS   +0.477    0         +0.047     0         0      364,468      spare_cells.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

@@ -140,4 +140,141 @@ Metal3 ended with no overflow at all:
 The route setup keeps 20% of Metal3 and none of Metal4, and the router has
 its stock arguments again, so congestion stops the flow as before.
 
-BUILD7_RESULT
+**Build 7: the record build.** The record build is a clean checkout of
+8156d62 with an empty ``build/``, whose top was stopped in its global route
+stage, as above, and continued with the Metal3 reserve of 9aed2e4. Every
+earlier stage's record held, so only the top's route stage and the stages
+after it ran again. The global route ended without overflow and its
+incremental routes took seconds::
+
+    Total          1963438        353157           17.99%             0 /  0 /  0
+    Took 6 seconds: global_route -end_incremental ...
+
+The spare step placed 38 groups after global placement, the place stage's
+top-up one more and the tree stage's top-up nine, 48 in the final top::
+
+    Spare cells: 10 groups, 230 cells, 3121 um2 (1.4% of standard-cell area), farthest logic cell 189.8 um from a group, lattice pitch 170 um
+    Spare cells: 38 groups, 874 cells, 11859 um2 (4.1% of standard-cell area), farthest logic cell 189.7 um from a group, lattice pitch 170 um
+    Spare cells: 39 groups, 897 cells, 12171 um2 (4.2% of standard-cell area), farthest logic cell 189.7 um from a group, lattice pitch 170 um
+    Spare cells: 48 groups, 1104 cells, 14980 um2 (4.4% of standard-cell area), farthest logic cell 189.9 um from a group, lattice pitch 170 um
+
+On the final databases the floorplan check finds every logic cell within
+reach, the farthest 193.0 um (tile, a clock leaf buffer) and 192.0 um (top,
+``wire9764``), with 1.41% and 4.11% of the standard-cell area in spares. Both
+sign-off runs give SIGNOFF PASS (``runs/fts_tile_signoff.txt``,
+``runs/fts_top_signoff.txt``), and their figures are recorded in
+``runs/signoff.csv``. The tile of the record build equals the development
+build's at every stage, the global route database included.
+
+Before and after
+----------------
+
+Release 1.2 is its release run (the top after its ECO); release 2.0 is the
+record build. Cells are counted on the final databases by
+``scripts/cell_table.py``, and ``logic`` is every cell that is not a
+register, hold delay cell, spare, antenna diode, fill or tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile 1.2
+     - Tile 2.0
+     - Top 1.2
+     - Top 2.0
+   * - setup slack, slow (ns)
+     - +0.144
+     - +0.139
+     - +0.399
+     - +0.477
+   * - hold slack, fast (ns)
+     - +0.055
+     - +0.054
+     - +0.057
+     - +0.047
+   * - power at the workload (mW)
+     - 9.01
+     - 9.01
+     - 63.42
+     - 63.47
+   * - registers
+     - 1,212
+     - 1,212
+     - 2,162
+     - 2,162
+   * - logic cells
+     - 16,232
+     - 16,215
+     - 17,565
+     - 17,308
+   * - spare cells (groups)
+     - 0
+     - 230 (10)
+     - 0
+     - 1,104 (48)
+   * - hold delay cells
+     - 16
+     - 4
+     - 2,067
+     - 2,024
+   * - antenna diodes
+     - 3
+     - 3
+     - 1,198
+     - 1,227
+   * - fill cells
+     - 21,855
+     - 21,581
+     - 106,908
+     - 106,066
+   * - taps
+     - 0
+     - 0
+     - 0
+     - 0
+   * - standard-cell area (um2)
+     - 219,185
+     - 221,990
+     - 354,345
+     - 364,468
+   * - utilization
+     - 56.75%
+     - 57.48% (56.67% without spares)
+     - 47.66%
+     - 47.84%
+   * - spare share of the cell area
+     - 
+     - 1.41%
+     - 
+     - 4.11%
+   * - signal wire length (um)
+     - 516,385
+     - 518,806
+     - 2,660,789
+     - 2,585,375
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - top register spread, slow / fast (ns)
+     - 
+     - 
+     - 0.172 / 0.076
+     - SPREAD_20
+   * - least slew / load limit in hand, slow
+     - 47.3% / 48.7%
+     - MARGIN_TILE_20
+     - 10.8% / 11.2%
+     - MARGIN_TOP_20
+
+The top's utilization is the sign-off's, cells over the core with the memories
+and tiles. The top's wire is 2.8% shorter in 2.0, because the global route
+without the Metal3 reserve takes fewer detours through the memory channels.
+
+Not run
+-------
+
+The release build (one ``make signoff SIGNOFF_FLAGS=--release`` in a new
+clean checkout) and the hand-off views of 2.0 with their check were not run
+in this record. The own checks ran on the record build (``runs/own_checks.txt``).
