@@ -13,33 +13,32 @@ sequencer and the register-ring node.
 
 ## Targets
 
-| Target | Specification | Release 1.2 run | Source |
+| Target | Specification | Release 2.0 record build | Source |
 |---|---|---|---|
-| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.144 ns, top +0.399 ns (release 1.1.1: +0.398 ns) | sign-off `slack` |
-| Hold at the fast corner | no negative slack | tile +0.055 ns, top +0.057 ns (release 1.1.1: +0.058 ns) | sign-off `slack` |
+| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.139 ns, top +0.477 ns (release 1.2: +0.144, +0.399 ns) | sign-off `slack` |
+| Hold at the fast corner | no negative slack | tile +0.054 ns, top +0.047 ns (release 1.2: +0.055, +0.057 ns) | sign-off `slack` |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +2.934 ns setup (slow), +0.707 ns hold (fast) | own flat timing |
-| Tile outline | 476.16 x 835.38 um, at most 397,800 um2 | 397,775 um2, 57.7% utilization | sign-off `goals` |
+| Tile-to-tile hop | one cycle, setup and hold flat | +2.969 ns setup (slow), +0.704 ns hold (fast) | own flat timing |
+| Tile outline | 476.16 x 835.38 um, at most 397,800 um2 | 397,775 um2, 57.5% utilization (56.7% without the spare cells) | sign-off `goals`, own floorplan check |
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
-| Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.055% (0.65 mV) | sign-off `ir` |
-| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.42 mW: the four tiles 36.06 mW (9.01 mW each, from the tile's own run), the eight memories 13.02 mW, the top's own cells 14.34 mW (5.72 mW of it clock); 63.39 mW in release 1.1.1, 65.46 mW in release 1.1, 77.67 mW in release 1.0.1 | sign-off `power` and `goals`, `make power-tables` (runs/power.rst; the tables by part are release 1.1.1's) |
-| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.172 ns (2.677 to 2.849 ns; 0.168 ns in release 1.1.1); tile registers -0.215 to +0.187 ns from the top's mean, within the 0.35 ns that the clock report allows; fast 0.076 ns | own clock report |
-| Hold delay cells | count, cause above 500 | 2,067 delay cells in the final top, none added by the ECO: 1,454 in the ring domain (1.2 ns hold uncertainty), 85 at memory inputs, 528 other | `scripts/hold_cells.tcl`, runs/fts_top_route/clock_tree.rst |
-| Memory clock lead | inside its window at each corner | slow 1.30 to 1.46 ns, fast 0.50 to 0.58 ns, inside the part that all eight memories' windows share (0.50 to 4.56 ns slow, 0.23 to 1.63 ns fast) | own flat timing |
-| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 47.3% of a slew limit, 48.7% of a load limit; top 10.8% and 11.2% (release 1.1.1: 10.4% and 11.2%); the own check fails under 5% | own limit margins |
-| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,805 top at synthesis of the patched RTL (13,852 released); in the final layouts 17,460 a tile and 21,794 top, 91,634 in all, fill, tap and antenna cells aside (release 1.1.1: 21,679 top); the ECO added 123 cells and removed 8, against its goal of at most 238 | sign-off `size`, `levels`, `frozen`, `goals`; cell count of the final databases |
-| Mutants | 85% and 70% | top with the patched RTL 30/30 and 16/20 (the same four control survivors as release 1.1.1), tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | top with the patched RTL 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
+| Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.049% (0.59 mV) | sign-off `ir` |
+| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.47 mW, tile 9.01 mW (release 1.2: 63.42 and 9.01 mW) | sign-off `power` and `goals` (runs/power.rst; the tables by part are release 1.1.1's) |
+| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.311 ns at slow (release 1.2: 0.172 ns), 0.139 ns at fast; tile registers -0.253 to +0.174 ns from the top's mean | own clock report |
+| Hold delay cells | count, cause above 500 | 2,024 delay cells in the final top (release 1.2: 2,067): 1,427 in the ring domain (1.2 ns hold uncertainty), 89 at memory inputs, 508 other; 4 in the tile | `scripts/hold_cells.tcl` on the final top, runs/fts_top_route/clock_tree.rst |
+| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 52.7% of a slew limit, 38.2% of a load limit; top 10.2% and 10.9% (release 1.2: 10.8% and 11.2%); the own check fails under 5% | own limit margins |
+| Spare cells | every register and logic cell within 200 um of a group, at most 5% of the standard-cell area | tile 10 groups, farthest cell 193.0 um, 1.41%; top 48 groups, 192.0 um, 4.11% | own floorplan check |
+| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,805 top at synthesis; in the final layouts 17,664 a tile and 23,825 top with 230 and 1,104 spare cells, fill and tap cells aside | sign-off `size`, `levels`; `scripts/cell_table.py` |
+| Mutants | 85% and 70% | top 30/30 and 16/20, tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
+| Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
 
-The figures of the top are the release 1.2 top's, after the ECO
-(`signoff/fts_top_eco.toml`); the released top of 1.1.1 passes its own
-sign-off in the same run with its recorded figures. "Own" checks are the
-project's scripts, run by `make own-checks` on both levels and `make
-own-checks-eco` on the ECO's top (runs/own_checks.txt,
-runs/own_checks_eco.txt); each fails on its bad input
-(runs/own_checks_bad.txt, run on the release 1.2 build).
+The figures are those of the release 2.0 record build, a clean build of
+the flow inputs of 9aed2e4 (runs/spare_cells.rst), which gives SIGNOFF
+PASS at both levels (runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt)
+and is recorded in runs/signoff.csv. "Own" checks are the project's
+scripts, run by `make own-checks` on both levels (runs/own_checks.txt, all
+passing). The release build of 2.0 has not been run yet (Open items).
 
 ## Releases
 
@@ -60,7 +59,7 @@ placed design in CI and on the final databases in the own checks, and
 `views/fts_tile_spares.txt` and `views/fts_top_spares.txt` map the groups.
 The plan also works the first expected metal change, the `STATUS` flags made
 write-one-to-clear, through the groups of the layout (`make spare-change`);
-release 2.0 keeps the plain write. SPARE_SUMMARY
+release 2.0 keeps the plain write.
 
 Release 1.2's ECO targets and its sign-off configuration left the main line
 with the flags, so the ECO, its patch and `signoff/fts_top_eco.toml` are
@@ -266,17 +265,40 @@ in `PDK_ROOT`.
 
 ## Open items and what was not checked
 
+- Release 2.0 is not yet released: its figures come from the record build,
+  and the one uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a new
+  clean checkout has not been run, nor have the hand-off views of 2.0 and
+  their check (`make views check-views`, `make views-bad`) or the own
+  checks' bad inputs (`make own-checks-bad`) on a 2.0 build. The record
+  build's top was stopped in its global route stage and continued with the
+  changed Metal3 reserve over its kept earlier stages (runs/spare_cells.rst).
+- Spare-cell coverage is measured straight across, so a cell beside a memory
+  can count a group on the memory's far side (design review D7), and the
+  cells that the global-route repair and the ECO rounds add get no top-up;
+  the own check on the final databases found them all in reach. One group
+  serves the crossbar's whole select decode (D6).
+- Using a spare flop (clock leaf, reset and scan enable with room, chain
+  description) and the own checks of a layout with used spare cells are
+  described in the plan but not exercised (D4, D5). The change worked on
+  paper (`make spare-change`, runs/spare_change.rst) has not been timed on
+  extracted parasitics, and its change points come from 2,048 simulated
+  patterns, not from a proof.
+- The top's register spread at the slow corner is 0.311 ns in 2.0 against
+  0.172 ns in release 1.2, inside the 0.35 ns limit; the cause was not
+  traced.
+- The top's global route keeps 20% of Metal3 in place of 30% to route the
+  channel between the two upper coefficient memories (runs/spare_cells.rst).
 - The sign-off's DRC does not check density at block level, and no fill is
   inserted. The top's TopMetal1 straps cover about 15% of its area, under the
   kit's 25% minimum (TM1.c), which the chip's fill must make up.
 - The tiles and the kit's memories are black boxes inside the top's DRC and
   LVS; each tile passes its own run.
-- The released top's GDS (release 1.1.1, `fts_top`) holds the kit's cells
-  twice over where the tile's GDS brings its own copies: identical shapes on
-  top of each other, which DRC and LVS accept. From release 2.0 the top's own
-  GDS stage holds each cell once, as the release 1.2 ECO's did, and fails
-  unless an XOR shows it equal in geometry to the merged GDS.
-- The ECO rebuilds the whole cones of the four changed registers (117 gates
+- Release 1.1.1's top GDS holds the kit's cells twice over where the tile's
+  GDS brings its own copies. From release 2.0 the top's own GDS stage (the
+  last ECO round) holds each cell once and fails unless an XOR shows it equal
+  in geometry to the merged GDS; the routed base before the ECO rounds keeps
+  the merged GDS.
+- Release 1.2's ECO rebuilt the whole cones of the four changed registers (117 gates
   to replace eight), and its list of changed registers was written by hand,
   with equivalence the only guard against a missed one (design review C24).
   The scripts in `eco/` now find the list by proof, on the two synthesis
