@@ -11,7 +11,11 @@ chains and one BIST bus. The behaviour at the ports is specified in the
 interface document (Graffias-FTS interface) and the design in the block plan
 (Graffias-FTS block plan).
 
-Release 1.2 is the block that is handed off. It is release 1.1.1 with the two
+Release 1.2 is the block that is handed off until release 2.0 is released.
+Release 2.0 has the same ports, outline, pins and function, with the flags in
+the base RTL and groups of spare cells at both levels (Spare cells, below),
+and its figures so far are those of its record build
+(``runs/spare_cells.rst``). Release 1.2 is release 1.1.1 with the two
 saturation flags of ``STATUS`` added by an ECO on the routed top (the plan's
 "Release 1.2 ECO" section). The ports, the outline, the pins, the placement
 of every released cell and the clock tree are those of release 1.1.1, and the
@@ -594,11 +598,11 @@ clock domain, and the SRAMs are not in any chain (``test_mode`` disables them).
      - ``ring_clk``
      - 238
 
-The order of every flop is in ``views/fts_top_eco_scan_chains.txt`` for
-release 1.2 (``views/fts_top_scan_chains.txt`` for release 1.1.1) and, for
-the tile's chain, ``views/fts_tile_scan_chains.txt`` (``make
-scan-chains-tile scan-chains-top scan-chains-top-eco``), with the first flop
-listed nearest the scan input.
+The order of every flop is in ``views/fts_top_scan_chains.txt`` and, for the
+tile's chain, ``views/fts_tile_scan_chains.txt`` (``make scan-chains-tile
+scan-chains-top``), with the first flop listed nearest the scan input. Those
+files are release 2.0's. Release 1.2's top description is
+``views/fts_top_eco_scan_chains.txt`` of its commit.
 
 .. list-table:: Modes
    :header-rows: 1
