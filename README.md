@@ -335,6 +335,9 @@ in `PDK_ROOT`.
   than the clock plan allows stops the tree stage rather than being mended
   there (design review C11, C12). In release 1.2 eight registers needed one
   cell each.
+- `flow/lib/spares.tcl` repeats its seven-line stop for a cell that no legal
+  place can reach in the top-up and in the first placement of groups; it was
+  left as the record build read it, to keep the flow inputs of that build.
 - Repeated lines that the duplicate search finds in the release 1.2 code
   were left as built, to keep the release's flow inputs:
   `eco/route.tcl` repeats the antenna round of `flow/fts_top/eco.tcl` (which
