@@ -1925,7 +1925,8 @@ rerouted and cells resized are recorded.
 
 The block has no spare cells. The ECO therefore places new cells and changes
 every layer from the base up, and a change like this after masks would need
-new base layers.
+new base layers. Release 2.0 adds spare cells to both levels
+(Spare cells).
 
 Later ECOs
 ----------
