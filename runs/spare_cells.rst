@@ -276,5 +276,8 @@ Not run
 -------
 
 The release build (one ``make signoff SIGNOFF_FLAGS=--release`` in a new
-clean checkout) and the hand-off views of 2.0 with their check were not run
-in this record. The own checks ran on the record build (``runs/own_checks.txt``).
+clean checkout) was not run in this record. On the record build the own
+checks pass (``runs/own_checks.txt``) and each fails on its bad input, the
+group removed among them (``runs/own_checks_bad.txt``), and the hand-off
+views, the spare-cell maps with them, pass their check in both modes
+(``runs/views_check.txt``, ``runs/views_check_shift.txt``).

@@ -38,7 +38,8 @@ the flow inputs of 9aed2e4 (runs/spare_cells.rst), which gives SIGNOFF
 PASS at both levels (runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt)
 and is recorded in runs/signoff.csv. "Own" checks are the project's
 scripts, run by `make own-checks` on both levels (runs/own_checks.txt, all
-passing). The release build of 2.0 has not been run yet (Open items).
+passing, and each failing on its bad input in runs/own_checks_bad.txt).
+The release build of 2.0 has not been run yet (Open items).
 
 ## Releases
 
@@ -267,11 +268,12 @@ in `PDK_ROOT`.
 
 - Release 2.0 is not yet released: its figures come from the record build,
   and the one uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a new
-  clean checkout has not been run, nor have the hand-off views of 2.0 and
-  their check (`make views check-views`, `make views-bad`) or the own
-  checks' bad inputs (`make own-checks-bad`) on a 2.0 build. The record
-  build's top was stopped in its global route stage and continued with the
-  changed Metal3 reserve over its kept earlier stages (runs/spare_cells.rst).
+  clean checkout has not been run. On the record build the own checks, their
+  bad inputs and the hand-off views with their check ran and passed
+  (runs/own_checks.txt, runs/own_checks_bad.txt, runs/views_check*.txt). The
+  record build's top was stopped in its global route stage and continued
+  with the changed Metal3 reserve over its kept earlier stages
+  (runs/spare_cells.rst).
 - Spare-cell coverage is measured straight across, so a cell beside a memory
   can count a group on the memory's far side (design review D7), and the
   cells that the global-route repair and the ECO rounds add get no top-up;
