@@ -280,4 +280,8 @@ clean checkout) was not run in this record. On the record build the own
 checks pass (``runs/own_checks.txt``) and each fails on its bad input, the
 group removed among them (``runs/own_checks_bad.txt``), and the hand-off
 views, the spare-cell maps with them, pass their check in both modes
-(``runs/views_check.txt``, ``runs/views_check_shift.txt``).
+(``runs/views_check.txt``, ``runs/views_check_shift.txt``). ``make
+views-bad`` fails on each of its planted faults, a spare-cell map short of
+its last group among them::
+
+    FAIL  build/views/bad/fts_top_spares.txt differs from build/spares/fts_top_spares.txt
