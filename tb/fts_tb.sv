@@ -691,6 +691,42 @@ module fts_tb;
 
   bit march_done = 1'b0;
 
+  // Reads every clock until bist_en has fallen and bist_ready is low, of words
+  // that differ from one read to the next. A read counts when bist_ready is 1
+  // in the cycle that its edge begins, so the ones taken at the two edges after
+  // bist_en falls must return their words too.
+  task automatic bist_exit_reads();
+    logic [63:0] words [8];
+    int late_reads;
+    int low_cycles;
+    for (int a = 0; a < 8; a++) begin
+      words[a] = {48'h0, 16'(random64())};
+      if (a > 0 && words[a] == words[a-1]) words[a] = ~words[a-1] & 64'hFFFF;
+      bist_cycle(4'd1, 1, 0, 9'(a), words[a], 0);
+    end
+    late_reads = 0;
+    low_cycles = 0;
+    for (int n = 0; low_cycles < 2; n++) begin
+      if (n > 4000) begin
+        fail("bist_en never fell after the March");
+        break;
+      end
+      bist_cycle(4'(1 + 4 * (n % 2)), 0, 1, 9'(n % 8), 0, words[n % 8]);
+      // the read one call back was sampled at the edge that began this cycle
+      if (bist_ready !== 1'b1) begin
+        bist_check[1] = 1'b0;
+        low_cycles++;
+      end else if (bist_en === 1'b0) begin
+        late_reads++;
+      end
+    end
+    bist_cycle(4'hF, 0, 0, 9'h0, 0, 0);
+    bist_check[1] = 1'b0;
+    bist_flush();
+    if (late_reads != 2)
+      fail($sformatf("%0d reads taken after bist_en fell, expected 2", late_reads));
+  endtask
+
   task automatic run_march();
     wait (stim_mode == STIM_CASE && cycle >= stim_base);
     wait (bist_ready === 1'b1);
@@ -701,8 +737,7 @@ module fts_tb;
     bist_masked();
     march_done = 1'b1;
     if (bist_en !== 1'b1) fail("BIST window closed before the March finished");
-    wait (bist_en === 1'b0);
-    bist_wait_ready(1'b0);
+    bist_exit_reads();
   endtask
 
   // The resets start high for a few clocks, so that the synchronized resets
@@ -1054,6 +1089,10 @@ module fts_tb;
     // A header that came back ACCEPTED may still lose its last beats to a ring reset.
     rx_status = rx_valid[0] && rx_start[0] ? rx[0][23:16] : 8'hFF;
     accepted = rx_status == ST_ACCEPTED;
+    // no request is taken while the compute side is in reset
+    if (kind == 0 && offset_ns < 60.0 && rx_status != ST_IN_RESET)
+      fail($sformatf("position %0d: header taken %0.1f ns after rst_n fell got status %02x, expected IN_RESET",
+                     position, 60.0 - offset_ns, rx_status));
     ring_idle(10);
 
     // result of the request
@@ -1104,6 +1143,53 @@ module fts_tb;
     ring_release();
   endtask
 
+  // BIST writes every clock while rst_n falls. From the first clk edge after
+  // the fall bist_ready is 0 and no write is taken, and the writes taken before
+  // it land. BIST is entered again after the reset, and bist_image reads back.
+  realtime reset_fall = 0.0;
+  realtime last_rise = 0.0;
+  bit ready_watch = 1'b0;
+
+  always @(posedge clk) last_rise = $realtime;
+
+  always @(negedge clk)
+    if (ready_watch && last_rise > reset_fall && bist_ready !== 1'b0)
+      fail($sformatf("bist_ready %b in a cycle that began after rst_n fell", bist_ready));
+
+  task automatic bist_reset_writes();
+    int base;
+    logic [63:0] value [8];
+    realtime sampled [8];
+    base = random_below(1024 - 8);
+    bist_request = 1'b1;
+    bist_wait_ready(1'b1);
+    fork
+      for (int i = 0; i < 8; i++) begin
+        value[i] = random64();
+        bist_cycle(4'(8 + (base + i) / 256), 1, 0, 9'((base + i) % 256), value[i], 0);
+        sampled[i] = $realtime + period_ns / 2.0;
+      end
+      begin
+        repeat (2 + random_below(5)) @(posedge clk);
+        #(period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+        rst_n = 1'b0;
+        reset_fall = $realtime;
+        ready_watch = 1'b1;
+      end
+    join
+    bist_flush();
+    #(RESET_MIN_NS);
+    @(negedge clk);
+    ready_watch = 1'b0;
+    rst_n = 1'b1;
+    for (int i = 0; i < 8; i++)
+      if (sampled[i] < reset_fall) image[base + i] = value[i];
+    repeat (8) @(negedge clk);
+    bist_request = 1'b0;
+    bist_wait_ready(1'b0);
+    repeat (4) @(negedge clk);
+  endtask
+
   task automatic reset_sweep(input bit write_test);
     int positions;
     if (!$value$plusargs("positions=%d", positions)) positions = 52;
@@ -1117,6 +1203,7 @@ module fts_tb;
     for (int position = 0; position < positions; position++)
       for (int kind = 0; kind < 3; kind++)
         reset_scenario(write_test, position, kind);
+    bist_reset_writes();
     bist_image(1'b0);
     foreach (scenario_outcomes[key]) $display("outcome %s: %0d", key, scenario_outcomes[key]);
   endtask
