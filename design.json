@@ -8,6 +8,7 @@
     "rtl/fts_bin.sv",
     "rtl/fts_tile.sv",
     "rtl/fts_sync2.sv",
+    "rtl/fts_sync2_set.sv",
     "rtl/fts_reset_sync.sv",
     "rtl/fts_ring_node.sv",
     "rtl/fts_ring_bridge.sv",

@@ -18,7 +18,9 @@ come from the review of the release 1.2 ECO plan, made on its first ECO
 database and before the record and release builds. D1 to D9 come from the
 review of release 2.0's spare-cell plan and of the change worked on paper,
 made on the first placements and tree of both levels, before the first
-routed build. Bench runs are named as
+routed build. E1 to E4 come from the review of the mended BIST read path and
+of the ports' response to the fall of ``rst_n`` (release 2.0.1), made on the
+RTL before its layout run. Bench runs are named as
 the testbench selects them (``+test=NAME``), and run records by their file in
 ``runs/``.
 
@@ -555,6 +557,44 @@ Findings
        rounds and leaves the last overflows to the detailed router.
      - the top's global and detailed route (``runs/spare_cells.rst``), sign-off
        ``routing``
+   * - E1
+     - With both stages of the ring side's copy of ``cmp_in_reset`` set by the
+       compute reset, the copy rose between ``ring_clk`` edges into the next
+       state of 38 ring registers. A fall 0.3 ns before an edge, with the
+       ``req`` path 0.5 ns slower than the state path, left the node in
+       ``RELEASE`` with ``req`` high, and the bridge waited in ``SETTLE`` for
+       good. A header could also leave ``ACCEPTED`` while the node stayed idle.
+     - serious
+     - The set reaches the first stage only (``fts_sync2_set``), so the ring
+       logic sees the change at one edge. A header taken at the first edge
+       after the fall is still answered ``IN_RESET``.
+     - ``+test=reset_write``, ``+test=reset_read`` (zero-delay RTL, so the
+       skew itself is argued, not simulated)
+   * - E2
+     - The BIST state, ``BIST_EN``, ``bist_ready`` and ``mem_rst`` each sampled
+       the fall. If the state saw it at e+1 and ``mem_rst`` and ``BIST_EN``
+       only at e+2, delay memory port A took a functional access at e+3, the
+       first edge at which it saw ``BIST_EN`` low.
+     - minor
+     - The state follows ``mem_rst`` alone, so the functional ports stay idle
+       until ``mem_rst`` holds them. ``BIST_EN`` and ``bist_ready`` may still
+       clear one edge apart for a fall within a setup time of an edge, which
+       the plan states.
+     - ``+test=reset_write``, ``+test=reset_read`` (``bist_reset_writes``)
+   * - E3
+     - With ``bist_en`` taken low at b and high again at b+1, ``bist_ready``
+       is 1 from b+5, not from a+3 as the BIST table gave.
+     - minor
+     - The interface's BIST table has a row for it. The case existed before
+       the change.
+     - none, the locked bench has no such run
+   * - E4
+     - The two ``active_delay`` flops make the top's compute chain longer than
+       the documents and the committed chain description give.
+     - minor
+     - Chain lengths are updated from the rebuilt top, which also holds the
+       two flops of the BIST bus's own reset synchronizer.
+     - sign-off ``rebuilt``, own scan simulation
 
 Cases that held
 ===============

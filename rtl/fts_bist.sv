@@ -3,11 +3,13 @@
 // enable off, then raises BIST_EN on all eight macros (ON). When bist_en falls,
 // EXIT drops BIST_EN and keeps the functional enables off for one more clock.
 // The selected macro port gets BIST_MEN, and its capture register is returned on
-// bist_dout three clocks after the access is sampled at the pins.
+// bist_dout three clocks after the access is sampled at the pins. A compute reset
+// ends BIST at the first clock edge after rst_n falls.
 module fts_bist
   import fts_pkg::N_TILES;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        mem_rst,
   input  logic        test_mode,
   input  logic        bist_en,
@@ -50,6 +52,7 @@ module fts_bist
   logic        men_reg;
   logic [3:0]  sel_delay [2];
   logic        macro_enable_reg;
+  logic [1:0]  active_delay;
   logic [63:0] dout_next;
 
   // bist_en pin register
@@ -86,16 +89,30 @@ module fts_bist
   assign active = state != OFF;
 
   // BIST_EN follows ON one clock late, so the functional ports are idle for a
-  // whole clock on either side of its change.
+  // whole clock on either side of its change. rst_n asserts with the reset
+  // pin, so BIST_EN and bist_ready fall at the first edge after it, a clock
+  // ahead of the state. The state keeps the functional ports idle until
+  // mem_rst takes over.
   always_ff @(posedge clk) begin
-    macro_enable_reg <= state == ON;
-    bist_ready <= state == ON;
+    if (!rst_n) begin
+      macro_enable_reg <= 1'b0;
+      bist_ready <= 1'b0;
+    end else begin
+      macro_enable_reg <= state == ON;
+      bist_ready <= state == ON;
+    end
   end
 
   assign macro_bist_en = macro_enable_reg && !test_mode;
 
-  // bus pin registers, clocked only around BIST
-  assign bus_enable = bist_en_reg || active;
+  // bus pin registers and read path, clocked only around BIST
+  // A read taken at the last edge of EXIT reaches bist_dout three edges later,
+  // so the clock runs for two cycles after the state is OFF.
+  always_ff @(posedge clk) begin
+    active_delay <= {active_delay[0], active};
+  end
+
+  assign bus_enable = bist_en_reg || active || active_delay[0] || active_delay[1];
 
   fts_clock_gate u_bus_gate (
     .clk      (clk),

@@ -25,7 +25,8 @@ module fts_ring_node
   input  logic [63:0] ack_rdata,
 
   output logic        ring_in_reset,
-  input  logic        cmp_in_reset
+  input  logic        cmp_in_reset,
+  input  logic        cmp_rst_n
 );
 
   typedef enum logic [2:0] {
@@ -82,12 +83,13 @@ module fts_ring_node
     .q    (ack_sync)
   );
 
-  fts_sync2 #(
-    .RESETTABLE (1'b1),
-    .RESET_VALUE(1'b1)
-  ) u_cmp_reset_sync (
+  // The compute reset sets the first stage at once, so a header taken at the
+  // first edge after the fall is answered IN_RESET. The release passes both
+  // stages when cmp_in_reset falls.
+  fts_sync2_set u_cmp_reset_sync (
     .clk  (ring_clk),
     .rst_n(ring_rst_n),
+    .set_n(cmp_rst_n),
     .d    (cmp_in_reset),
     .q    (cmp_reset_sync)
   );

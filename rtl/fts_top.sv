@@ -1,8 +1,9 @@
 // Top of the Graffias-FTS block, with the four tiles, their delay and coefficient
 // memories, the sequencer, the crossbar and reduction, the ring node and the BIST bus.
 // The compute domain leaves reset on one edge of rst_sync_n. The logic that
-// drives memory pins is reset one clock later and synchronously by mem_rst, so a
-// memory pin never changes between clock edges.
+// drives memory pins is reset synchronously, BIST_EN at the first edge after
+// rst_n falls and the rest one clock later by mem_rst, so a memory pin never
+// changes between clock edges.
 module fts_top
   import fts_pkg::*;
 #(
@@ -122,7 +123,8 @@ module fts_top
     .ack_result    (ack_result),
     .ack_rdata     (ack_rdata),
     .ring_in_reset (ring_in_reset),
-    .cmp_in_reset  (cmp_in_reset)
+    .cmp_in_reset  (cmp_in_reset),
+    .cmp_rst_n     (rst_sync_n)
   );
 
   fts_ring_bridge u_ring_bridge (
@@ -266,8 +268,21 @@ module fts_top
   logic [15:0] delay_capture_a [N_TILES];
   logic [15:0] delay_capture_b [N_TILES];
 
+  // The BIST bus takes the reset's fall from a synchronizer of its own,
+  // because the main one drives the reset network of the whole block and
+  // reaches the west edge too late for the first edge after the fall.
+  logic bist_rst_n;
+
+  fts_reset_sync u_bist_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(bist_rst_n)
+  );
+
   fts_bist u_bist (
     .clk            (clk),
+    .rst_n          (bist_rst_n),
     .mem_rst        (mem_rst),
     .test_mode      (test_mode),
     .bist_en        (bist_en),

@@ -127,3 +127,47 @@ the table above), with the model, the bench and the ``status_flags`` case
 that came with it. The tile's RTL is unchanged. Release 1.2's ECO targets and
 its sign-off configuration left the main line with the patch, and release 1.2
 is built from its own commit (5809696).
+
+Release 2.0.1
+-------------
+
+Three faults of the top's RTL were found by directed tests at the ports after
+the release 2.0 record build, and the bench now holds a check for each. A BIST
+read taken at either of the two edges after ``bist_en`` falls, or the read of a
+``bist_en`` pulse of one cycle, never reached ``bist_dout``, because the read
+path's clock gate closed when the state went to ``OFF``. A ``WRITE`` or ``READ``
+header taken at the first ring edge after ``rst_n`` fell was ``ACCEPTED``,
+because the ring side saw the compute reset only through its two-flop
+synchronizer. BIST accesses were still taken at the two ``clk`` edges after
+``rst_n`` fell, because the BIST state was cleared by ``mem_rst`` and
+``bist_ready`` and ``BIST_EN`` followed the state one edge later. With the RTL
+of 2.0 the ``bist``, ``reset_write`` and ``reset_read`` runs fail (the
+``BIST read 693: bist_dout 000000000000e062, expected 0000000000000d22`` and
+``header taken 25.7 ns after rst_n fell got status 01, expected IN_RESET``
+lines of their logs), and with the change all twelve runs pass. The tile's
+RTL is unchanged, and so are the model and the cases, in which none of the
+changed behaviour is visible.
+
+The first form of the change set both stages of the ring side's copy of
+``cmp_in_reset`` and cleared the BIST state on the early reset too. A review
+of it (design review E1 and E2) showed that ring registers could then decide
+differently on a fall just before an edge, and that the functional ports could
+meet a ``BIST_EN`` change, so the set reaches the first stage only and the
+state follows ``mem_rst`` as before. Its first top build also missed setup by
+0.18 ns at global route on the BIST state, which sampled the main reset
+network's fall at the west edge, so the BIST bus has a reset synchronizer of
+its own.
+
+=================================  ==========================================================
+File                               Change
+=================================  ==========================================================
+``rtl/fts_bist.sv``                the bus clock runs two more cycles after ``OFF``
+                                   (``active_delay``); ``BIST_EN`` and ``bist_ready`` clear
+                                   on ``bist_rst_n`` at the first edge after the fall
+``rtl/fts_sync2_set.sv``           new: two-flop synchronizer whose first stage an outside
+                                   reset also sets
+``rtl/fts_ring_node.sv``           the ring side's copy of ``cmp_in_reset`` is an
+                                   ``fts_sync2_set``, set by the synchronized compute reset
+``rtl/fts_top.sv``                 ``u_bist_reset_sync`` for the BIST bus, and the
+                                   synchronized compute reset to the ring node
+=================================  ==========================================================

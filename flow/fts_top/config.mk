@@ -44,6 +44,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 # on to the netlist, where the Liberty cell has none.
 export VERILOG_FILES = rtl/fts_pkg.sv \
                        rtl/fts_sync2.sv \
+                       rtl/fts_sync2_set.sv \
                        rtl/fts_reset_sync.sv \
                        rtl/fts_clock_gate.sv \
                        rtl/fts_delay_ram.sv \
