@@ -92,12 +92,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and released through the
-# reset synchronizers. Each is bounded to one period of its own clock and has
-# no hold check.
+# reset synchronizers, with no hold check. ring_rst_n is bounded to one period
+# of its own clock. The fall of rst_n comes 4.3 ns after the mean clock
+# arrival, like every input, and mem_rst and the BIST bus's enable and ready
+# registers take it at the next edge. Its bound therefore counts from the same
+# mean arrival, less the 0.35 ns by which a register may lead it (the slow
+# corner's mean in a session with both corners, and 0 before the tree).
 set_input_delay {*}$compute -max 4.3 [get_ports rst_n]
 set_input_delay {*}$compute -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 18.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+set reset_bound [expr {$period + [mean_clock_arrival clk slow] - 0.35}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_bound
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 40.0
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

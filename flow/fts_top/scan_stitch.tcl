@@ -1,14 +1,48 @@
-# Ring domain into the spine, the coefficient memories' read registers
-# released, buffers at far memory outputs, scan chains of
-# the top by placement, spare cells, then the design checks
+# Cells out of the notch, ring domain into the spine, the coefficient
+# memories' read registers released, buffers at far memory outputs, scan
+# chains of the top by placement, spare cells, then the design checks
+
+# Cells in the notch
+# Global placement leaves a few cells of the long feed nets from the delay
+# memories to the eastern tiles in the notch, up to 600 um from its edges,
+# where the legalizer can find no free site within its reach. Each goes to the
+# nearer inner edge of the notch first.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set elbow {}
+set corners [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [odb::Points_size $corners]} {incr index} {
+  set point [odb::Points_get $corners $index]
+  if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax]
+      && [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+    set elbow [list [$point getX] [$point getY]]
+  }
+}
+if {$elbow eq ""} {
+  error "the outline has no notch"
+}
+lassign $elbow elbow_x elbow_y
+
+set notch_cells 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 <= $elbow_x || ([$box yMin] + [$box yMax]) / 2 >= $elbow_y} continue
+  if {[$box xMax] - $elbow_x <= $elbow_y - [$box yMin]} {
+    $inst setLocation [expr {$elbow_x - [$box getDX]}] [$box yMin]
+  } else {
+    $inst setLocation [$box xMin] $elbow_y
+  }
+  incr notch_cells
+}
+puts "Notch: $notch_cells cells moved to its inner edges"
 
 # Ring domain
 # The placer spreads the ring node over the hub towards the bridge. A fence
 # makes it diverge, so the ring node and its reset synchronizer are moved into
 # the spine here, keeping their order from south to north and from west to
 # east, and the legalizer spreads them there.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set spine_west 0
 set spine_east [[$block getDieArea] xMax]
 set spine_south 0
