@@ -561,11 +561,10 @@ side waits for the other through its handshake.
      - both of the above
      - either order
 
-The length comes from the slower clock. The ring side sees a compute reset
-through a two-flop synchronizer on ``ring_clk`` and then has to act on it, which
-takes four ``ring_clk`` periods. While ``rst_n`` is low the ring node keeps
-forwarding frames and answers ``WRITE`` and ``READ`` with ``IN_RESET``, and it
-stops doing so within five ``ring_clk`` periods after ``rst_n`` rises. While
+The length is four periods of the slower clock. While ``rst_n`` is low the ring
+node keeps forwarding frames and answers ``WRITE`` and ``READ`` with
+``IN_RESET`` from the first ``ring_clk`` edge after the fall, and it stops
+doing so within five ``ring_clk`` periods after ``rst_n`` rises. While
 ``ring_rst_n`` is low the node forwards nothing, and ``ring_out_valid`` and
 ``ring_out_start`` are 0. The plan's Resets section and the interface's Ring
 resets section give the cycle-exact behaviour.
@@ -592,7 +591,7 @@ clock domain, and the SRAMs are not in any chain (``test_mode`` disables them).
    * - 4
      - top, compute domain
      - ``clk``
-     - 1,913 (1,911 in release 1.1.1)
+     - 1,917 (1,913 in releases 1.2 and 2.0)
    * - 5
      - top, ring domain
      - ``ring_clk``
@@ -619,7 +618,7 @@ files are release 2.0's. Release 1.2's top description is
    * - shift
      - 1
      - 1
-     - both clocks at 40 ns (25 MHz). The longest chain (1,913 flops) shifts
+     - both clocks at 40 ns (25 MHz). The longest chain (1,917 flops) shifts
        in about 77 us.
 
 ``test_mode`` holds every clock gate open, bypasses both reset synchronizers
@@ -640,11 +639,14 @@ own memory traffic and sets the DAC outputs to zero.
      - Response
    * - ``bist_en`` taken high at edge a
      - ``bist_ready`` is 1 from cycle a+3
-   * - access taken at edge e (``bist_men`` and ``bist_ready`` both 1 in
-       cycle e)
+   * - access taken at edge e (the ``bist_men`` pin register loads 1 at edge e,
+       with ``bist_men`` driven in cycle e-1, and ``bist_ready`` is 1 in cycle e)
      - a write lands at edge e+1, read data is on ``bist_dout`` in cycle e+3
    * - ``bist_en`` taken low at edge b
-     - ``bist_ready`` is 0 from cycle b+2
+     - ``bist_ready`` is 0 from cycle b+2, and accesses taken at b and b+1
+       complete
+   * - ``rst_n`` falls in cycle e
+     - ``bist_ready`` is 0 from cycle e+1 and no access is taken from edge e+1
 
 ``bist_sel`` names the memory and port: 0 to 3 delay memory k port A, 4 to 7
 delay memory k port B, 8 to 11 coefficient memory k, 12 to 15 none (reads
@@ -654,8 +656,9 @@ macro's functional ports idle in the clock before and the clock after its
 ``BIST_EN`` changes. The block provides these guard clocks itself, so the macros
 see no functional access from edge a+3 to edge b+3, ``BIST_EN`` high from a+4
 and low again at b+3. After BIST every tile is muted until its delay memory is
-refilled, and a new ``START`` write is needed. A compute reset ends BIST at
-once, and BIST is entered again if ``bist_en`` is still high after the reset.
+refilled, and a new ``START`` write is needed. A compute reset ends BIST at the
+first ``clk`` edge after ``rst_n`` falls, and BIST is entered again if ``bist_en``
+is still high after the reset.
 
 
 What was checked

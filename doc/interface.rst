@@ -304,7 +304,8 @@ does nothing.
      - [12:8]
      - step
      - 0
-     - step being loaded, held or applied
+     - step being loaded, held or applied. In ``IDLE`` it is 0 after reset and
+       undefined after BIST.
    * - ``STATUS``
      - [16]
      - late_trigger
@@ -481,6 +482,7 @@ status field. The first line that applies is used.
    * - 0x03
      - ``IN_RESET``
      - ``WRITE`` or ``READ`` while the ring side sees the compute side in reset,
+       which it does from the first ``ring_clk`` edge after ``rst_n`` falls,
        nothing done
    * - 0x02
      - ``BUSY``
@@ -547,9 +549,13 @@ it takes, but acts only on frames whose first beat it took, so the rest of a
 frame cut by the reset leaves as beats without a start. A ``WRITE`` or ``READ``
 header taken at edge e+2 is answered ``IN_RESET``, one taken at e+3 ``BUSY``,
 and from e+4 a header is accepted, as long as the compute side is out of reset
-and has lowered ``ack``. After a compute reset ends, the ring side stops
-answering ``IN_RESET`` within five ``ring_clk`` periods of the rise of ``rst_n``.
-The reset lengths and the behaviour of each reset are specified in the plan.
+and has lowered ``ack``. A ``WRITE`` or ``READ`` header taken at the first
+``ring_clk`` edge after ``rst_n`` falls, or later, is answered ``IN_RESET``. A
+fall that comes less than a few nanoseconds before an edge (the reset's path
+through the block and a setup time) is seen one edge later. After a compute
+reset ends, the ring side stops answering ``IN_RESET`` within five ``ring_clk``
+periods of the rise of ``rst_n``. The reset lengths and the behaviour of each
+reset are specified in the plan.
 
 
 BIST bus
@@ -569,19 +575,27 @@ After it ends every tile is muted until its delay memory has been refilled.
      - ``bist_ready`` is 1 from cycle a+3
    * - ``bist_en`` taken low at edge b
      - ``bist_ready`` is 0 from cycle b+2
+   * - ``bist_en`` taken low at edge a+1
+     - ``bist_ready`` is 1 in cycle a+3 only
+   * - ``bist_en`` taken low at edge b and high again at b+1
+     - ``bist_ready`` is 0 in cycles b+2 to b+4 and 1 from cycle b+5
+   * - ``rst_n`` falls in cycle e
+     - ``bist_ready`` is 0 from cycle e+1, and no access is taken from edge e+1
    * - write taken at edge e
      - the selected macro and port writes at edge e+1
    * - read taken at edge e
      - ``bist_dout`` holds the data in cycle e+3
 
-An access is taken at edge e when ``bist_men`` is 1 and ``bist_ready`` is 1 in
-cycle e. Once ``bist_ready`` has been seen high, every access presented while
-``bist_en`` stays high is therefore taken, one per clock, to any memory and port
+An access is taken at edge e when the ``bist_men`` pin register loads 1 at edge
+e (``bist_men`` driven in cycle e-1) and ``bist_ready`` is 1 in cycle e. Once
+``bist_ready`` has been seen high, every access presented while ``bist_en``
+stays high is therefore taken, one per clock, to any memory and port
 in any order. ``bist_wen`` and ``bist_ren`` must not both be 1 in one access.
 The ``bist_dout`` multiplexer follows the access, so reads from different
 memories can follow each other every clock. ``bist_sel`` 12 to 15 selects no
 memory, and its reads return 0. In cycles that follow no BIST read,
-``bist_dout`` has no defined value. A write and a later read of the same word
+``bist_dout`` has no defined value. A read whose data is due after ``rst_n``
+falls has no defined data either. A write and a later read of the same word
 may follow each other on consecutive edges.
 
 
@@ -647,14 +661,24 @@ Where requests meet
    * - ``WRITE`` or ``READ`` while a request is in flight
      - Status ``BUSY``, nothing done.
    * - ``WRITE`` or ``READ`` while the compute side is in reset
-     - Status ``IN_RESET``, nothing done.
+     - Status ``IN_RESET``, nothing done, for every header taken at the first
+       ``ring_clk`` edge after ``rst_n`` falls or later (Ring resets). A header
+       taken earlier is answered as usual, and an accepted request then ends
+       ``LOST``.
+   * - compute reset between the header and the last beat of an accepted
+       ``WRITE``
+     - The ``WRITE`` becomes a request at its last beat. It is ``LOST`` if the
+       ring side still sees the compute reset then, and served otherwise.
    * - compute reset during a request
      - Result ``LOST``, unless the answer reached the ring side first or in the
        same ``ring_clk`` cycle. After the reset the compute side takes no
        request until ``req`` has been low.
    * - ring reset during a request
      - A request not yet started is dropped. A started one completes and no
-       ``ack`` is raised.
+       ``ack`` is raised. ``req`` and the ring reset reach the compute side
+       through separate synchronizers, so a request whose ``req`` rose before
+       ``ring_rst_n`` fell can still start in the ``clk`` cycle that begins at
+       the first edge after the fall, and then completes without ``ack``.
    * - compute reset and the saturation flags
      - Both flags are 0 from the reset until the first clamped sample after it.
    * - ring reset alone and the saturation flags
@@ -679,5 +703,7 @@ Where requests meet
      - Writes and reads stop, the fill counters stay at 0 and the DAC outputs
        carry zero.
    * - BIST and a compute reset
-     - BIST ends at once. If ``bist_en`` is still high after the reset, BIST is
-       entered again.
+     - BIST ends at the first ``clk`` edge after ``rst_n`` falls, where
+       ``bist_ready`` goes to 0. An access taken at an earlier edge completes as
+       issued. If ``bist_en`` is still high after the reset, BIST is entered
+       again.

@@ -417,8 +417,10 @@ one word a clock, and sends them over each tile's coefficient feed (``coef_valid
 ``coef_addr``, ``coef_data``). The tile loads the bin words into its bin shadows
 and the spacing into its shadow d, while the top keeps the coarse delay in its
 own shadow ``c_shadow``. Each shadow takes its word as it arrives, so the shadows
-change one by one during ``LOAD``. Then the sequencer waits in ``READY`` for a
-trigger.
+change one by one during ``LOAD``. Word i of a ``LOAD`` that begins at edge w is
+in the bin shadows and the tile's spacing shadow from edge w+i+6, and the tile
+word's c in ``c_shadow`` from edge w+11. Then the sequencer waits in ``READY``
+for a trigger.
 
 The feed carries only bits [33:0] of each word. They hold every field of a bin
 word and of the tile word, and the other 30 bits would be 120 unused nets at
@@ -475,7 +477,8 @@ Coefficient memory access
 -------------------------
 
 The sequencer's prefetch has priority on the coefficient memories. A ring read
-or write is issued in the first cycle in which the sequencer is not in ``LOAD``,
+or write is issued in the first cycle after it starts in which the sequencer is
+not in ``LOAD``,
 and it takes the memory port for that one clock. If a ring write to any word of
 the step held in the shadows is issued in cycle W while the sequencer is in
 ``READY``, the sequencer runs ``LOAD`` again for that step in cycles W+1 to
@@ -583,19 +586,35 @@ request is collected with a ``FETCH`` frame, which returns ``PENDING`` until the
 result has reached the ring side. The result stays available to further
 ``FETCH`` frames until the next request is accepted.
 
-Each side sees the other's reset through a synchronizer. While the compute side
-is in reset, ``WRITE`` and ``READ`` frames are answered ``IN_RESET`` and do
-nothing, and ``req`` is never raised. A request in flight when the ring side
-sees the compute reset is finished with the result ``LOST``, including one that
-was accepted but had not yet raised ``req``. ``LOST`` means that the outcome is
+The synchronized compute reset sets the first stage of the ring side's copy of
+``cmp_in_reset`` asynchronously (``fts_sync2_set``), so the ring side sees the
+reset from the first ``ring_clk`` edge after ``rst_n`` falls. The release passes
+both stages, so the ring side sees the compute side in reset until two
+``ring_clk`` edges after ``cmp_in_reset`` falls. While it does, ``WRITE`` and
+``READ`` headers are answered ``IN_RESET`` and do nothing, and ``req`` is never
+raised. A header taken at an earlier edge is answered as usual. If it is
+accepted, its request is finished with the result ``LOST`` once the ring side
+sees the reset, like every request in flight then, including one that was
+accepted but had not yet raised ``req``. An accepted ``WRITE`` becomes a
+request at its last beat, so it is ``LOST`` if the ring side still sees the
+compute reset then and is served otherwise. The fall reaches the first stage
+through the block's reset network, so a fall that comes less than that delay
+and the flop's setup time before an edge is seen one edge later, and a header
+taken at that edge is treated as one taken before the fall. Only the second
+stage samples the asynchronous set, so every ring register sees the change at
+the same edge. ``LOST`` means that the outcome is
 unknown, and a write may have taken effect. If the answer and the compute reset
 are seen in the same ``ring_clk`` cycle, the answer is taken. After its own reset
 the compute side waits for ``req`` to be low before it takes a request, so a
 request raised before the reset is never started.
 
+The compute side sees a ring reset through a two-flop synchronizer on ``clk``.
 When the ring side is reset, the compute side drops a request that it has not
 started. A request it has started (a register write or a memory access issued)
-completes, and no ``ack`` is raised for it. The synchronized copies of ``ack`` and
+completes, and no ``ack`` is raised for it. ``req`` and the ring reset cross
+through separate synchronizers, so a request whose ``req`` rose before
+``ring_rst_n`` fell can still start in the ``clk`` cycle that begins at the
+first edge after the fall, and then completes without ``ack``. The synchronized copies of ``ack`` and
 of the compute reset on the ring side, and of the ring reset on the compute side,
 reset to 1. The compute side's copy of ``req`` has no reset, because a reset value
 of 0 would let a request that is still high start again.
@@ -612,13 +631,19 @@ Resets
 Each clock has its own active-low reset, ``rst_n`` for ``clk`` and
 ``ring_rst_n`` for ``ring_clk``. Both are asserted asynchronously and released
 through a two-flop reset synchronizer at the top (``fts_reset_sync``), which
-``test_mode`` bypasses. The synchronized compute reset goes straight to the
+``test_mode`` bypasses. The BIST bus has a second copy of the compute one
+(``u_bist_reset_sync``, output ``bist_rst_n``) beside it, because the main
+synchronizer drives the reset network of the whole block and its fall reaches
+the west edge too late for the first edge after ``rst_n`` falls. The synchronized compute reset goes straight to the
 tiles' ``rst_n`` pins, not through a port register, so the whole compute domain
 leaves reset on one edge. Flat timing checks this release as a recovery path
 across the hierarchy.
 
-The logic that drives SRAM pins is reset synchronously by ``mem_rst``, a copy of
-the synchronized reset delayed by one more flop. The SRAM pin registers
+The logic that drives SRAM pins is reset synchronously. The ``BIST_EN`` and
+``bist_ready`` registers take ``bist_rst_n`` at the first edge after ``rst_n``
+falls, so no BIST access is taken from that edge on. The rest, the BIST state
+included, follow ``mem_rst``, a copy of the synchronized reset delayed by one
+more flop. The SRAM pin registers
 themselves have no reset, so an SRAM pin only changes at a clock edge and an
 access that is in flight when a reset comes completes as issued.
 
@@ -628,6 +653,8 @@ access that is in flight when a reset comes completes as issued.
 
    * - Reset
      - Registers
+   * - ``bist_rst_n``, synchronous
+     - ``BIST_EN`` and ``bist_ready``
    * - ``rst_sync_n``, asynchronous
      - the tiles' registers that have a reset, the valid and marker flags of
        the delay controllers and feed registers, the chirp pin registers, the
@@ -640,11 +667,12 @@ access that is in flight when a reset comes completes as issued.
    * - ``ring_rst_sync_n``, asynchronous
      - the ring node's beat flags, frame position, handshake state, ``req``
        and the flag that a result is held
+   * - ``ring_rst_sync_n`` and ``rst_sync_n``, asynchronous
+     - the first stage of the ring side's copy of ``cmp_in_reset``, set to 1
    * - none
      - pin registers (phase inputs, BIST bus including ``bist_en``, SRAM
        pins), capture registers and the ``ram_access`` flags that clock them,
-       the ``BIST_EN`` and ``bist_ready`` registers, which follow the BIST
-       state, and data registers
+       and data registers
 
 Cycle 0
 -------
@@ -671,10 +699,11 @@ Each reset alone and both together
      - Every compute register takes its reset value (the register map, the
        sequencer in ``IDLE``, the crossbar selects and masks at 0, the DAC
        outputs at 0, chirp ignored). BIST is off, and ``BIST_EN`` and
-       ``bist_ready`` fall within three ``clk`` edges. The coefficient memories
+       ``bist_ready`` fall at the first ``clk`` edge after ``rst_n`` falls. The coefficient memories
        keep their contents, but a new ``START`` is needed. The ring node keeps
-       forwarding frames, answers ``WRITE`` and ``READ`` with ``IN_RESET`` and
-       finishes a request in flight as ``LOST`` unless its answer has arrived.
+       forwarding frames, answers ``WRITE`` and ``READ`` with ``IN_RESET`` from
+       the fall of ``rst_n`` and finishes a request in flight as ``LOST`` unless
+       its answer has arrived.
        After release every tile is muted until its delay memory is filled.
    * - ``ring_rst_n`` alone
      - The ring node forwards nothing (``ring_out_valid`` and ``ring_out_start``
@@ -692,14 +721,15 @@ Minimum reset length
 --------------------
 
 Either reset must stay asserted for at least 160 ns, alone or together, and may
-start at any time. Both clocks must run while it is asserted. The length comes
-from the slower clock. A compute reset is seen by the ring side through a
-two-flop synchronizer on ``ring_clk``, and the ring side then has to act on it
-(mark the request ``LOST`` and drop ``req``). That takes one ``ring_clk`` edge
-that may miss the change, two edges through the synchronizer and one edge to act,
-four ``ring_clk`` periods in all. The same count on ``clk`` (34.8 ns) covers the
-compute side seeing a ring reset, and also the one-flop delay of the synchronous
-memory-side reset, so it is not the binding figure.
+start at any time. Both clocks must run while it is asserted. The length is
+four periods of the slower clock, so every register of either domain sees at
+least three edges of its own clock inside any reset, and each side needs less.
+The ring side sees a compute reset at the first ``ring_clk`` edge after the fall
+and acts on it (marks the request ``LOST`` and drops ``req``) at the next one. The compute side sees a
+ring reset through a two-flop synchronizer on ``clk``, which takes one edge that
+may miss the change, two edges through the synchronizer and one edge to act,
+four ``clk`` periods (34.8 ns) in all. That count also covers the one-flop delay
+of the synchronous memory-side reset.
 
 
 BIST
@@ -756,6 +786,22 @@ memory is refilled, and the sequencer stays in ``IDLE`` until the next
 clock pins take ``clk``. The port-level protocol is given in the interface
 document.
 
+The bus pin registers, the delayed select and ``bist_dout`` share one clock
+gate. Its enable is the ``bist_en`` pin register, a state other than ``OFF``, or
+either of the two cycles after the state is ``OFF``, so the last reads (taken at
+edges b and b+1, or at a+3 for a ``bist_en`` pulse of one cycle) still reach
+``bist_dout`` three edges later.
+
+A compute reset ends BIST at the first edge after ``rst_n`` falls. If it falls
+in cycle e, ``BIST_EN`` and ``bist_ready`` go to 0 at edge e+1, so an access
+taken at edge e or earlier completes as issued and none is taken from e+1 on.
+The state stays ``ON`` until ``mem_rst`` clears it at e+2, so the functional
+pin registers stay idle on both sides of that ``BIST_EN`` change, and
+``mem_rst`` holds them from then on. ``BIST_EN`` and ``bist_ready`` are two
+registers, so if ``rst_n`` falls within a setup time of edge e+1 one of them
+may clear one edge later than the other. For that cycle the port and the
+macros then disagree on whether the access taken at e+1 is done.
+
 
 Test mode and scan
 ==================
@@ -783,7 +829,7 @@ There are six chains, and none crosses a clock domain.
    * - 4
      - top compute domain
      - ``clk``
-     - 1,913 flops (1,911 before release 1.2)
+     - 1,917 flops (1,913 in releases 1.2 and 2.0)
    * - 5
      - top ring domain
      - ``ring_clk``
@@ -794,7 +840,7 @@ In the RTL the tiles' ``scan_out`` and the top's ``scan_out[5:4]`` are tied to
 The lengths are those of the routed databases, and the order of every chain
 is in ``views/fts_tile_scan_chains.txt`` and ``views/fts_top_scan_chains.txt``
 (``make scan-chains-tile scan-chains-top``). A shift through the longest chain
-takes 1,913 cycles of the 25 MHz shift clock, about 77 us. Release 1.2's ECO
+takes 1,917 cycles of the 25 MHz shift clock, about 77 us. Release 1.2's ECO
 added its two flags to chain 4 by hand. From release 2.0 they are in the base
 RTL, and the flow stitches them like every other flop. The spare flops
 (Spare cells) are in no chain.
@@ -1010,6 +1056,14 @@ a margin of 10.08 um at the sides and 11.34 um at the top and bottom.
 So the southwest quarter sets both the width and the height. The spine gets the
 width left over, 275.52 um, and the hub the height left over, 427.14 um. The
 three memory channels get 109.62 um each.
+
+The placer treats the notch only as a region without rows, so it can leave
+cells there. The feed nets from ``u_dmem3`` to the eastern tiles cross it, and
+in the first build of release 2.0.1 it left 24 of their cells in the notch, one
+of them 225 um inside, where the legalizer found no free site within its reach
+of 240 um. After global placement every cell whose centre lies in the notch is
+moved to the nearer of the notch's two inner edges, and the legalizer takes it
+from there.
 
 Tile row
 --------
@@ -1521,6 +1575,15 @@ The tile's ``rst_n`` is not a data port. It comes straight from the top's reset
 synchronizer and reaches every flop of the tile, so the tile keeps 40% of the
 period for its buffer tree and its input delay is 60% of the period
 (5.217 ns).
+
+The top's ``rst_n`` has the 4.3 ns input delay of every other input, counted
+from the mean clock arrival. Its fall is taken at the next edge by ``mem_rst``
+and by the BIST bus's ``BIST_EN`` and ``bist_ready`` registers. As an
+asynchronous input it is bounded by a maximum delay that leaves out clock
+latency, so the bound counts from the same mean arrival: one period plus the
+mean arrival at the slow corner, less 0.35 ns by which a register may lead the
+mean (11.079 ns at the slow corner in release 2.0.1). ``ring_rst_n`` is bounded
+to one ``ring_clk`` period. Neither has a hold check.
 
 
 Spare cells
