@@ -21,16 +21,16 @@ fts_top,bench_chain_latency_cycles,15
 fts_top,bench_cycles,19385
 fts_top,bench_latency_cycles,15
 fts_top,bench_out_samples_per_cycle,1
-fts_top,cell_area_um2,364468
+fts_top,cell_area_um2,366191
 fts_top,core_area_um2,5.6068e+06
 fts_top,die_area_um2,5.70852e+06
-fts_top,excepted_endpoints,1008
+fts_top,excepted_endpoints,1035
 fts_top,exceptions,18
-fts_top,hold_slack_ns,0.047317
-fts_top,max_delays_ns,48.695
+fts_top,hold_slack_ns,0.056793
+fts_top,max_delays_ns,59.7739
 fts_top,period_ns,8.695
-fts_top,power_mw,63.4739
-fts_top,setup_slack_ns,0.476999
-fts_top,synth_cells,13805
-fts_top,timed_endpoints,12362
-fts_top,wire_length_um,2.58537e+06
+fts_top,power_mw,63.3082
+fts_top,setup_slack_ns,0.119224
+fts_top,synth_cells,13820
+fts_top,timed_endpoints,12385
+fts_top,wire_length_um,2.60634e+06
