@@ -1054,11 +1054,14 @@ foreach group [dict keys $group_centre] {
 }
 set nearest_groups [lsort -integer -stride 2 -index 1 $group_distance]
 
-# The whole change comes from one group where one can hold it: the nearest
-# such group, then the fewest cells, then the least new wire. The report
-# shows the five nearest groups and the one chosen.
+# The whole change comes from one group where one can hold it. Of the five
+# groups nearest the flags, the one that holds it with the least new wire is
+# taken, because the write data come from the ring bridge, away from the
+# flags. Beyond those five the nearest group that holds it is taken. The
+# report shows the five nearest groups and the one chosen.
 set group_rows {}
 set chosen ""
+set chosen_wire 0
 set rank 0
 foreach {group distance} $nearest_groups {
   if {$chosen ne "" && $rank >= 5} break
@@ -1070,7 +1073,10 @@ foreach {group distance} $nearest_groups {
     set row [list $group [dict get $group_corner $group] [um $distance] "$cell_count cells" [um $wire_total]]
   }
   if {$rank <= 5 || ($result ne "" && $chosen eq "")} { lappend group_rows $row }
-  if {$result ne "" && $chosen eq ""} { set chosen [list $group $picks] }
+  if {$result ne "" && ($chosen eq "" || ($rank <= 5 && $wire_total < $chosen_wire))} {
+    set chosen [list $group $picks]
+    set chosen_wire $wire_total
+  }
 }
 
 if {$chosen ne ""} {
@@ -1240,10 +1246,9 @@ if {$chosen ne ""} {
   line "The whole change takes [llength $cell_rows] cells of group $group, whose lower-left corner is at"
   line "[dict get $group_corner $group] um, [um [dict get $group_distance $group]] um from the flag registers on average. Group"
   line "numbers change from stage to stage, so the group is known by its place too."
-  line "The nearest groups were each tried for all four flags, and the nearest that"
-  line "holds them is taken, then the fewest cells and the least new wire. The wire"
-  line "below joins each flag's pins on their own, before spare pins on one net share"
-  line "their wire."
+  line "The five nearest groups were each tried for all four flags, and of those that"
+  line "hold them the one with the least new wire is taken. The wire below joins"
+  line "each flag's pins on their own, before spare pins on one net share their wire."
   line
   table {Group "Lower-left (um)" "Mean distance to the flags (um)" "Whole change" "Wire (um)"} $group_rows
 } else {
