@@ -1753,16 +1753,16 @@ them, within the 58% that fixed the outline.
 The next change: sticky flags cleared by writing one
 ----------------------------------------------------
 
-In release 2.0 a write of any data to ``STATUS`` clears all four sticky flags
+In release 2.0.1 a write of any data to ``STATUS`` clears all four sticky flags
 (``late_trigger``, ``xbar_refused``, ``out0_saturated`` and ``out1_saturated``
 in bits 16 to 19). An event that comes between a host's read and its clearing
 write, about 400 ns later through the ring, is therefore lost unread (C20 in
 the design review). The first metal-only change we expect after first
 silicon closes that window. A ``STATUS`` write will clear flag k only where bit
 k of its data is 1, so a host clears exactly the flags that it has read as set.
-An event in the cycle of the write still sets its flag, as today. Release 2.0
+An event in the cycle of the write still sets its flag, as today. Release 2.0.1
 keeps the plain write that the interface document specifies, and the change is
-worked out here through the spare cells of the 2.0 layout.
+worked out here through the spare cells of the 2.0.1 layout.
 
 Every flag is cleared by the register file's ``STATUS`` write strobe
 ``late_clear``. ``late_trigger`` is kept in the sequencer, which takes the
@@ -1790,17 +1790,19 @@ with an input left on its tie net, which holds it low. A ``mux2_1`` with A0 low
 gives S AND A1, an ``a21oi_1`` with B1 low and an ``o21ai_1`` with A2 low each
 give a NAND2, and a ``nor2_1`` with one input low, or an ``a21oi_1`` with A1
 and A2 low, is an inverter. The script finds every circuit of up to three of
-the group's gates from their Liberty functions in this way. It takes the whole
-change from the nearest group that can hold it, by the mean distance from the
-group's centre to the four flag registers, then the fewest cells and the least
-new wire. Only when no group can hold all four flags does each flag take the
-group nearest its own register. Every change is then simulated again with the
+the group's gates from their Liberty functions in this way. Of the five groups
+nearest the four flag registers, by the mean distance from the group's centre,
+it takes the one that holds the whole change with the least new wire, because
+the write data come from the ring bridge, away from the flags. On the 2.0.1
+layout the nearest group (37) holds it with 3,621 um of new wire against
+1,950 um in group 29, 0.9 um farther on average. Only when no group can hold
+all four flags does each flag take the group nearest its own register. Every change is then simulated again with the
 spare cells' own functions. Group numbers change from stage to stage, so
 ``make spare-change``, which runs the script on the newest top database, names
 a group by its number and its lower-left corner and lists the loads that each
 of its tie nets keeps.
 
-The figures below come from the final top of the release 2.0 record build,
+The figures below come from the final top of the release 2.0.1 record build,
 whose whole report is ``runs/spare_change.rst``.
 
 .. list-table:: Change for each flag
@@ -1810,7 +1812,7 @@ whose whole report is ``runs/spare_change.rst``.
      - Gate and input
      - Input now
      - Input after the change
-     - Spare cells of group 28
+     - Spare cells of group 29
    * - ``late_trigger`` (16)
      - ``u_sequencer/_407_`` (``sg13g2_nand2b_1``), A_N
      - ``late_clear``
@@ -1832,13 +1834,13 @@ whose whole report is ``runs/spare_change.rst``.
      - ``late_clear`` AND ``cmd_wdata[19]``
      - ``nand2_1_0``, then ``a21oi_1_0`` as an inverter (A1 and A2 low)
 
-All four flags take their cells from group 28, whose lower-left corner is at
-(516.0, 1444.0) um and whose centre lies 175 um from the flag registers on
+All four flags take their cells from group 29, whose lower-left corner is at
+(529.0, 1440.2) um and whose centre lies 176 um from the flag registers on
 average. The change uses five spare cells of the group and cuts four pins from
 their nets. Nine spare inputs and two antenna diodes leave their tie nets, and
 every tie net of the group keeps at least three loads.
 
-The data bits come from the bridge's registers near (470, 1340) um, so the
+The data bits come from the bridge's registers near (465, 1330) um, so the
 longest new connections run from the group to them. A spare cell joins a net
 at its nearest pin once the cut pins have left it, and a later cell on
 ``late_clear`` joins at the spare pin of an earlier one.
@@ -1852,50 +1854,50 @@ at its nearest pin once the cut pins have left it, and a later cell on
      - To the cut input
      - Inside the group
    * - ``late_trigger``
-     - 165.6
-     - 119.2
-     - 150.4
+     - 151.9
+     - 188.8
+     - 144.8
      -
    * - ``xbar_refused``
-     - 2.9
-     - 146.0
-     - 176.6
+     - 5.7
+     - 191.3
+     - 186.4
      -
    * - ``out0_saturated``
-     - 97.7
-     - 204.5
-     - 144.4
+     - 83.1
+     - 183.7
+     - 123.7
      -
    * - ``out1_saturated``
      - 9.2
-     - 113.2
-     - 170.9
+     - 206.5
+     - 167.1
      - 5.2
 
-The longest new connection is 204.5 um, from the o21ai of ``out0_saturated``
-to ``cmd_wdata[18]``. Each data bit register has three loads, so no new load
+The longest new connection is 206.5 um, from the NAND2 of ``out1_saturated``
+to ``cmd_wdata[19]``. Each data bit register has three loads, so no new load
 takes a net past the fanout limit of eight. The group's two spare antenna
 diodes (``sg13g2_antennanp``) can join the two longest new connections,
-``cmd_wdata[18]`` and the new net to ``u_regs/_1157_`` B1, 8.9 and 18.5 um
-from the spare cells' pins. A net that still fails the antenna check must be
+``cmd_wdata[19]`` and ``cmd_wdata[17]``, 17.0 and 13.2 um from the spare
+cells' pins. A net that still fails the antenna check must be
 repaired by routing, because the group has no further diode.
 
 Should a later change need a flop at a flag, it would join the nearest leaf of
 the free-running ``clk`` tree with room under the fanout limit of eight, and
 enter scan chain 4 just before the flop beside it on that leaf. For
 ``late_trigger``, ``xbar_refused`` and ``out1_saturated`` that is their own
-leaf (``clknet_leaf_15`` and ``clknet_leaf_14`` of the ``hub1`` tap, four and
-five loads), and for ``out0_saturated`` ``clknet_leaf_13`` (six loads), beside
-``xbar_select[3]`` 15.6 um away. The flags stand at positions 882
-(``late_trigger``), 883 (``xbar_refused``), 886 (``out1_saturated``) and
-1,229 (``xbar_select[3]``, beside ``out0_saturated``) of chain 4, counted from
-``scan_in[4]``.
+leaf (``clknet_leaf_14`` of the ``hub1`` tap, three loads), and for
+``out0_saturated`` ``clknet_leaf_11`` (three loads), beside
+``u_ring_bridge/state[2]`` 16.8 um away. The flags stand at positions 878
+(``late_trigger``), 876 (``xbar_refused``), 877 (``out1_saturated``) and
+1,213 (``u_ring_bridge/state[2]``, beside ``out0_saturated``) of chain 4,
+counted from ``scan_in[4]``.
 
 The change also changes the interface. ``STATUS`` becomes write-one-to-clear
 for bits 16 to 19, the note that tells a host to read again after the clearing
 write goes, and the testbench's ``STATUS`` cases follow. The new paths from
 ``cmd_wdata[k]`` through one or two spare gates to the flags have not been
-timed. Each is a single-cycle path with 250 to 350 um of new wire.
+timed. Each is a single-cycle path with 310 to 380 um of new wire.
 
 
 A spare-cell map of each level (group, place, cells) is written from the
