@@ -11,24 +11,20 @@ chains and one BIST bus. The behaviour at the ports is specified in the
 interface document (Graffias-FTS interface) and the design in the block plan
 (Graffias-FTS block plan).
 
-Release 1.2 is the block that is handed off until release 2.0 is released.
-Release 2.0 has the same ports, outline, pins and function, with the flags in
-the base RTL and groups of spare cells at both levels (Spare cells, below),
-and its figures so far are those of its record build
-(``runs/spare_cells.rst``). Release 1.2 is release 1.1.1 with the two
+Release 2.0.1 is the block that is handed off. It has the ports, outline, pins
+and function of release 1.2, with the saturation flags in the base RTL, groups
+of spare cells at both levels (Spare cells, below), BIST reads that complete
+when ``bist_en`` falls, and ring and BIST ports that refuse transfers from the
+first edge after ``rst_n`` falls (Resets and Test, below). Its tile is release
+2.0's, and its top a new layout. Release 1.2 was release 1.1.1 with the two
 saturation flags of ``STATUS`` added by an ECO on the routed top (the plan's
-"Release 1.2 ECO" section). The ports, the outline, the pins, the placement
-of every released cell and the clock tree are those of release 1.1.1, and the
-tile is the same. Bits 18 and 19 of ``STATUS`` read 0 in release 1.1.1 and
-hold the flags in release 1.2, and chain 4 of the scan chains is two flops
-longer. Everything else that these notes say holds for both revisions.
+"Release 1.2 ECO" section).
 
-Every figure here comes from the release 1.2 run (``runs/release.rst``),
-whose sign-off logs are ``runs/fts_top_eco_signoff.txt`` for the changed top
-and ``runs/fts_top_signoff.txt`` and ``runs/fts_tile_signoff.txt`` for the
-released levels, with the project's own checks in ``runs/own_checks.txt``
-and ``runs/own_checks_eco.txt`` and the main figures in
-``runs/signoff.csv``. Where release 1.1.1 differs, both figures are given.
+The figures here come from the release 2.0.1 record build
+(``runs/bist_reset.rst``), whose sign-off logs are ``runs/fts_top_signoff.txt``
+and ``runs/fts_tile_signoff.txt``, with the project's own checks in
+``runs/own_checks.txt`` and the main figures in ``runs/signoff.csv``, unless a
+figure names another release.
 
 
 Outline and placement
@@ -341,39 +337,40 @@ Metal5 pin straps of each net (tile), in percent of the 1.20 V supply.
      - Run
    * - ``fts_top``
      - VDD
-     - 0.046
-     - 0.556
-     - ``sram_clock_coefficient`` (921.84, 922.83)
+     - 0.043
+     - 0.516
+     - ``wire9960`` (921.56, 921.87)
      - top sign-off, check ``ir``
    * - ``fts_top``
      - VSS
-     - 0.0545
-     - 0.654
-     - ``ANTENNA_190`` (894.96, 926.10)
+     - 0.049
+     - 0.586
+     - ``sram_clock_coefficient`` (921.84, 925.71)
      - top sign-off, check ``ir``
    * - ``fts_tile``
      - VDD
      - 0.057
-     - 0.683
-     - ``clkbuf_leaf_85_clk_regs`` (465.67, 30.52)
+     - 0.682
+     - ``hold3297`` (464.61, 22.51)
      - tile sign-off, check ``ir``
    * - ``fts_tile``
      - VSS
-     - 0.047
-     - 0.567
-     - ``clkbuf_leaf_89_clk_regs`` (405.30, 34.33)
+     - 0.046
+     - 0.555
+     - ``clkbuf_leaf_84_clk_regs`` (463.86, 26.15)
      - tile sign-off, check ``ir``
 
-Added through both levels, the drop is 0.103% on VDD and 0.102% on VSS, against
+Added through both levels, the drop is 0.100% on VDD and 0.095% on VSS, against
 1.5% for each level. The chip's own grid and package come on top of that.
 
 Power is measured on the bench's workload (168.8 us with ``clk`` at 115 MHz and
 ``ring_clk`` at 25 MHz) at the typical corner (1.20 V, 25 C), with activity from
 a simulation without cell delays, so glitch power is left out. The top counts
 each tile with the power of the tile's own run, and its other groups hold the
-top's own cells only.
+top's own cells only. Release 2.0.1 takes 63.31 mW in all and 9.01 mW a tile.
+The parts below are release 1.1.1's (``runs/power.rst``).
 
-.. list-table:: Power on the workload (mW)
+.. list-table:: Power on the workload (mW), release 1.1.1
    :header-rows: 1
    :widths: 52 24 24
 
@@ -419,29 +416,29 @@ with the insertion delay below.
      - Fast
      - Run
    * - ``clk``, mean over the top's registers
-     - 2.761
-     - 1.725
-     - 1.160
+     - 2.734
+     - 1.709
+     - 1.151
      - top sign-off
    * - ``clk``, top registers, least to most
-     - 2.676 to 2.844
+     - 2.598 to 2.831
      -
-     - 1.118 to 1.192
+     - 1.084 to 1.190
      - own checks
    * - ``clk``, tile registers through the tiles' trees
-     - 2.546 to 2.948
+     - 2.554 to 2.942
      -
-     - 1.031 to 1.187
+     - 1.039 to 1.183
      - own checks
    * - ``clk``, tile clock pins
-     - 1.311 to 1.396
+     - 1.334 to 1.373
      -
-     - 0.538 to 0.579
+     - 0.551 to 0.570
      - own checks
    * - ``clk``, SRAM clock pins
-     - 1.089 to 1.254
+     - 1.146 to 1.283
      -
-     - 0.495 to 0.569
+     - 0.532 to 0.583
      - own checks
    * - ``clk``, the tile's own tree, mean (its timing views)
      - 1.411
@@ -449,22 +446,22 @@ with the insertion delay below.
      - 0.572
      - tile views
    * - ``ring_clk``, mean over the ring registers
-     - 0.861
-     - 0.531
-     - 0.347
+     - 0.848
+     - 0.523
+     - 0.342
      - top sign-off
    * - ``ring_clk``, ring registers, least to most
-     - 0.772 to 0.957
+     - 0.634 to 0.961
      -
-     - 0.310 to 0.385
+     - 0.258 to 0.384
      - own checks
 
 "Own checks" is the clock report in ``runs/own_checks.txt``, and "tile views" the
 lines ``Insertion delay of clk`` in the tile's views logs (``6_9_views_*.log``).
 The SRAM clocks hang on a branch of their own from the ``clk`` pin, so they lead
-the top's mean register arrival by 1.30 to 1.46 ns at the slow corner and 0.50
-to 0.58 ns at the fast one, inside the windows that the block plan derives (the
-part that all eight share is 0.50 to 4.56 ns and 0.23 to 1.63 ns in this run).
+the top's mean register arrival by 1.24 to 1.38 ns at the slow corner and 0.48
+to 0.53 ns at the fast one, inside the windows that the block plan derives (the
+part that all eight share is 0.38 to 4.55 ns and 0.20 to 1.62 ns in this run).
 The lead gives the late SRAM read data more time and covers the SRAMs' input
 hold. It is inside the block, and flat timing checks both ends of its window.
 
@@ -511,12 +508,12 @@ sign-off, and a weaker driver or a heavier load needs the timing run again.
 
 The chip's tree must therefore balance each partner's registers against the
 block's port registers, not against the clock pin. For ``clk`` that means
-counting the block as a sink 2.761 ns deep at the slow corner, 1.725 ns at the
-typical one and 1.160 ns at the fast one, and for ``ring_clk`` 0.861, 0.531 and
-0.347 ns. For example, the converter front end must launch ``ph0`` so that it
+counting the block as a sink 2.734 ns deep at the slow corner, 1.709 ns at the
+typical one and 1.151 ns at the fast one, and for ``ring_clk`` 0.848, 0.523 and
+0.342 ns. For example, the converter front end must launch ``ph0`` so that it
 arrives at most 3.1 ns after a ``clk`` edge reaches the block's phase registers,
-which at the slow corner is 2.761 ns after the edge at the ``clk`` pin. The
-block's own registers lie from 0.085 ns before to 0.083 ns after that mean at
+which at the slow corner is 2.734 ns after the edge at the ``clk`` pin. The
+block's own registers lie from 0.136 ns before to 0.097 ns after that mean at
 the slow corner, and the sign-off checks the budgets against the real arrival
 at every port register. The Liberty views of ``fts_top`` carry the range of
 each clock pin's insertion delay as clock tree path arcs.
@@ -600,7 +597,7 @@ clock domain, and the SRAMs are not in any chain (``test_mode`` disables them).
 The order of every flop is in ``views/fts_top_scan_chains.txt`` and, for the
 tile's chain, ``views/fts_tile_scan_chains.txt`` (``make scan-chains-tile
 scan-chains-top``), with the first flop listed nearest the scan input. Those
-files are release 2.0's. Release 1.2's top description is
+files are release 2.0.1's. Release 1.2's top description is
 ``views/fts_top_eco_scan_chains.txt`` of its commit.
 
 .. list-table:: Modes
@@ -672,12 +669,12 @@ What was checked
      - Result
      - Limits of the check
    * - setup and hold, both modes, slow, typical and fast corners
-     - top +0.399 ns setup (slow) and +0.057 ns hold (fast), tile +0.144 ns
-       and +0.055 ns (release 1.1.1 top: +0.398 ns and +0.058 ns)
+     - top +0.119 ns setup (slow) and +0.057 ns hold (fast), tile +0.139 ns
+       and +0.054 ns
      - extracted parasitics and 5% OCV. The kit's extraction rules are nominal,
        so maximum and minimum RC are their capacitance times 1.12 and 0.88.
    * - flat timing through both levels
-     - tile-to-tile hop +2.934 ns setup (slow), +0.707 ns hold (fast); the
+     - tile-to-tile hop +2.985 ns setup (slow), +0.673 ns hold (fast); the
        memory clock lead inside its window at both corners
      - the project's own check (``runs/own_checks.txt``)
    * - DRC
@@ -699,11 +696,11 @@ What was checked
      - table above
      - ideal supplies at the assumed feed points
    * - power
-     - 63.42 mW for the top with its tiles (63.39 mW in release 1.1.1)
+     - 63.31 mW for the top with its tiles
      - workload at the typical corner, glitch power left out
    * - slew and load limits
-     - at the slow corner at least 10.8% of every limit in hand at the top and
-       47.3% in the tile (10.4% at the top in release 1.1.1)
+     - at the slow corner at least 10.0% of every limit in hand at the top and
+       38.2% in the tile
      - the project's own check (``make limit-margins``) on the sign-off's
        netlists and extraction, both modes, three corners; it fails under 5%
    * - TopMetal2
@@ -714,12 +711,7 @@ What was checked
      - the project's own simulation on the final netlists
    * - equivalence and RTL comparison
      - pass
-     - with ``scan_en`` = 0 and ``test_mode`` = 0 only. The release 1.2 top
-       is proved against the synthesis of the patched RTL.
-   * - ECO
-     - every released cell, port, pin and clock tree sink in place; 123 cells
-       added, 8 removed, none resized or moved
-     - the sign-off's ``frozen`` check against the top of release 1.1.1
+     - with ``scan_en`` = 0 and ``test_mode`` = 0 only
    * - clock domain crossings
      - pass
      - structure only. The ``shift`` mode was not searched.
@@ -733,8 +725,7 @@ Hand-off views
 ==============
 
 ``make views`` writes the hand-off set under ``build/views/`` from the final
-databases of both levels (the top after the release 1.2 ECO, the tile as
-signed off), and ``make check-views`` compares the Liberty of ``fts_top`` in both
+databases of both levels as signed off, and ``make check-views`` compares the Liberty of ``fts_top`` in both
 modes and its LEF with the routed top (ports, arcs and insertion delay, pin
 names, layers and positions). Nothing under ``build/`` is committed. Each
 view is checked as it is written, and ``make views-bad`` and

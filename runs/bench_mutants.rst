@@ -104,7 +104,7 @@ The other reader of the capture register is the BIST multiplexer. While BIST is 
 functional ports are idle, and ``bist_dout`` is defined only in the third cycle after a
 BIST read (interface, BIST bus), which always shows data read by BIST.
 
-**Top 110** (``fts_bist.sv:107``, the BIST bus read enable stuck at 1). Every BIST write
+**Top 110** (``fts_bist.sv:124``, the BIST bus read enable stuck at 1). Every BIST write
 then reads through as well, and the written word reaches ``bist_dout`` three cycles
 after the write. That cycle follows no BIST read, so ``bist_dout`` has no defined value
 there (interface, BIST bus). The memory contents are unchanged. Functional traffic reads

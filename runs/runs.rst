@@ -83,4 +83,9 @@ generalized ECO scripts, 1.2 inputs    top     ECO, equal      -         -      
 2.0 builds 5, 6, more rounds           top     global route    -         -         -          11, 12    -      -            spare_cells.rst
 2.0 record build, tile                 tile    sign-off PASS   +0.139    0         +0.054     0         0      221,990      spare_cells.rst
 2.0 record build, top                  top     sign-off PASS   +0.477    0         +0.047     0         0      364,468      spare_cells.rst
+2.0.1 build A, first mend              top     global route    -0.085    -0.1      -          -         -      -            bist_reset.rst
+2.0.1 build B, cells in the notch      top     detailed place  -         -         -          -         -      -            bist_reset.rst
+2.0.1 build C, rst_n bound             top     global route    -0.286    -0.3      -          0         -      -            bist_reset.rst
+2.0.1 record build, tile               tile    sign-off PASS   +0.139    0         +0.054     0         0      221,990      bist_reset.rst
+2.0.1 record build, top                top     sign-off PASS   +0.119    0         +0.057     0         0      366,191      bist_reset.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================
