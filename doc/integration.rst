@@ -441,9 +441,9 @@ with the insertion delay below.
      - 0.532 to 0.583
      - own checks
    * - ``clk``, the tile's own tree, mean (its timing views)
-     - 1.411
-     - 0.870
-     - 0.572
+     - 1.397
+     - 0.860
+     - 0.565
      - tile views
    * - ``ring_clk``, mean over the ring registers
      - 0.848
@@ -760,8 +760,10 @@ view is checked as it is written, and ``make views-bad`` and
        fast (1.32 V, -40 C) corners, with the tiles and SRAMs timed inside.
        Each library is named as its file. The shift views differ from the
        functional ones in the reset inputs, which reach the flops directly
-       while ``test_mode`` is high (``rst_n`` setup -0.312 ns rising and
-       -1.497 ns falling, ``ring_rst_n`` 1.209 ns, at the slow corner).
+       while ``test_mode`` is high (``rst_n`` setup 0.214 ns rising and
+       -0.395 ns falling against ``clk`` and 0.823 ns against ``ring_clk``,
+       whose copy of the compute reset it sets, and ``ring_rst_n`` 1.134 ns,
+       at the slow corner of the release 2.0.1 run).
    * - netlist
      - ``verilog/fts_top.v``, ``verilog/fts_top_pwr.v``, ``verilog/fts_tile.v``,
        ``verilog/fts_tile_pwr.v``

@@ -1,6 +1,54 @@
 Release runs
 ============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is built from commit 36b0779 in a new clean checkout with an
+empty ``build/`` linked to a cache folder, on the machine's 15 cores, by one
+command with nothing done by hand between its steps::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That is: the tile to GDS with its views and its sign-off, the top to GDS with
+its three-round sign-off ECO and its sign-off, both sign-off runs with the
+release bars, the own checks on both levels, and the hand-off views with
+their check. Release 2.0 was recorded but not released, so 2.0.1 follows
+release 1.2.
+
+The figures that the sign-off compares (``record``) were written beforehand
+from the record build of ``runs/bist_reset.rst``: a development build folder
+that started empty in this session, with the tile built once from the inputs
+of 6c72a0c and the top built from synthesis in one start from the inputs of
+36b0779, signed off with ``--record`` at both levels after the last flow
+input was committed.
+
+One start, 81 minutes, ``rc=0``. The tile gave SIGNOFF PASS with the release
+bars (30 checks, ``record`` with 19 of 19 figures as recorded), and the top
+too (32 checks: ``levels`` with the tile's run, ``rebuilt`` with its scan
+chain description and spare-cell map, ``goals`` with 63.31 mW against at most
+68.0 mW, ``record`` with 20 of 20 figures). The own checks passed on both
+levels, and the views' check passed on the top's views in both modes. The
+view script replaced the slow and typical views' latest clock tree path of
+``clk`` in both modes (1.319 ns written against 2.790 ns measured at the slow
+corner), as its log says.
+
+``scripts/stage_hashes.py --base`` on this build and the record build finds
+every stage equal, the global route databases of both levels included::
+
+    fts_top     5_1_grt.odb                  16b43ad8655cf90be5dd  16b43ad8655cf90be5dd
+    fts_top     eco/6_final.gds              ac706c4850355ae7d4c7  ac706c4850355ae7d4c7
+    fts_top     fts_top_scan_chains.txt      9dc712f469c30e41831a  9dc712f469c30e41831a
+    every stage equal
+
+Without ``--base`` it also lists release 1.2's ECO stages, which neither
+build has. The release's figures therefore equal the record build's, given in
+``runs/bist_reset.rst`` and in the README's targets table. The sign-off logs
+are ``runs/fts_tile_signoff.txt`` and ``runs/fts_top_signoff.txt``.
+Afterwards ``make own-checks-bad views-bad`` on the same build showed each own
+check failing on its bad input (``runs/own_checks_bad.txt``) and each view
+check failing on its planted fault, the truncated spare-cell map included.
+
 Release 1.2
 -----------
 

@@ -88,4 +88,6 @@ generalized ECO scripts, 1.2 inputs    top     ECO, equal      -         -      
 2.0.1 build C, rst_n bound             top     global route    -0.286    -0.3      -          0         -      -            bist_reset.rst
 2.0.1 record build, tile               tile    sign-off PASS   +0.139    0         +0.054     0         0      221,990      bist_reset.rst
 2.0.1 record build, top                top     sign-off PASS   +0.119    0         +0.057     0         0      366,191      bist_reset.rst
+release 2.0.1, tile                    tile    sign-off PASS   +0.139    0         +0.054     0         0      221,990      release.rst
+release 2.0.1, top                     top     sign-off PASS   +0.119    0         +0.057     0         0      366,191      release.rst
 =====================================  ======  ==============  ========  ========  =========  ========  =====  ===========  ==========================

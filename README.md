@@ -13,35 +13,55 @@ sequencer and the register-ring node.
 
 ## Targets
 
-| Target | Specification | Release 2.0 record build | Source |
+| Target | Specification | Release 2.0.1 | Source |
 |---|---|---|---|
-| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.139 ns, top +0.477 ns (release 1.2: +0.144, +0.399 ns) | sign-off `slack` |
-| Hold at the fast corner | no negative slack | tile +0.054 ns, top +0.047 ns (release 1.2: +0.055, +0.057 ns) | sign-off `slack` |
+| Compute clock, setup at the slow corner | 8.695 ns, no negative slack | tile +0.139 ns, top +0.119 ns (2.0: +0.139, +0.477 ns) | sign-off `slack` |
+| Hold at the fast corner | no negative slack | tile +0.054 ns, top +0.057 ns (2.0: +0.054, +0.047 ns) | sign-off `slack` |
 | Throughput | 1 I/Q sample per output per clock | 1.0 | bench `workload` |
 | Latency at minimum delay | at most 22 cycles | 15 cycles (four chained tiles at d = 1: 18) | bench `workload`, `chain` |
-| Tile-to-tile hop | one cycle, setup and hold flat | +2.969 ns setup (slow), +0.704 ns hold (fast) | own flat timing |
+| Tile-to-tile hop | one cycle, setup and hold flat | +2.985 ns setup (slow), +0.673 ns hold (fast) | own flat timing |
 | Tile outline | 476.16 x 835.38 um, at most 397,800 um2 | 397,775 um2, 57.5% utilization (56.7% without the spare cells) | sign-off `goals`, own floorplan check |
 | Top outline | L in 2,240.64 x 2,547.72 um, at most 5,708,600 um2 | 5,708,523 um2 | sign-off `goals` |
 | Channels between tiles | at most 30 um | 20.16 um | own target check |
 | Static IR drop | 1.5% per level | tile 0.057% (0.68 mV), top 0.049% (0.59 mV) | sign-off `ir` |
-| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.47 mW, tile 9.01 mW (release 1.2: 63.42 and 9.01 mW) | sign-off `power` and `goals` (runs/power.rst; the tables by part are release 1.1.1's) |
-| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.311 ns at slow (release 1.2: 0.172 ns), 0.139 ns at fast; tile registers -0.253 to +0.174 ns from the top's mean | own clock report |
-| Hold delay cells | count, cause above 500 | 2,024 delay cells in the final top (release 1.2: 2,067): 1,427 in the ring domain (1.2 ns hold uncertainty), 89 at memory inputs, 508 other; 4 in the tile | `scripts/hold_cells.tcl` on the final top, runs/fts_top_route/clock_tree.rst |
-| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 52.7% of a slew limit, 38.2% of a load limit; top 10.2% and 10.9% (release 1.2: 10.8% and 11.2%); the own check fails under 5% | own limit margins |
-| Spare cells | every register and logic cell within 200 um of a group, at most 5% of the standard-cell area | tile 10 groups, farthest cell 193.0 um, 1.41%; top 48 groups, 192.0 um, 4.11% | own floorplan check |
-| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,805 top at synthesis; in the final layouts 17,664 a tile and 23,825 top with 230 and 1,104 spare cells, fill and tap cells aside | sign-off `size`, `levels`; `scripts/cell_table.py` |
+| Power at the workload | block at most 68.0 mW, tile at most 9.5 mW (goals of release 1.1) | block 63.31 mW, tile 9.01 mW (2.0: 63.47 and 9.01 mW) | sign-off `power` and `goals` (runs/power.rst; the tables by part are release 1.1.1's) |
+| Top register clock arrivals | spread at most 0.35 ns (slow) | 0.233 ns at slow (2.0: 0.311 ns), 0.106 ns at fast; tile registers -0.180 to +0.208 ns from the top's mean | own clock report |
+| Hold delay cells | count, cause above 500 | 2,086 delay cells in the final top (2.0: 2,024): 1,449 in the ring domain (1.2 ns hold uncertainty), 171 at memory inputs, 466 other; 4 in the tile | `scripts/hold_cells.tcl` on the final top, runs/fts_top_route/clock_tree.rst |
+| Slew and load limits | every pin inside its limit | least slack in hand at the slow corner: tile 52.7% of a slew limit, 38.2% of a load limit; top 10.0% and 10.3% (2.0: 10.2% and 10.9%); the own check fails under 5% | own limit margins |
+| Spare cells | every register and logic cell within 200 um of a group, at most 5% of the standard-cell area | tile 10 groups, farthest cell 193.0 um, 1.41%; top 49 groups, 186.5 um, 4.18% | own floorplan check |
+| Cells | about 16,000 a tile, 10,000 top (ceilings 32,000 and 20,000) | 16,083 a tile, 13,820 top at synthesis; in the final layouts 17,664 a tile and 23,945 top with 230 and 1,127 spare cells, fill and tap cells aside | sign-off `size`, `levels`; `scripts/cell_table.py` |
 | Mutants | 85% and 70% | top 30/30 and 16/20, tile 26/30 and 18/20 | sign-off `mutants`, runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | top 99.3% and 99.3%, tile 100% and 100% | sign-off `coverage` |
+| Coverage | 90% lines and branches | top 99.4% and 99.3%, tile 100% and 100% | sign-off `coverage` |
 
-The figures are those of the release 2.0 record build, a clean build of
-the flow inputs of 9aed2e4 (runs/spare_cells.rst), which gives SIGNOFF
-PASS at both levels (runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt)
-and is recorded in runs/signoff.csv. "Own" checks are the project's
-scripts, run by `make own-checks` on both levels (runs/own_checks.txt, all
-passing, and each failing on its bad input in runs/own_checks_bad.txt).
-The release build of 2.0 has not been run yet (Open items).
+The figures are those of release 2.0.1, built from commit 36b0779 by one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a new clean checkout
+(runs/release.rst). It gives SIGNOFF PASS with the release bars at both levels
+(runs/fts_tile_signoff.txt, runs/fts_top_signoff.txt), with nothing in
+`signoff/pending`, and equals at every stage the record build of
+runs/bist_reset.rst, whose figures are in runs/signoff.csv. The top's
+setup slack, +0.119 ns, is the `STATUS` read of the BIST state
+(`u_bist/state[0]` to `u_regs/cmd_rdata[54]`), from the west edge to the hub.
+"Own" checks are the project's scripts, run by `make own-checks` on both
+levels (runs/own_checks.txt, all passing, and each failing on its bad input
+in runs/own_checks_bad.txt).
 
 ## Releases
+
+**Release 2.0.1: BIST exit reads and the ports after a compute reset.**
+Release 2.0.1 mends three faults of the top's RTL that directed tests at the
+ports found in release 2.0, and the bench holds a check for each
+(runs/bist_reset.rst). A BIST read taken at either of the two edges after
+`bist_en` falls never reached `bist_dout`, because the bus clock gate closed
+with the BIST state; the gate now stays open for two more cycles. A ring
+`WRITE` or `READ` header taken at the first ring edge after `rst_n` fell was
+`ACCEPTED`, and BIST accesses were still taken at the two `clk` edges after
+the fall. The ring side's copy of the compute reset now has its first stage
+set by the reset itself, and `BIST_EN` and `bist_ready` clear at the first
+edge after the fall, from a reset synchronizer of the BIST bus's own. The
+tile is unchanged. The top was laid out again by the flow, which now also
+moves cells that global placement leaves in the notch to its inner edges and
+bounds `rst_n` from the mean clock arrival (runs/bist_reset.rst, Builds).
+Release 2.0 was recorded but not released.
 
 **Release 2.0: spare cells.** Release 2.0 is a new base revision: release
 1.2's saturation flags are in the RTL, model and bench (runs/rtl_freeze.rst),
@@ -253,10 +273,9 @@ transition and slacks at the tree stage, on the placement estimate. Each flow st
 of its inputs' content in `build/` and runs again only when that content
 changes or an earlier stage ran, so a new checkout over a kept `build/` runs
 nothing (runs/content_stamps.rst). `scripts/stage_hashes.py BUILD1 BUILD2`
-compares every stage's result of two builds. On seven cores, at the flow's 8
-threads, the tile took 8 minutes to GDS, the top 21 minutes and its ECO about
-20; one `make signoff SIGNOFF_FLAGS=--release` on 15 cores took about 70
-minutes (runs/release.rst).
+compares every stage's result of two builds. One `make signoff
+SIGNOFF_FLAGS=--release` on 15 cores, at the flow's 8 threads, took 81
+minutes for release 2.0.1 (runs/release.rst).
 
 Tools needed, all found on the path: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts as signed off), OpenROAD and
@@ -266,14 +285,19 @@ in `PDK_ROOT`.
 
 ## Open items and what was not checked
 
-- Release 2.0 is not yet released: its figures come from the record build,
-  and the one uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a new
-  clean checkout has not been run. On the record build the own checks, their
-  bad inputs and the hand-off views with their check ran and passed
-  (runs/own_checks.txt, runs/own_checks_bad.txt, runs/views_check*.txt). The
-  record build's top was stopped in its global route stage and continued
-  with the changed Metal3 reserve over its kept earlier stages
-  (runs/spare_cells.rst).
+- Release 2.0.1 is released from 36b0779 (runs/release.rst). Its top is a
+  new layout, so the release 1.2 ECO and the 2.0 record build no longer
+  describe the handed-off top, and the integration notes' power parts are
+  release 1.1.1's.
+- The review of the 2.0.1 mend (design review E1, E2) showed ring and BIST
+  registers deciding apart on a fall of `rst_n` just before an edge. The
+  mend leaves one register of each side to sample the fall, but the cases
+  need register skew, so they were worked by hand and on a delayed copy of
+  the RTL, not in the project's bench, and the layout's reset paths are not
+  simulated with their delays. `BIST_EN` and `bist_ready` remain two
+  registers, so a fall within a setup time of an edge may clear them an edge
+  apart (plan, BIST). The gap of one cycle in `bist_en` (E3) is in the
+  interface, but the locked bench has no run of it.
 - Spare-cell coverage is measured straight across, so a cell beside a memory
   can count a group on the memory's far side (design review D7), and the
   cells that the global-route repair and the ECO rounds add get no top-up;
@@ -285,9 +309,10 @@ in `PDK_ROOT`.
   paper (`make spare-change`, runs/spare_change.rst) has not been timed on
   extracted parasitics, and its change points come from 2,048 simulated
   patterns, not from a proof.
-- The top's register spread at the slow corner is 0.311 ns in 2.0 against
-  0.172 ns in release 1.2, inside the 0.35 ns limit; the cause was not
-  traced.
+- The top's register spread at the slow corner is 0.233 ns in 2.0.1, 0.311 ns
+  in 2.0 and 0.172 ns in release 1.2, inside the 0.35 ns limit. The causes
+  of the changes were not traced, nor the rise of the hold cells at memory
+  inputs from 89 in 2.0 to 171.
 - The top's global route keeps 20% of Metal3 in place of 30% to route the
   channel between the two upper coefficient memories (runs/spare_cells.rst).
 - The sign-off's DRC does not check density at block level, and no fill is
@@ -328,9 +353,9 @@ in `PDK_ROOT`.
 - Ten mutant survivors (top 96, 106, 108, 110; tile 1, 6, 22, 27, 96, 99) are
   argued from the specification in runs/bench_mutants.rst; the arguments are
   worked by hand, not proved by a tool.
-- Hold repair leaves 2,067 delay cells in the top, 1,454 of them in the ring
+- Hold repair leaves 2,086 delay cells in the top, 1,449 of them in the ring
   domain, whose 1.2 ns hold uncertainty needs about six on every path
-  (runs/fts_top_route/clock_tree.rst), and 85 at memory inputs.
+  (runs/fts_top_route/clock_tree.rst), and 171 at memory inputs.
 - The delay in front of early clock pins works one register at a time. A
   leaf that straddles its 0.1 ns threshold ends with neighbours about 0.13 ns
   apart, which hold repair pays for, and a placement that needs more cells
@@ -339,7 +364,7 @@ in `PDK_ROOT`.
   cell each.
 - `flow/lib/spares.tcl` repeats its seven-line stop for a cell that no legal
   place can reach in the top-up and in the first placement of groups; it was
-  left as the record build read it, to keep the flow inputs of that build.
+  left as release 2.0's record build read it, to keep the flow inputs of that build.
 - Repeated lines that the duplicate search finds in the release 1.2 code
   were left as built, to keep the release's flow inputs:
   `eco/route.tcl` repeats the antenna round of `flow/fts_top/eco.tcl` (which
@@ -369,8 +394,8 @@ in `PDK_ROOT`.
   clock insertion of 1.319 ns (one tile's clock pin) where the latest register
   arrival is 2.406 ns. The view script replaces every clock tree path figure
   that is more than 1 ps off the arrivals it measures, and says so in its log;
-  in release 1.2 it replaced the slow and typical views' latest clock tree
-  path of `clk` in both modes (1.342 ns written, 2.805 ns measured at the
+  in release 2.0.1 it replaced the slow and typical views' latest clock tree
+  path of `clk` in both modes (1.319 ns written, 2.790 ns measured at the
   slow corner).
 - The views' check compares the top's Liberty with the layout by the same
   timer that wrote it, so it catches wrong conditions, not a different method.
