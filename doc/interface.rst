@@ -678,7 +678,7 @@ Where requests meet
        ``ack`` is raised. ``req`` and the ring reset reach the compute side
        through separate synchronizers, so a request whose ``req`` rose before
        ``ring_rst_n`` fell can still start in the ``clk`` cycle that begins at
-       the first edge after the fall, and then completes without ``ack``.
+       the second edge after the fall, and then completes without ``ack``.
    * - compute reset and the saturation flags
      - Both flags are 0 from the reset until the first clamped sample after it.
    * - ring reset alone and the saturation flags

@@ -614,7 +614,7 @@ started. A request it has started (a register write or a memory access issued)
 completes, and no ``ack`` is raised for it. ``req`` and the ring reset cross
 through separate synchronizers, so a request whose ``req`` rose before
 ``ring_rst_n`` fell can still start in the ``clk`` cycle that begins at the
-first edge after the fall, and then completes without ``ack``. The synchronized copies of ``ack`` and
+second edge after the fall, and then completes without ``ack``. The synchronized copies of ``ack`` and
 of the compute reset on the ring side, and of the ring reset on the compute side,
 reset to 1. The compute side's copy of ``req`` has no reset, because a reset value
 of 0 would let a request that is still high start again.
