@@ -234,6 +234,7 @@ ci:
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
 ci-function: bench-cases
+	$(MAKE) --no-print-directory xsim bad-xsim
 	signoff run signoff/fts_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_top_function
 	signoff run signoff/fts_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_tile_function
 

@@ -157,8 +157,12 @@ define expect_failure
 	fi
 endef
 
+# The second bad input leaves scan_out[5] undriven in the RTL. Verilator, which
+# runs the sign-off bench, reads the floating port as 0, and the scan stitch
+# drives the port in every netlist, so only this four-state run shows it.
 bad-xsim:
 	$(call expect_failure,xsim,XSIM FAIL dac,python3 scripts/xsim.py --out $(CHECKS)/bad/xsim --patch tests/cases/xsim_bad/accumulator_reset.patch)
+	$(call expect_failure,xsim_scan_out,XSIM FAIL scan_out\[5\] = X,python3 scripts/xsim.py --out $(CHECKS)/bad/xsim_scan_out --patch tests/cases/xsim_bad/scan_out_undriven.patch)
 
 bad-scan-sim: $(CHECK_VIEW_FILES)
 	$(call expect_failure,scan_sim,SCAN FAIL chain 0,python3 scripts/scan_sim.py --views $(CHECK_VIEWS) --out $(CHECKS)/bad/scan_sim --edit-tile tests/cases/scan_sim_bad/tile_chain.sed)

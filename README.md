@@ -237,14 +237,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on
-both levels, the tile's flow through placement with the early sign-off run and the
+It runs the project's four-state run of the RTL in Icarus Verilog (`make
+xsim`: no control output X or Z once a reset has acted) and shows it failing
+on both its bad inputs (`make bad-xsim`), the sign-off command's lock, design,
+bench, coverage and mutant checks on both levels, the tile's flow through placement with the early sign-off run and the
 floorplan check, the tile's placed views, and the top through placement with its
 early run and floorplan check, which holds both placed levels to the spare-cell
 targets too. The testbench, as locked, reads its cases from
 `build/eco/src/tests/cases`, the folder where release 1.2's ECO patched a copy
 of the project, so `make bench-cases` copies `tests/cases` there before every
-bench run. `make place-tile`, `make place-top` and their
+bench run. The second bad input of `make bad-xsim` leaves `scan_out[5]`
+undriven in the RTL. Of the checks in CI, only the four-state run shows that
+fault: the sign-off bench runs in Verilator, which reads the floating port as
+0, and the scan stitch drives the port in every netlist. The release 2.0.1
+record of the bad inputs (runs/own_checks_bad.txt) predates that second input. `make place-tile`, `make place-top` and their
 neighbours run single stages; `build/` holds every result and may be a link to a
 cache folder.
 
